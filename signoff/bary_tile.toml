@@ -1,0 +1,2 @@
+include = "signoff/bary_tile.limits.toml"
+design = "designs/bary_tile.json"

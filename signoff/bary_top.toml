@@ -1,0 +1,2 @@
+include = "signoff/bary_top.limits.toml"
+design = "designs/bary_top.json"
