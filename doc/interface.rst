@@ -1,0 +1,760 @@
+Vitoria-BARY ports and registers
+================================
+
+The block takes 2x2-pixel quads from the rasterizer and plane coefficients from
+triangle setup. It returns one header record for each quad and one point record
+for each requested point, on the result port of the tile that evaluated the
+quad. A register ring reaches the sample-position table in each tile. Point
+values follow the rules of the plan (section Numerics) and are bit-exact to the
+reference model.
+
+Conventions
+-----------
+
+A valid/ready port transfers at each rising edge of its clock at which valid and
+ready are both high. Both sides keep to the usual rules, so valid does not
+depend on ready, and once valid is raised, valid and data hold until the
+transfer.
+Cycle n is the clock period that follows rising edge n. Reserved input bits are
+ignored, and reserved output bits are 0 unless a table says otherwise. FP32
+values are IEEE 754 single precision.
+
+Ports of bary_top
+-----------------
+
+Tile t (0 to 7) is the south row, west to east, and tile 8 + t is the north tile
+above it. Result port t belongs to tile t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 10 44
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - west
+     - core reset, active low, may change at any time
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - ring clock, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - none
+     - west
+     - ring reset, active low, may change at any time
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in scan modes, where it bypasses the reset synchronizers
+   * - ``scan_in[17:0]``
+     - in
+     - 18
+     - both
+     - west
+     - scan chain inputs
+   * - ``scan_out[17:0]``
+     - out
+     - 18
+     - both
+     - east
+     - scan chain outputs
+   * - ``quad_valid``, ``quad_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - west
+     - quad handshake
+   * - ``quad_data[95:0]``
+     - in
+     - 96
+     - clk
+     - west
+     - quad (section Quads)
+   * - ``coef_valid``, ``coef_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - west
+     - setup handshake
+   * - ``coef_data[127:0]``
+     - in
+     - 128
+     - clk
+     - west
+     - setup beat (section Setup beats)
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - west
+     - a frame enters in this cycle
+   * - ``ring_in_data[31:0]``
+     - in
+     - 32
+     - ring_clk
+     - west
+     - frame (section Ring frames)
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - west
+     - a frame leaves in this cycle
+   * - ``ring_out_data[31:0]``
+     - out
+     - 32
+     - ring_clk
+     - west
+     - frame
+   * - ``res_valid[15:0]``, ``res_last[15:0]``
+     - out
+     - 16, 16
+     - clk
+     - south, north
+     - bit t for tile t, ``res_last`` marks a quad's last record
+   * - ``res_ready[15:0]``
+     - in
+     - 16
+     - clk
+     - south, north
+     - bit t for tile t
+   * - ``res_data[2047:0]``
+     - out
+     - 2048
+     - clk
+     - south, north
+     - record of tile t on ``res_data[128t+127:128t]``
+
+The ring has no ready signal. It never stalls, and a frame that cannot be served
+returns with a status that says so.
+
+Ports of bary_tile
+------------------
+
+Sides are those of the master orientation. The north row is placed mirrored, so
+its south side faces the block's north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 6 10 48
+
+   * - port
+     - dir
+     - bits
+     - side
+     - use
+   * - ``pkt_in_valid``, ``pkt_in_sop``
+     - in
+     - 1, 1
+     - west
+     - packet beat from the west, beat 0 marked by ``sop``
+   * - ``pkt_in_dest[2:0]``
+     - in
+     - 3
+     - west
+     - hops still to go
+   * - ``pkt_in_data[159:0]``
+     - in
+     - 160
+     - west
+     - packet beat (section Packets)
+   * - ``pkt_out_valid``, ``pkt_out_sop``, ``pkt_out_dest[2:0]``, ``pkt_out_data[159:0]``
+     - out
+     - 165
+     - east
+     - the same fields, one register later
+   * - ``credit_out[7:0]``
+     - out
+     - 8
+     - west
+     - credits to the west (section Credits)
+   * - ``credit_in[6:0]``
+     - in
+     - 7
+     - east
+     - credits from the east neighbour
+   * - ``ring_fwd_in_valid``, ``ring_fwd_in_data[31:0]``
+     - in
+     - 33
+     - west
+     - ring frames going east
+   * - ``ring_fwd_out_valid``, ``ring_fwd_out_data[31:0]``
+     - out
+     - 33
+     - east
+     - ring frames going east, after this tile's node
+   * - ``ring_ret_in_valid``, ``ring_ret_in_data[31:0]``
+     - in
+     - 33
+     - east
+     - ring frames going back west
+   * - ``ring_ret_out_valid``, ``ring_ret_out_data[31:0]``
+     - out
+     - 33
+     - west
+     - ring frames going back west, one register later
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - 9, 9
+     - west, east
+     - chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[127:0]``
+     - out, in, out, out
+     - 131
+     - south
+     - result records
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 6
+     - north
+     - clocks, resets and test controls from the top
+
+In the RTL ``scan_out`` is 0 and ``scan_in`` is unread, because the chains are
+stitched by the flow.
+
+Quads
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [31:0]
+     - coverage, bit 8p+s is sample s of pixel p
+   * - [39:32]
+     - slot of the primitive, 0 to 255
+   * - [44:40]
+     - quad x, 0 to 31
+   * - [47:45]
+     - reserved
+   * - [52:48]
+     - quad y, 0 to 31
+   * - [55:53]
+     - reserved
+   * - [57:56]
+     - samples per pixel code: 0 gives S = 1, 1 gives 2, 2 gives 4, 3 gives 8
+   * - [58]
+     - request center
+   * - [59]
+     - request centroid
+   * - [60]
+     - request all samples
+   * - [63:61]
+     - reserved
+   * - [79:64]
+     - quad tag
+   * - [95:80]
+     - reserved
+
+Pixel p (0 to 3) lies at (p & 1, p >> 1) in the quad, so its pixel x is
+2 qx + (p & 1) and its pixel y is 2 qy + (p >> 1). Coverage bits of samples
+s >= S are ignored for the centroid and returned as received in the header.
+
+Setup beats
+-----------
+
+Setup sends four beats for each primitive, beat 0 first. The top counts the
+beats itself (0, 1, 2, 3, 0 and so on) and restarts the count at beat 0 after
+each core reset. Coefficient w = 3p + q is coefficient q (0 a, 1 b, 2 c) of
+plane p (0 i/w, 1 j/w, 2 1/w, 3 linear i, 4 linear j), each an FP32 value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 22 22 22
+
+   * - beat
+     - [31:0]
+     - [63:32]
+     - [95:64]
+     - [127:96]
+   * - 0
+     - [7:0] slot, [31:8] reserved and stored as received
+     - w0, i/w a
+     - w1, i/w b
+     - w2, i/w c
+   * - 1
+     - w3, j/w a
+     - w4, j/w b
+     - w5, j/w c
+     - w6, 1/w a
+   * - 2
+     - w7, 1/w b
+     - w8, 1/w c
+     - w9, linear i a
+     - w10, linear i b
+   * - 3
+     - w11, linear i c
+     - w12, linear j a
+     - w13, linear j b
+     - w14, linear j c
+
+SRAM pair k (SRAMs 2k and 2k+1) stores beat k at the address given by the slot.
+SRAM 2k holds bits [63:0] and SRAM 2k+1 holds bits [127:64], as received.
+
+Result records
+--------------
+
+Each quad returns its header record first and then one point record for each
+requested point. ``res_last`` is 1 on the quad's last record, which is the
+header for a quad that requests no point.
+
+.. list-table:: Header record
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - [31:0]
+     - coverage as received
+   * - [47:32]
+     - quad tag
+   * - [52:48]
+     - quad x
+   * - [55:53]
+     - 0
+   * - [60:56]
+     - quad y
+   * - [63:61]
+     - 0
+   * - [65:64]
+     - samples per pixel code
+   * - [66]
+     - request center
+   * - [67]
+     - request centroid
+   * - [68]
+     - request all samples
+   * - [95:69]
+     - 0
+   * - [127:96]
+     - centroid offsets of pixel p: dx in [96+8p+3:96+8p], dy in
+       [96+8p+7:96+8p+4], signed, in 1/16 pixel
+
+The offsets are those of the centroid that the tile selects for each pixel,
+whether or not the quad requests the centroid (proposed rule).
+
+.. list-table:: Point record
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field (FP32)
+   * - [31:0]
+     - perspective i
+   * - [63:32]
+     - perspective j
+   * - [95:64]
+     - linear i
+   * - [127:96]
+     - linear j
+
+Points come in pixel order 0 to 3. Within a pixel they come as the center (if
+requested), the centroid (if requested), then samples 0 to S-1 (if all samples
+are requested). Every pixel is evaluated whether it is covered or not, so a quad
+has 4 (c + d + a S) point records, where c, d and a are the request bits.
+
+Points and centroid
+-------------------
+
+Each tile holds a sample-position table of 32 entries (p, s), one for each pixel
+p and sample s, each a signed offset (dx, dy) from -8 to 7 in 1/16 pixel. Sample
+s of pixel p is at entry (p, s). A point of pixel p with offset (dx, dy) lies at
+
+    X = 16 (2 qx + (p & 1)) + 8 + dx,  Y = 16 (2 qy + (p >> 1)) + 8 + dy
+
+in 1/16 pixel, so X and Y are integers from 0 to 1023, and the planes are
+evaluated at x = X/16, y = Y/16. The center has the offset (0, 0).
+
+The centroid of pixel p is chosen from the covered set C, the samples s < S
+whose coverage bit 8p+s is 1. If C is empty or holds all S samples, the centroid
+is the center. Otherwise it is the sample in C whose entry (p, s) has the
+smallest dx² + dy², with ties going to the lower s.
+
+Packets
+-------
+
+The top sends each quad to its tile as a packet of four beats on consecutive
+cycles, along the row bus from the row's first tile eastwards. Each beat carries
+``valid``, ``dest`` and ``data``, and ``sop`` is 1 on beat 0 only. The top sets
+``dest`` to the tile's index within its row on every beat. A tile decides on
+beat 0: if its ``pkt_in_dest`` is 0 it takes all four beats and drives
+``pkt_out_valid`` low for them, and otherwise it passes them east with ``dest``
+reduced by one. Each tile adds exactly one register to the path, and there is no
+back-pressure, because a packet is only sent to a tile that has a credit for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits of beat k
+     - field
+   * - [31:0]
+     - ``quad_data[32k+31:32k]`` for k = 0 to 2, with its reserved bits 0, and
+       0 for k = 3
+   * - [95:32]
+     - SRAM 2k at the slot, that is setup beat k bits [63:0]
+   * - [159:96]
+     - SRAM 2k+1 at the slot, that is setup beat k bits [127:64]
+
+Credits
+-------
+
+Each tile has a two-entry packet buffer and one credit for each entry. A tile
+returns an entry's credit in the cycle in which the last evaluation of its quad
+issues, or with the header for a quad that requests no point. The credit chain
+runs west with one register per tile.
+
+    ``credit_out[7:0]`` = {``credit_in[6:0]``, own credit}, registered
+
+A credit is a pulse of one cycle. At the top, bit j of a row's credit vector
+(the ``credit_out`` of the row's first tile) belongs to tile j of that row and
+arrives j + 1 cycles after that tile raised it. The last tile's ``credit_in`` is
+tied to 0. The top's credit
+counter for each tile (0 to 2) is 0 after a core reset, and each tile raises its
+two credits in the first two cycles after its own reset ends.
+
+Ring frames
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [15:0]
+     - data
+   * - [22:16]
+     - register address
+   * - [27:23]
+     - node count: the node that is to take the frame sees 0, and 31 addresses
+       all tiles
+   * - [29:28]
+     - status: 0 request, 1 done, 2 busy, 3 error
+   * - [31:30]
+     - operation: 0 write, 1 read, 2 and 3 reserved
+
+You send frames with status request. A frame goes through these nodes in order,
+one register each, starting with the top's node (count 0), then south tiles 0 to
+7 on ``ring_fwd`` (counts 1 to 8), back west through the south row's
+``ring_ret`` stages, north tiles 8 to 15 on ``ring_fwd`` (counts 9 to 16), back
+west through the north row's ``ring_ret`` stages and out of the top. The top
+joins the last tile's ``ring_fwd_out`` to its ``ring_ret_in`` at each row's east
+end, and registers ``ring_in`` and ``ring_out``. Outside ring resets, each frame
+leaves 35 ``ring_clk`` cycles after it enters, in order.
+
+A node passes on, unchanged, any frame whose status is not request, with one
+exception for count 31 below. A request with count 1 to 30 passes with its count
+reduced by one, so a request with count 17 to 30 leaves with status request and
+its count reduced by 17. A request with count 0 is taken by the node, which sets
+its status and, for a read that it answers, its data. The node changes no other
+field.
+
+A frame with count 31 is passed unchanged by the top's node and acted on by each
+tile as follows (proposed rule).
+
+* A write to a table register is acted on by each tile unless its status is
+  error. A tile that can start the write (as for count 0) starts it and sets the
+  status to done, unless the status is busy, which it keeps. A tile that cannot
+  start the write sets busy. The frame leaves done if all tiles applied it, and
+  busy if one or more could not.
+* A read, a reserved operation or an address outside the table is marked error
+  by tile 0, and later tiles pass it unchanged.
+
+Registers
+---------
+
+The top's node answers at once in the ring domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - address
+     - access
+     - value
+   * - 0x00
+     - read
+     - [15:8] is the number of tiles (16) and [7:0] the number of point lanes
+       per tile, ``LANES`` (0x1002 with two lanes)
+
+A tile's node holds the sample-position table, which lives in the core domain.
+Address a (0x00 to 0x0F) holds two entries of pixel p = a[3:2].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - data bits
+     - field
+   * - [3:0]
+     - dx of sample 2 a[1:0], signed
+   * - [7:4]
+     - dy of sample 2 a[1:0], signed
+   * - [11:8]
+     - dx of sample 2 a[1:0] + 1, signed
+   * - [15:12]
+     - dy of sample 2 a[1:0] + 1, signed
+
+The table is undefined after power-up until it is written. It keeps its values
+through a core reset and through a ring reset.
+
+A request with count 0 gets the following status. The checks apply in the order
+of the table, and the first that matches decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - node
+     - request
+     - status and effect
+   * - top
+     - read of 0x00
+     - done, data as above
+   * - top
+     - any other request
+     - error
+   * - tile
+     - reserved operation, or address 0x10 to 0x7F
+     - error
+   * - tile
+     - read of an address whose fetched data the node holds
+     - done, data = the fetched value, which the node then forgets
+   * - tile
+     - read, crossing free and core side out of reset
+     - busy, the node starts a fetch of that address
+   * - tile
+     - write, crossing free and core side out of reset
+     - done, the node starts the write and forgets any fetched data
+   * - tile
+     - any other read or write
+     - busy, nothing changes
+
+Reads are posted, because a frame passes a node in one ring cycle and the table
+sits across a clock crossing. You read an address twice. The first read starts
+the fetch and returns busy, and a later read returns the value. A node holds one
+fetched value at a time. It keeps that value while a fetch of another address
+runs, and the new value replaces it when that fetch completes (proposed rule). A
+write that the node accepts, to any address and with count 0 or 31, discards the
+fetched value, so a read that follows it fetches afresh.
+
+The crossing is free when the node's ring side has no transfer open and has seen
+the core side idle. It carries one transfer at a time with a four-phase request
+and acknowledge through two-flop synchronizers, and the address, data and read
+value stay in registers that hold still while the handshake needs them. The core
+side applies a write when no quad is current in the tile, and it acknowledges a
+write only after applying it, so a fetch that follows a write returns the
+written value (proposed rule). A pending write holds the next quad from becoming
+current, so writes are never starved. The core side acts on a request only while
+it sees the request high, and drops a request that falls before it has acted
+(proposed rule, for a ring reset in mid-transfer).
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - path, without contention
+     - figure
+   * - quad accepted in cycle 0 to its packet's beat 3 in the hop register of
+       the last tile of its row
+     - at the end of cycle 15 at the latest
+   * - quad accepted to its header on the result port
+     - to be measured (latency run)
+   * - frame on ``ring_in`` to ``ring_out``
+     - 35 ``ring_clk`` cycles
+   * - quad port
+     - one quad a cycle into the input register
+   * - setup port
+     - one beat a cycle while no SRAM read holds it back
+   * - each result port
+     - one record a cycle while ``res_ready`` is high
+   * - sustained quads, 4 samples per pixel, all three requests
+     - one quad every 4.0 cycles or better, planned 3.75
+
+Within one tile, quads return in the order in which they were launched to it.
+Records of different tiles come out on different ports, and their order against
+each other is free.
+
+The top launches quads in acceptance order. For the oldest quad it picks a row
+whose launcher is free and, in those rows, the tile with the most credits, with
+ties going to the lower tile number.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - quad naming slot s accepted before or in the same cycle as beat 0 of a
+       setup write to s
+     - The quad reads the old primitive. The write's beat 0 is not written
+       until every such quad has done its SRAM reads, and ``coef_ready`` is low
+       from the cycle after beat 0 is accepted until then.
+   * - quad naming slot s accepted after beat 0 of a setup write to s (beat 0
+       waiting, or beats 1 to 3 under way)
+     - The quad waits until beat 3 is written and reads the new primitive.
+   * - rule that follows from the two rows above
+     - A quad sees the primitive whose beat 0 was accepted last in a cycle
+       before the quad's.
+   * - SRAM read and setup write of one pair in one cycle
+     - The read goes first, and setup waits with ``coef_ready`` low.
+   * - slot whose write was cut by a core reset
+     - The slot is invalid until all four beats of a new write to it are
+       written. A quad that names it returns its header and the usual number of
+       records, with undefined point values. The same holds for a slot never
+       written since power-up.
+   * - quad that requests no point
+     - It is launched like any other quad (packet, credit, SRAM reads and the
+       slot rules above) and returns its header alone with ``res_last`` = 1.
+       Its credit returns with the header.
+   * - table write with quads in flight
+     - The write takes effect in the tile between two quads, and each quad is
+       evaluated with one table (centroid choice, header offsets and sample
+       positions). A quad that becomes current after the write is applied uses
+       the new table, and one current before uses the old. A quad accepted after
+       a read of the written register has returned done from that tile uses the
+       new table there. Otherwise the order is free.
+   * - ring request to a node whose crossing is busy or whose core side is in
+       reset
+     - Busy, nothing changes (except a read that finds its fetched data, which
+       is answered). You repeat the frame.
+   * - broadcast write while one tile cannot take it
+     - That tile marks busy and the other tiles apply the write. The frame
+       leaves busy, and repeating it does no harm because writes are
+       idempotent.
+   * - broadcast read
+     - Error at tile 0, and no tile starts a fetch.
+   * - read, write, read of one register
+     - The accepted write discards the fetched value, so the second read starts
+       a new fetch and a later read returns the written value.
+   * - frame that enters or is in the ring during a ring reset
+     - Dropped, with ``ring_out_valid`` low for it (section Resets).
+   * - result port held not ready
+     - The tile issues a point only when its result queue has room, so nothing
+       is lost. It stops returning credits, the top sends quads to other tiles,
+       and ``quad_ready`` falls once all tiles are full and the top's queue has
+       filled.
+   * - core reset in the middle of a packet on a row bus
+     - The quad is lost. All tiles enter reset in the same cycle, three cycles
+       after the top, so a packet cut at the top never becomes current in a
+       tile, and no packet is launched after the reset until the tiles' credits
+       return (proposed rule).
+   * - core reset while a quad's records are being returned
+     - Records that leave a tile before the tile enters reset are valid records
+       of their quad. A cut quad has no record with ``res_last``. No record of a
+       quad accepted before the reset appears after it (proposed rule).
+
+Resets
+------
+
+Each reset pin is synchronized in two flops at each level, so a reset takes
+effect and ends on clock edges. The top registers its synchronized core reset
+once more and drives the tiles' ``rst_n`` from that register, and does the
+same for ``ring_rst_n``. Both clocks must run during either reset. Each reset
+must stay low for at least its minimum length, given with its reason in the
+plan (section Resets).
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - core reset (``rst_n``)
+     - ring reset (``ring_rst_n``)
+   * - cleared
+     - all valid bits, queues, credit counters, schedulers, sequencers and
+       result queues in the top and the tiles, and the setup beat count
+     - all ring registers and nodes in the top and the tiles, each node's
+       fetched data and the ring side of each crossing
+   * - kept
+     - SRAM contents (but see cut slots above), sample tables and the core
+       side's acknowledge in each crossing. The ring runs on.
+     - SRAM contents, sample tables and all core state. Quads keep flowing.
+   * - lost
+     - quads whose last record has not left, and a setup write under way
+     - frames in the ring
+   * - ports
+     - ``quad_ready`` and ``coef_ready`` are low in every cycle in which the
+       top's core logic is in reset, and each tile's ``res_valid`` is low in
+       every cycle in which that tile is in reset.
+     - Frames that enter while the top's ring logic is in reset are dropped,
+       and ``ring_out_valid`` is low in those cycles.
+   * - other domain
+     - Table requests get busy while the node sees the core side in reset. A
+       transfer that the core side served before the reset is not repeated, and
+       a request still high when the core side leaves reset is served then, so a
+       write marked done always takes effect.
+     - A table write that its tile had not applied when the reset began may or
+       may not take effect, even if its frame was marked done. Each entry then
+       holds its old or its new value. A write that a read has confirmed stays.
+
+The counts below start at the first rising edge at which the top's synchronizer
+samples the reset pin at its new level (edge 1). Because the pin is
+asynchronous, that edge is uncertain by one cycle. In ``test_mode`` the
+synchronizers are bypassed and these counts do not apply.
+
+.. list-table:: First cycles after a reset ends
+   :header-rows: 1
+   :widths: 48 52
+
+   * - event
+     - cycle
+   * - top's core logic out of reset
+     - ``clk`` cycle 2
+   * - ``quad_ready`` and ``coef_ready`` high (queues empty), first setup beat
+       is beat 0
+     - cycle 2
+   * - tiles' core logic out of reset (top register 1, tile synchronizer 2)
+     - cycle 5
+   * - tile j of a row raises its credits, which reach the top
+     - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
+   * - first packet launched, first record on a result port
+     - to be measured (reset_core run)
+   * - top's ring logic out of reset, first frame taken by ``ring_in``
+     - ``ring_clk`` cycle 2
+   * - tiles' ring logic out of reset
+     - ``ring_clk`` cycle 5
+   * - first frame that goes round the whole ring
+     - presented in ``ring_clk`` cycle 3. A frame presented in cycle 2 passes
+       the top's node and is dropped at tile 0, which is still in reset.
+   * - table requests no longer busy for the core reset
+     - within 3 ``ring_clk`` cycles and one ``clk`` cycle after the tile's core
+       logic leaves reset
+
+A reset takes effect with the same counts, edge 1 then being the first edge
+that samples the pin low. The top's logic is in reset from cycle 2 and the tiles
+from cycle 5.

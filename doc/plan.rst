@@ -1,0 +1,485 @@
+Vitoria-BARY plan
+=================
+
+Vitoria-BARY evaluates the barycentric planes of a GPU pixel front end at the
+center, the centroid and every sample of each 2x2-pixel quad. Triangle setup
+stores five planes for each primitive in eight coefficient SRAMs in the top. The
+rasterizer sends quads, and the top reads each quad's coefficients and sends
+them with the quad to one of 16 identical tiles over a registered row bus. Each
+tile chooses the centroids, evaluates the planes at each requested point,
+applies the perspective divide and returns result records on its own port. The
+block runs at 1.44 GHz in ASAP7. You find the port, record and register formats,
+and the outcome wherever two requests meet, in Ports and registers.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - item
+     - name
+     - value
+   * - tile, hardened once and placed 16 times
+     - ``bary_tile``
+     - 17,000 cells estimated
+   * - top, with the control logic, 8 SRAMs and 16 tiles
+     - ``bary_top``
+     - 20,000 cells of its own estimated
+   * - core clock
+     - ``clk``
+     - 694 ps (1.44 GHz) in ``func``, 5 ns in ``shift``
+   * - ring clock, asynchronous to ``clk``
+     - ``ring_clk``
+     - 10 ns in ``func``, 5 ns in ``shift``
+   * - core and ring resets, active low
+     - ``rst_n``, ``ring_rst_n``
+     - synchronized at each level (section Resets)
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` = 1 and ``test_mode`` = 1
+   * - point lanes per tile
+     - ``LANES`` in ``bary_pkg``
+     - 2, accepted range 1 to 2
+
+The tiles are instantiated in the top as ``gen_tile[t].u_tile``. The core clock
+follows from the cluster's raster rate of 5.76 Gsamples/s, which at 4 samples
+per pixel is 0.36 G quads/s, or one quad every 4 cycles at 1.44 GHz. Setup is
+timed at SS (0.63 V, 100 C) with OCV, and hold at SS and FF, with 21 ps of setup
+and 8 ps of hold uncertainty on both clocks. The sign-off configurations and
+their locked limits stand in ``signoff/``, and SDC clock names equal the port
+names.
+
+Data flow
+---------
+
+A quad enters the top's input register and waits in the quad queue. The
+scheduler takes the oldest quad, picks a row and a tile that has a credit, reads
+the quad's slot from the four SRAM pairs one pair a cycle and loads each pair's
+128 bits with 32 bits of the quad into the row's launch register. The four beats
+travel east along the row, one tile per cycle, until the tile whose count
+reaches 0 takes them into its packet buffer. Setup beats enter their own input
+register and are written to the SRAM pair of their beat number, in an order
+against the quads that the top enforces (Ports and registers, section Where
+requests meet).
+
+In the tile, the current quad's coverage is registered and the centroids of its
+four pixels are chosen in the next cycle. A sequencer hands points to the lanes,
+each lane evaluates the five planes of its point and divides, and a result queue
+returns the header and the point records. Credits travel back west along the
+row, one register per tile. The register ring runs through the top and all 16
+tiles on ``ring_clk`` and reaches each tile's sample-position table through a
+clock crossing.
+
+Top pipeline
+------------
+
+1. Input registers take quads and setup beats. Each ready output falls while
+   the queue behind it is full, and in reset.
+2. The scheduler picks a row and a tile for the oldest quad by the rule in Ports
+   and registers (section Latency and throughput). It decides in the same cycle
+   in which it reads SRAM pair 0.
+3. SRAM pair k is read one cycle before beat k leaves, straight into the row's
+   launch register. Each launch reads the pairs in consecutive cycles, so the
+   two rows are staggered by at least a cycle, and a row launches at most one
+   packet every 4 cycles. A read and a setup write of one pair never share a
+   cycle. The read goes first, and setup waits with ``coef_ready`` low.
+4. Beat k enters the row's first tile one cycle after it leaves the launch
+   register and moves one tile a cycle.
+5. Credits return east to west, one register per tile. The top keeps a counter
+   (0 to 2) for each tile.
+
+The order between quads and setup writes on one slot is set by the acceptance
+of the write's beat 0 (Ports and registers, section Where requests meet). Beat 0
+is taken into the input register before its slot is compared with the queued
+quads, because a path from ``coef_data`` to ``coef_ready`` would have
+694 - 2 × 347 = 0 ps, so ``coef_ready`` falls one cycle after a beat 0 that has
+to wait. Quads can wait for credits without bound, since a result port held not
+ready stops its tile, so the order is kept by these rules and not by a cycle
+count.
+
+The requirement is that beat 3 of a quad's packet reaches the last tile of its
+row within 16 cycles of acceptance, without contention, which is the end of
+cycle 15 when acceptance is cycle 0. The planned pipeline meets it with one
+cycle to spare.
+
+.. list-table:: Latency count
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - register loaded at the end of the cycle
+   * - 0
+     - quad input register (the quad is accepted)
+   * - 1
+     - head of the quad queue
+   * - 2
+     - SRAM pair 0 output register, addressed by the scheduler's decision in
+       this cycle
+   * - 3
+     - row launch register, beat 0 (pair 1 is read)
+   * - 4
+     - hop register of the row's first tile, beat 0
+   * - 5 to 11
+     - hop registers of the next seven tiles, beat 0
+   * - 12 to 14
+     - hop register of the row's last tile, beats 1 to 3
+
+The spare cycle is the only room on this path. The SRAM read path, from the
+output register through the fan-out to both rows' launch registers, is about
+360 ps of the 694 ps period (estimate on the SRAM's abstract timing model).
+
+Tile pipeline
+-------------
+
+1. The hop register takes every beat and drives the east pins. A beat for this
+   tile goes into the two-entry packet buffer instead. An entry's credit returns
+   in the cycle in which the last evaluation of its quad issues, or with the
+   header for a quad that requests no point.
+2. When a quad becomes current, its coverage is registered. The centroid offsets
+   of its four pixels are registered in the next cycle, chosen from the
+   registered coverage and the sample-position table in the single cycle that
+   the requirements allow.
+3. The point sequencer hands each lane one point at a time, so lane l takes
+   points l, l + ``LANES`` and so on. It issues a point only when the result
+   queue has room for its record, so no arithmetic pipeline ever stalls.
+4. Each lane is a ``bary_point_unit``. A point issues as five consecutive cycles
+   (``issue_index`` 0 to 4) that carry the coefficients of the planes 1/w, i/w,
+   j/w, linear i and linear j with the same X and Y, and the next point may
+   issue in the following cycle. The plane evaluation takes about five pipeline
+   stages, and the divide unit forms the reciprocal of 1/w and multiplies it
+   into i/w and j/w. The record appears exactly ``POINT_LATENCY`` cycles after
+   the cycle of index 4 (a package constant).
+5. The result queue sends the header and then the point records on ``res_*``.
+
+A write to the sample-position table takes effect between two quads, so each
+quad is evaluated with one table.
+
+Throughput
+----------
+
+With 4 samples per pixel and center, centroid and all samples requested, a quad
+has 4 (1 + 1 + 4) = 24 points and 120 plane evaluations. Two lanes take 60
+cycles, so 16 tiles take one quad every 60 / 16 = 3.75 cycles against the
+target of 4. A tile therefore has 64 cycles for each such quad, and its overhead
+per quad must stay under 4 cycles. With one lane the figure is 7.5 cycles, so
+``LANES`` = 2 is the only setting that meets the target.
+
+The two-entry buffer keeps a tile busy. When the last evaluation of quad A
+issues, its credit reaches the top within 8 cycles from the farthest tile, and
+the next packet's beat 3 reaches that tile about 13 cycles after the scheduler
+picks it, so a new quad is in the buffer about 22 cycles later, while the other
+entry's quad takes 60. The launchers allow one quad every 2 cycles (two rows, 4
+beats a packet), and each SRAM pair is then read at most half of the cycles, so
+setup beats find free cycles.
+
+The workload run of the testbench prints ``FIGURE cycles_per_quad N``, measured
+in steady state as the cycles between two quad acceptances far apart divided by
+the quads between them, and the top's limits bound it.
+
+Numerics
+--------
+
+All values are FP32, and an input whose exponent field is 0 reads as a zero of
+its sign.
+
+Plane evaluation computes E = a x + b y + c exactly, with x = X/16 and y = Y/16
+(X and Y integers from 0 to 1023), and rounds once to nearest even at unbounded
+exponent.
+
+* A rounded magnitude below 2^-126 gives a zero with the sign of the exact sum.
+  One at or above 2^128 gives an infinity with that sign.
+* An exact zero sum gives +0, unless all three terms a x, b y and c are zeros of
+  negative sign, which gives -0. A zero term a x has the sign of a, because
+  x >= 0, and b y likewise has the sign of b.
+* A NaN input gives NaN. An infinite a with X = 0, or an infinite b with Y = 0,
+  gives NaN. Infinite terms of both signs give NaN, and otherwise an infinite
+  term gives its infinity.
+* Every NaN result is 0x7FC00000.
+
+The perspective divide takes r = RCP(v) of the 1/w plane's value v. RCP is
+defined by the reference model's reciprocal section, which uses a 128-entry seed
+table and two Newton-Raphson steps in fixed point, states every truncation and
+gives a 24-bit result mantissa. RCP(±0) = ±inf, RCP(±inf) = ±0 and RCP(NaN) =
+NaN. Perspective i is MUL(i/w, r) and perspective j is MUL(j/w, r), where MUL is
+the FP32 product rounded to nearest even at unbounded exponent, with the same
+flush to zero, infinity and NaN rules as above and 0 × inf giving NaN. Linear i
+and linear j are the plane values themselves. Results are bit-exact to the
+reference model.
+
+Ring and crossings
+------------------
+
+The ring runs from ``ring_in`` through the top's node, east along the south row
+on ``ring_fwd``, back west on ``ring_ret``, east along the north row and back,
+and out of the top. Each node and return stage is one register, so the ring
+never stalls. A tile's node reaches its table, which is in the core domain,
+with a four-phase request and acknowledge through two-flop synchronizers. The
+address, data and read value sit in registers that hold still while the
+handshake needs them, and the ring-side registers are not cleared by reset. Each
+side starts a new transfer only after it has seen the other side idle. A frame
+spends one ring cycle at a node, less than a crossing takes, so reads are
+posted, and a node that cannot serve a frame marks it busy.
+
+Resets
+------
+
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` in a two-flop reset
+synchronizer that asserts and releases on the clock edge. The top registers its
+synchronized resets once more and drives the tiles' reset pins from those
+registers, and each tile synchronizes them again, so a tile enters and leaves
+reset exactly 3 cycles after the top's logic of the same clock. All flops have a
+synchronous reset or none, because ASAP7's scan flops have no reset pin. Both
+clocks must run during either reset. In ``test_mode`` the synchronizers are
+bypassed and each level's reset follows its pin.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - minimum low time
+     - set by
+   * - ``rst_n``
+     - 5 ``clk`` cycles (3.5 ns)
+     - the credits in flight on the rows
+   * - ``ring_rst_n``
+     - 3 ``ring_clk`` cycles (30 ns)
+     - the clock crossing in each tile
+
+Pipelines need one cycle of reset, since all valid bits have a synchronous
+reset, and the synchronizers add delay but not length.
+
+The tiles enter reset three cycles after the top, so a credit that a tile raised
+just before its reset can still reach the top in the last cycle before the
+tiles' first reset edge, cycle 5 after edge 1 (Ports and registers, section
+Resets). The top's credit counters must still be in reset in that cycle.
+Otherwise they count the stale credit as well as the two that each tile sends
+after its reset, and the top overfills a packet buffer. The top's reset, which
+starts in cycle 2, must therefore last 4 cycles, and one more covers the pin's
+phase against ``clk``. The crossing adds nothing to the core reset, because the
+core side's acknowledge has no reset. A core reset therefore neither repeats a
+transfer that the core side has served nor drops one, and a request that is
+still high when the core side leaves reset is served then.
+
+A ring reset clears the ring side's request in its first cycle. The core side
+sees the drop within 3 ``clk`` cycles and lowers its acknowledge one cycle
+later, well inside one ring cycle, and the ring side's two-flop synchronizer
+shows the settled acknowledge 2 ring cycles after the drop. The ring side waits
+one cycle after its reset ends before it trusts that synchronizer. With 2 cycles
+of reset at the tile it never reads a stale acknowledge as an idle core side,
+which would let it start a transfer that the core side then misreads, and one
+more cycle covers the pin's phase. The holding registers stay still for as long,
+which covers a core side that serves a request in the cycle in which it falls.
+
+Both resets may be applied together, each for its own minimum, in any order.
+
+Test
+----
+
+All flops are on scan chains, and no chain ends on a synchronizer's first stage.
+Each tile has 8 chains on ``clk`` and one on ``ring_clk`` (``scan_in[8]``). At
+the top, chain 9r+c runs from ``scan_in[9r+c]`` on the west edge through the
+top's own flops of its clock that feed row r (r = 0 south, 1 north), then
+through chain c of the row's tiles from west to east, and out of
+``scan_out[9r+c]`` on the east edge. Chains 8 and 17 are on ``ring_clk``. Clock
+gates are ASAP7 ICG cells whose SE pin is ``scan_en``, reached through the clock
+gate wrapper. Shift runs both clocks at 200 MHz. The flow's constraints leave
+``scan_en`` and ``test_mode`` free, so that hold is repaired on shift paths too
+(the chain links between tiles among them), and only the sign-off modes hold
+them by case analysis.
+
+Floorplan
+---------
+
+The block is a long rectangle. The top region sits at the west end. The south
+row of eight tiles runs east from it along the bottom, the north row runs above
+it, and a central channel separates the rows. The north row is placed mirrored
+about the x axis (MX), so its result ports face the north edge and the clock,
+reset and test pins of both rows face the central channel.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - item
+     - derivation
+     - planned
+   * - tile cells
+     - about 1,840 scan flops of storage (packet buffer, hop register, ring
+       node and table, 670 µm²) and about 15,200 other cells at about
+       0.124 µm² (1,880 µm²), plus a fifth for scan, clock tree and repair
+     - about 0.18 µm² a routed cell, 3,060 µm²
+   * - tile outline
+     - 3,060 / 0.68 = 4,500 µm², as 960 sites of 54 nm by 320 rows of
+       270 nm, with the width also a multiple of 48 nm
+     - 51.84 by 86.4 µm (4,479 µm²)
+   * - top region
+     - (20,000 × 0.18 µm² + 8 SRAMs × 702 µm²) / 0.62 = 14,870 µm², which
+       needs 80.9 µm of the die height. 82.08 µm puts tile 0 at 84.0 µm with
+       the gap below and leaves the SRAM halos room (61.1%).
+     - 82.08 µm wide, full height
+   * - gap between tiles in a row
+     - Only the hop wires cross it, and a multiple of 48 nm keeps the tile
+       origins on the M5 grid.
+     - 1.92 µm
+   * - central channel
+     - It holds the clock trunks and the reset and test fan-out. It is at
+       most 10 µm wide and 24 nm more than a multiple of 48 nm (origin rules
+       below).
+     - 9.96 µm
+   * - die height
+     - 0.48 µm edge margin, 86.4 µm tile, channel, 86.4 µm tile, 0.48 µm
+     - 183.72 µm
+   * - die width
+     - 82.08 µm top region, 1.92 µm gap, 8 tiles at a pitch of 53.76 µm less
+       one gap, and a 4.8 µm east margin for the ring turn and the scan outputs
+     - 516.96 µm
+
+The tile size was chosen per routed cell rather than per synthesized cell,
+because scan flops, the clock tree and repair add about a fifth after sizing.
+The first placed run with scan flops and clock gates confirms it.
+
+The eight SRAMs (16.72 by 42 µm, obstructing M1 to M4) stand in two columns of
+four in the top region, with pair k at the same height in both columns. They
+are mirrored so that their pins face east, with a routing channel between the
+columns, and four of them take 168 µm of the 183.72 µm height, which leaves
+about 3 µm between SRAMs for halos and straps. The top's logic and the two row
+launch registers sit between the SRAMs and the tile array, each launch register
+beside its row's first tile. The quad, setup, ring, clock and test pins (318 in
+all) are on the west edge at mid-height on M6 and cross the SRAMs above their M4
+obstruction. The scan outputs are on the east edge.
+
+Every west pin of the tile sits on the same M4 track as its east twin, so a
+tile's output meets its east neighbour's input across the gap without a jog.
+West and east pins use M4 alone (248 pins on 1,800 tracks), because no tile
+height or origin puts both M4 and M6 pins on the top's tracks in the mirrored
+row. South and north pins use M5. On the platform's tracks (M4 at 12 + 48n nm in
+y, M5 at 12 + 48n nm in x), the origins follow three rules:
+
+* Each tile's x origin is a multiple of 48 nm.
+* The south row's y origin is a multiple of 48 nm.
+* The north row's y origin plus the tile height is 24 nm modulo 48 nm, because
+  a mirrored pin at height y lands at the origin plus the height less y.
+
+Tiles route on M1 to M6 and the top on M1 to M7. One M7 track in three over the
+whole die is reserved for the chip's texture-return bus, and the top never draws
+on it (the integration notes, section Reserved tracks).
+
+Clocking
+--------
+
+``clk`` enters the west edge at the height of the central channel. A trunk runs
+east along the channel, and a tap at each tile column drives the clock pins of
+the south and north tile of that column, which both face the channel. The clock
+tree script balances the taps to the tiles' clock pins and tunes the top's own
+registers to the tiles' internal insertion delay, so that the launch and credit
+registers meet the first tile of each row as one tile meets the next.
+``ring_clk`` has its own tree of the same shape in the same channel.
+
+Flat skew across the hierarchy stays within 120 ps. Clock arrival at
+neighbouring tiles' clock pins, and at the top's launch and credit registers
+against the first tile of their row, differs by under 20 ps. A hop is the hop
+register's output, the east pin, the 1.92 µm wire and the next tile's input. At
+FF it is estimated to have about 25 ps of hold margin over the capture
+register's hold time and the 8 ps hold uncertainty, and a later clock at the
+capturing tile takes from that margin one for one. With skew under 20 ps, 5 ps
+of margin remains, so the hops need no hold buffers on the 248 west pins of each
+tile. The tile's constraints time its hop inputs for hold against a neighbour 20
+ps early, so any shortfall is repaired inside the tile.
+
+Timing budgets
+--------------
+
+A hop (packet, credit, ring and the scan links between tiles) gets half of the
+period on each side of the boundary. The tile's constraints give each hop input
+and output 347 ps of external delay, so a path from a register to a hop pin, or
+from a hop pin to a register, gets 694 - 347 - 21 = 326 ps inside the tile. A
+whole hop then uses at most 652 ps, and the remaining 694 - 21 - 652 = 21 ps
+covers the 20 ps neighbour skew and the short wire. The ring hops get 5 ns on
+each side, and the scan links 2.5 ns in ``shift``. The top's launch and credit
+registers face the first tile of their row under the same budgets.
+
+The tile's result pins connect straight to the top's result ports, so the
+tile's result budget is the top's port budget less the wire from the tile edge
+to the die edge. The port budgets of the top are in the integration notes
+(section Timing at the ports). Centroid selection, from the registered coverage
+to the registered offsets, takes one cycle.
+
+Power grid
+----------
+
+Power comes from M8 and M9 straps over the whole die, fed from a bump array
+assumed at 50 µm per rail, each bump modelled as feed points across its 16 µm
+pad on M9. M8 straps run straight over the tiles' M6 straps, and single-track M7
+segments on free tracks join each such pair at regular points, because the
+reserved tracks leave M7 no room for wide straps. M5 straps reach the SRAMs' M4
+pins. Each SRAM is counted at 2 mW, so the SRAM columns are the densest load, at
+2 mW / 702 µm² = 2.85 W/mm².
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+their drops add. A tile takes 0.6% (4.2 mV at 0.7 V) from its M6 straps to its
+cells, because that path is short and the tile's load is spread evenly. The top
+takes 1.9% (13.3 mV) from the bumps through M9, M8 and M7 to the tile pins and
+its own cells, including the SRAM columns. IR figures rest on the SRAM's
+abstract power model and are estimates.
+
+Figures from runs
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - figure
+     - limit
+     - measured
+   * - tile cells after synthesis
+     - estimate 17,000
+     - to be measured
+   * - top cells of its own after synthesis
+     - estimate 20,000
+     - to be measured
+   * - tile utilization
+     - 68%
+     - to be measured
+   * - top region utilization
+     - 62%
+     - to be measured
+   * - channel widths
+     - 10 µm
+     - to be measured
+   * - setup slack at SS, hold slack at SS and FF, flat, both modes
+     - 0 ps
+     - to be measured
+   * - flat clock skew
+     - 120 ps
+     - to be measured
+   * - neighbour skew at the tiles' clock pins
+     - 20 ps
+     - to be measured
+   * - hop hold margin at FF before skew
+     - about 25 ps (estimate)
+     - to be measured
+   * - SRAM read path to the farther launch register
+     - about 360 ps (estimate)
+     - to be measured
+   * - static IR drop, tile and top
+     - 0.6% and 1.9%
+     - to be measured
+   * - SLVT share of cells
+     - 35%
+     - to be measured
+   * - hold buffers, share of cell area
+     - 7%
+     - to be measured
+   * - beat 3 in the last tile's hop register
+     - end of cycle 15
+     - to be measured
+   * - cycles per quad, sustained workload
+     - 4.0
+     - to be measured
+   * - scan chain lengths, ``clk`` and ``ring_clk`` chains
+     -
+     - to be measured
