@@ -58,4 +58,9 @@ package bary_pkg;
   localparam int PLANE_LINEAR_I = 3;
   localparam int PLANE_LINEAR_J = 4;
 
+  // Point unit latencies in cycles: issue to plane value, 1/w value to record, issue_index 4 to rec_valid
+  localparam int PLANE_LATENCY = 6;
+  localparam int DIVIDE_LATENCY = 13;
+  localparam int POINT_LATENCY = PLANE_LATENCY + DIVIDE_LATENCY - 4;
+
 endpackage
