@@ -1,0 +1,110 @@
+# Top flow: synthesis and layout of bary_top
+
+TOP_BUILD := build/bary_top
+TOP_FLOW := flow/bary_top
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/bary_top/base
+TOP_RTL_DIR ?= rtl
+TOP_RTL = $(wildcard $(TOP_RTL_DIR)/*.sv)
+TOP_SETTINGS := $(TOP_FLOW)/config.mk
+
+# Tile views, as the tile's flow writes them
+TOP_TILE_VIEWS ?= build/bary_tile/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/bary_tile.lef
+TOP_TILE_SLOW_LIB ?= $(wildcard $(TOP_TILE_VIEWS)/bary_tile_ss.lib)
+TOP_TILE_FAST_LIB ?= $(wildcard $(TOP_TILE_VIEWS)/bary_tile_ff.lib)
+
+# Top synthesis, with the tile and the SRAMs as black boxes
+TOP_SYNTH = $(SYNTH_EXE) tools/synth_top.tcl $(TOP_BUILD) $(TOP_RTL_DIR) $(TOP_TILE_SLOW_LIB)
+
+# Top layout: OpenROAD-flow-scripts on the place-and-route tool, one make target a step
+TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+    WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
+    TOP_BUILD=$(abspath $(TOP_BUILD)) \
+    TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+    TOP_TILE_SLOW_LIB=$(if $(TOP_TILE_SLOW_LIB),$(abspath $(TOP_TILE_SLOW_LIB))) \
+    TOP_TILE_FAST_LIB=$(if $(TOP_TILE_FAST_LIB),$(abspath $(TOP_TILE_FAST_LIB))) \
+    OPENROAD_EXE=$(LAYOUT_EXE) \
+    NUM_CORES=$(TOOL_THREADS)
+TOP_LAYOUT_SCRIPT = $(TOP_LAYOUT) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) run
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top check-top clean-top
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/2_floorplan.odb
+place-top: $(TOP_BUILD)/3_place.def
+cts-top: $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/5_route.odb
+TOP_CHECKED ?= $(TOP_BUILD)/3_place.def
+check-top: $(TOP_CHECKED)
+	python3 $(TOP_FLOW)/check_floorplan.py --def $< --geometry $(TOP_BUILD)/floorplan/geometry.tcl \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_LEF) \
+	    --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"
+
+# Synthesis
+$(TOP_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(TOP_RTL) tools/synth_top.tcl constraints/bary_top.sdc $(TOP_TILE_SLOW_LIB),$(SYNTH_VERSION))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	@echo "synth-top: synthesizing bary_top"
+	$(TOP_SYNTH) > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/reports/synth_results.rpt
+
+# Outline, macros, pins, scan flops and power grid
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
+	$(call stamp,$< constraints/bary_top.sdc $(TOP_SETTINGS) $(TOP_FLOW)/floorplan.mk $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/floorplan.tcl \
+	    $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_joins.tcl $(TOP_TILE_LEF) flow/bary_tile/scan_insert.tcl,$(LAYOUT_VERSION))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	@echo "floorplan-top: outline, macros, pins, scan flops and power grid"
+	@mkdir -p $(TOP_BUILD)/floorplan
+	python3 $(TOP_FLOW)/floorplan.py --netlist $(TOP_BUILD)/synth.v --tile-lef $(TOP_TILE_LEF) \
+	    --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	    --cell-lefs "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	    --tile-m5-straps $(shell sed -n 's/^export TILE_M5_STRAPS = //p' flow/bary_tile/floorplan.mk) \
+	    --tcl $(TOP_BUILD)/floorplan/geometry.tcl --make $(TOP_BUILD)/floorplan/geometry.mk
+	$(TOP_LAYOUT) do-yosys do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/2_floorplan.sdc
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# Placement at the core period, and its DEF for the floorplan check and early sign-off
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/2_floorplan.sdc $(TOP_SETTINGS) $(TOP_FLOW)/place.mk $(TOP_FLOW)/write_def.tcl,$(LAYOUT_VERSION))
+
+$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/place.inputs
+	@echo "place-top: placement at the core period"
+	cp $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.sdc $(TOP_RESULTS)/
+	$(TOP_LAYOUT) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call TOP_LAYOUT_SCRIPT,$(abspath $(TOP_FLOW)/write_def.tcl),3_7_write_def) \
+	    TOP_DEF_IN=3_place.odb TOP_DEF_OUT=$(abspath $@)
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/3_place.odb
+
+# Clock trees, balance and repair
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.def FORCE
+	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc constraints/bary_top.sdc $(TOP_SETTINGS) \
+	    $(TOP_FLOW)/cts.mk $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_balance.tcl,$(LAYOUT_VERSION))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
+	@echo "cts-top: clock trees, balance and timing repair"
+	cp $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc $(TOP_RESULTS)/
+	$(TOP_LAYOUT) do-cts
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/4_cts.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# Global and detailed routing
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_BUILD)/4_cts.sdc $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
+	@echo "route-top: global and detailed routing"
+	cp $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.sdc $(TOP_RESULTS)/
+	$(TOP_LAYOUT) do-route
+	$(call TOP_LAYOUT_SCRIPT,$(abspath $(TOP_FLOW)/write_def.tcl),5_4_write_def) \
+	    TOP_DEF_IN=5_route.odb TOP_DEF_OUT=$(abspath $(TOP_BUILD)/5_route.def)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+clean-top:
+	rm -rf $(TOP_BUILD)
