@@ -1,0 +1,122 @@
+# Vitoria-BARY build
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+-include tools/top.mk
+-include tools/checks.mk
+include tools/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE
+all: final-tile
+
+# Stage inputs by content
+# A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they change, so a stage
+# runs again only after a change of its own inputs, whatever their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Tile
+TILE_BUILD := build/bary_tile
+TILE_FLOW := flow/bary_tile
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/bary_tile/base
+TILE_RTL_DIR ?= rtl
+TILE_RTL = $(filter-out $(TILE_RTL_DIR)/bary_top%.sv,$(wildcard $(TILE_RTL_DIR)/*.sv))
+TILE_SETTINGS := $(TILE_FLOW)/config.mk
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile
+synth-tile: $(TILE_BUILD)/synth.v
+floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
+place-tile: $(TILE_BUILD)/3_place.odb
+cts-tile: $(TILE_BUILD)/4_cts.odb
+route-tile: $(TILE_BUILD)/5_route.odb
+final-tile: $(TILE_BUILD)/6_final.odb
+views-tile: $(TILE_BUILD)/views/bary_tile.lef
+
+# Synthesis
+$(TILE_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(TILE_RTL) tools/synth.tcl constraints/bary_tile.sdc,$(SYNTH_VERSION))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
+	@echo "synth-tile: synthesizing bary_tile"
+	$(TILE_SYNTH) > $(TILE_BUILD)/synth.log 2>&1 || { tail -20 $(TILE_BUILD)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(TILE_BUILD)/reports/synth_results.rpt
+
+# Floorplan, scan flops and power grid
+$(TILE_BUILD)/floorplan.inputs: $(TILE_BUILD)/synth.v FORCE
+	$(call stamp,$< constraints/bary_tile.sdc $(TILE_SETTINGS) $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/pins.py \
+	    $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/floorplan_setup.tcl $(TILE_FLOW)/scan_insert.tcl,$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/floorplan.inputs
+	@echo "floorplan-tile: floorplan, pins, scan flops and power grid"
+	$(TILE_LAYOUT) do-yosys do-1_synth do-floorplan
+	cp $(TILE_RESULTS)/2_floorplan.sdc $(TILE_BUILD)/2_floorplan.sdc
+	cp $(TILE_RESULTS)/2_floorplan.odb $@
+
+# Placement, scan stitching and setup repair
+$(TILE_BUILD)/place.inputs: $(TILE_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TILE_BUILD)/2_floorplan.sdc $(TILE_SETTINGS) $(TILE_FLOW)/place.mk \
+	    $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/scan_enable.tcl $(TILE_FLOW)/place_repair.tcl \
+	    $(TILE_FLOW)/write_def.tcl,$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/place.inputs
+	@echo "place-tile: placement at the core period"
+	cp $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.sdc $(TILE_RESULTS)/
+	$(TILE_LAYOUT) do-place
+	$(call TILE_LAYOUT_SCRIPT,$(abspath $(TILE_FLOW)/write_def.tcl),3_6_write_def) \
+	    TILE_DEF_IN=3_place.odb TILE_DEF_OUT=$(abspath $(TILE_BUILD)/3_place.def)
+	cp $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/3_place.sdc
+	cp $(TILE_RESULTS)/3_place.odb $@
+
+# Clock tree and repair
+$(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/3_place.odb FORCE
+	$(call stamp,$< $(TILE_BUILD)/3_place.sdc constraints/bary_tile.sdc $(TILE_SETTINGS) $(TILE_FLOW)/cts.mk \
+	    $(TILE_FLOW)/cts.tcl,$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/cts.inputs
+	@echo "cts-tile: clock tree and timing repair"
+	cp $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.sdc $(TILE_RESULTS)/
+	$(TILE_LAYOUT) do-cts
+	cp $(TILE_RESULTS)/4_cts.sdc $(TILE_BUILD)/4_cts.sdc
+	cp $(TILE_RESULTS)/4_cts.odb $@
+
+# Routing
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(TILE_BUILD)/4_cts.sdc $(TILE_SETTINGS),$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/route.inputs
+	@echo "route-tile: global and detailed routing"
+	cp $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/4_cts.sdc $(TILE_RESULTS)/
+	$(TILE_LAYOUT) do-route
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_BUILD)/5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $@
+
+# Final database, GDS and reports
+$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(TILE_BUILD)/5_route.sdc $(TILE_SETTINGS),$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/final.inputs
+	@echo "final-tile: final database and GDS"
+	cp $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.sdc $(TILE_RESULTS)/
+	$(TILE_LAYOUT) do-finish do-gds
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.v \
+	    $(TILE_RESULTS)/6_final.spef $(TILE_BUILD)/
+	cp $(TILE_RESULTS)/6_final.odb $@
+
+# Abstract views for the top: LEF, and Liberty at SS, FF and TT, each corner in a session of its own
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(TILE_BUILD)/6_final.spef constraints/bary_tile.sdc $(TILE_FLOW)/views.tcl,$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/views/bary_tile.lef: $(TILE_BUILD)/views.inputs
+	@echo "views-tile: LEF and timing views"
+	@mkdir -p $(@D)
+	$(foreach corner,ss ff tt,$(call TILE_LAYOUT_SCRIPT,$(abspath $(TILE_FLOW)/views.tcl),7_views_$(corner)) \
+	    TILE_VIEW_CORNER=$(corner) &&) true
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE_BUILD)

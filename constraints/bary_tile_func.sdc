@@ -1,0 +1,4 @@
+# Tile constraints, functional mode
+
+set tile_mode func
+source [file join [file dirname [info script]] bary_tile.sdc]

@@ -1,0 +1,12 @@
+# Clock tree
+
+# The tile trees are built by script along the central channel. The tree builder grows only the top's own trees,
+# under their root nets, with the skew kept well inside the port registers' window of 30 ps.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -max_skew 20
+
+# Port budgets follow the built tree, so the constraints are read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
