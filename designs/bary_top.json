@@ -1,0 +1,97 @@
+{
+  "top": "bary_top",
+  "files": [
+    "rtl/bary_pkg.sv",
+    "rtl/bary_sync.sv",
+    "rtl/bary_reset_sync.sv",
+    "rtl/bary_clock_gate.sv",
+    "rtl/bary_plane_eval.sv",
+    "rtl/bary_divide.sv",
+    "rtl/bary_point_unit.sv",
+    "rtl/bary_centroid.sv",
+    "rtl/bary_packet_hop.sv",
+    "rtl/bary_packet_buffer.sv",
+    "rtl/bary_point_walker.sv",
+    "rtl/bary_point_issue.sv",
+    "rtl/bary_result_queue.sv",
+    "rtl/bary_sample_table.sv",
+    "rtl/bary_ring_node.sv",
+    "rtl/bary_tile.sv",
+    "rtl/bary_sram.sv",
+    "rtl/bary_coef_store.sv",
+    "rtl/bary_setup_queue.sv",
+    "rtl/bary_quad_queue.sv",
+    "rtl/bary_scheduler.sv",
+    "rtl/bary_launcher.sv",
+    "rtl/bary_top_ring.sv",
+    "rtl/bary_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.694,
+      "target_ns": 0.694
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bary_top_tb",
+    "files": [
+      "tb/bary_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ordering",
+      "+test=noreq",
+      "+test=table_traffic",
+      "+test=ring",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/bary_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "bary_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bary_top/config.mk",
+    "sdc": [
+      "constraints/bary_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
