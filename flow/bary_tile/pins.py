@@ -101,8 +101,9 @@ def main():
     packet = []
     for field in ["data", "dest", "sop", "valid"]:
         packet += twins("pkt_in_" + field, "pkt_out_" + field)
-    credit = [("credit_out[0]", None)]
-    credit += [("credit_out[%d]" % (i + 1), east) for i, east in enumerate(bits(ports, "credit_in"))]
+    # The east neighbour's credit_out[j] arrives on credit_in[j], so those two share a track
+    credit = [("credit_out[%d]" % i, east) for i, east in enumerate(bits(ports, "credit_in"))]
+    credit += [("credit_out[7]", None)]
     ring = []
     for field in ["data", "valid"]:
         ring += twins("ring_fwd_in_" + field, "ring_fwd_out_" + field)
