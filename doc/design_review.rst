@@ -65,8 +65,10 @@ by the project's floorplan and pin checks and by the sign-off checks named.
        1,840 scan flops of storage and the fifth that scan, tree and repair
        add.
      - serious
-     - The tile is 51.84 by 86.4 µm, sized at 0.18 µm² a routed cell.
-     - floorplan check on the first placement with scan flops and clock gates
+     - The tile is sized on its first placements with scan flops and clock
+       gates. The first synthesis gave 27,922 cells against the estimate of
+       17,000, so the tile became 51.84 by 162.0 µm (tile runs T2 and T3).
+     - utilization check, 66.2% in tile run T4
    * - R7
      - Eight SRAMs at 2 mW give about 2.9 W/mm² over their columns. With one
        feed point per bump the drop reaches about 3.2% against the top's 1.7%
@@ -81,7 +83,7 @@ by the project's floorplan and pin checks and by the sign-off checks named.
      - minor
      - The count names every register (end of cycle 14 against the bound of
        cycle 15), and the scheduler decides in the pair 0 read cycle.
-     - ``latency``
+     - ``latency``, end of cycle 14
    * - R9
      - A ring read cannot bring core-domain data back in the one ring cycle
        a frame spends at a node, and a retry fares no better.
@@ -128,7 +130,7 @@ by the project's floorplan and pin checks and by the sign-off checks named.
      - Order is by acceptance of beat 0. Its write waits only for quads
        accepted earlier or in the same cycle, which read the old primitive, and
        later quads wait for beat 3 and read the new one.
-     - ``ordering``, including a quad in the cycle of beat 0
+     - ``ordering`` (a quad and beat 0 of its slot in the same cycle)
    * - S2
      - ``rst_n`` alone is pulsed while a table write waits at the core side.
        The ring side holds its request, the reset core side waits to see it
@@ -137,24 +139,31 @@ by the project's floorplan and pin checks and by the sign-off checks named.
      - The core side's acknowledge has no reset, so a core reset neither
        repeats nor drops a served transfer, and a request still high after the
        reset is served then.
-     - ``reset_core`` with ring traffic, ``reset_both``
+     - ``reset_core`` and ``reset_both`` (core resets in each cycle of a ring
+       write and read)
    * - S3
      - A posted read fetches 0x1234, a write of 0x5678 to the same register
        completes, and the next read returns the stale 0x1234 as done.
      - serious
      - Every write a node accepts, broadcast included, discards its fetched
        data.
-     - ``ring``
+     - ``ring`` (a write and a broadcast write that discard fetched data)
    * - S4
      - After ``rst_n`` alone the tables could read as cleared or kept, and a
        slot cut after beat 1 mixes two primitives.
      - serious
      - Tables keep their values through both resets, setup restarts at beat 0,
        and a cut slot is invalid until rewritten.
-     - ``reset_core``
+     - ``reset_core`` (setup cut by a core reset, then the slot rewritten), and
+       tables kept through both resets, read back in ``ring`` and
+       ``reset_ring``
 
 The review also checked and found sound the format bit counts, the throughput
 of 3.75 cycles a quad with two lanes, the credit loop against the two-entry
 buffer, the SRAM schedule with two rows, the SRAM read path, the port budgets,
 the depth of the one-cycle centroid selection, the pin counts, the hold buffer
 share and the sign-off capacity of each level.
+
+Runs later corrected the plan's cell estimates. The tile synthesized to about
+28,000 cells against 17,000, which nearly doubled its height, and the top's own
+logic to about 4,600 against 20,000 (the plan, section Floorplan).

@@ -3,12 +3,12 @@ Vitoria-BARY integration notes
 
 Vitoria-BARY is delivered as one hard block, ``bary_top``, with 16 placed copies
 of the tile ``bary_tile`` and eight 256x64 SRAMs inside. The GPU places one block
-in each of its 12 clusters. The block is a long rectangle, planned at 516.96 by
-183.72 µm (the LEF gives the final outline), with the rasterizer, setup, ring,
-clock and test pins on the west edge, the scan outputs on the east edge and the
-16 result ports on the north and south edges. It uses M1 to M7 for signals and
-M8 and M9 for power. The ports and their behaviour are specified in Ports and
-registers, and the design in the plan.
+in each of its 12 clusters. The block is a long rectangle of 479.472 by
+335.070 µm, with the rasterizer, setup, ring, clock and test pins on the west
+edge, the scan outputs on the east edge and the 16 result ports on the north and
+south edges. It uses M1 to M7 for signals and M8 and M9 for power. The ports and
+their behaviour are specified in Ports and registers, and the design in the
+plan.
 
 What the block needs
 --------------------
@@ -37,14 +37,17 @@ What the block needs
    * - scan chains
      - 18 chains from ``scan_in[17:0]`` (west) to ``scan_out[17:0]`` (east).
        Chains 0 to 8 run through the south row and 9 to 17 through the north
-       row, and chains 8 and 17 are clocked by ``ring_clk``. Their lengths are
-       to be measured.
+       row, and chains 8 and 17 are clocked by ``ring_clk``. Each chain passes
+       8 tile chains of 827 or 828 flops (116 on chains 8 and 17, tile run T4)
+       and the top's own flops that feed its row, whose count is to be
+       measured.
    * - power
-     - VDD and VSS from a bump array at 50 µm per rail over the whole block,
-       each bump a 16 µm pad landing on the block's M9 straps. The block's static
-       drop limit of 2.5% per rail counts from those pads and holds only with
-       that array. The total power is to be measured by the sign-off power
-       check.
+     - VDD and VSS from a checkerboard of bumps over the whole block, the bumps
+       of each rail 50 µm apart, each bump a 16 µm pad landing on the block's
+       M9 straps (1.6 µm wide at an 8 µm pitch). The block's static drop limit
+       of 2.5% per rail counts from those pads and holds only with that array.
+       Each tile takes 20.5 mW at the workload (tile run T4). The total power
+       is to be measured by the top's sign-off power check.
    * - M7 tracks
      - The chip's texture-return bus crosses the block on every third M7 track
        (section Reserved tracks).
@@ -93,27 +96,33 @@ outputs carry 5 fF.
      - 0 ns
 
 Setup is signed off at SS (0.63 V, 100 C) with OCV and hold at SS and FF, with
-21 ps of setup and 8 ps of hold uncertainty. Flat clock skew inside the block is
-within 120 ps.
+21 ps of setup and 8 ps of hold uncertainty. The specification limits the flat
+clock skew inside the block to 120 ps.
+
+The block does not meet all of these yet. After extraction, the top's routed
+run misses setup by 14.0 ps on the ``res_ready`` paths, and flat timing shows
+177.5 ps of ``clk`` skew and misses hold on the reset distribution to the tiles
+and from the south row's launch register to tile 0. These are open (the plan,
+section Figures from runs).
 
 Result ports
 ------------
 
 Result port t belongs to tile t. Ports 0 to 7 are on the south edge and ports 8
 to 15 on the north edge, west to east, each on M5 within the width of its own
-tile. With the planned floorplan, tile column t spans x = 84.0 + 53.76 t µm to
-x = 135.84 + 53.76 t µm from the block's origin. Place each consumer across the
-edge from its tile, so that its 278 ps budget is spent on its own logic rather
-than on wire along the edge.
+tile. Tile column t spans x = 47.472 + 54 t µm to x = 99.312 + 54 t µm from the
+block's origin. Place each consumer across the edge from its tile, so that its
+278 ps budget is spent on its own logic rather than on wire along the edge.
 
 Reserved tracks
 ---------------
 
 M7 is vertical, with a pitch of 64 nm and tracks at x = 16 + 64n nm from the
 block's origin. The block draws nothing on the tracks with n a multiple of 3
-(x = 16 + 192m nm) over the whole outline, and the chip's texture-return bus
-may use them (proposed track phase). The block's power straps join M8 to M6 with
-single-track M7 segments on the other tracks.
+(x = 16 + 192m nm, 2,498 tracks) over the whole outline, and the chip's
+texture-return bus may use them (proposed track phase). The block's power straps
+join M8 to M6 with single-track M7 segments on every 12th track (n = 1 + 12m),
+which is never a reserved one.
 
 What you receive
 ----------------
@@ -173,5 +182,5 @@ Limits you must respect
   tile's result queue is full and, through the credits, the whole block once
   all tiles are full.
 * The block meets one quad every 4 cycles at 4 samples per pixel with all three
-  requests. Smaller quads leave tiles idle between credits, and larger ones take
-  longer.
+  requests (3.75 cycles in the workload run). Smaller quads leave tiles idle
+  between credits, and larger ones take longer.

@@ -416,8 +416,8 @@ back-pressure, because a packet is only sent to a tile that has a credit for it.
    * - bits of beat k
      - field
    * - [31:0]
-     - ``quad_data[32k+31:32k]`` for k = 0 to 2, with its reserved bits 0, and
-       0 for k = 3
+     - ``quad_data[32k+31:32k]`` for k = 0 to 2, with its reserved bits sent as
+       0, and 0 for k = 3. The tiles ignore the reserved bits.
    * - [95:32]
      - SRAM 2k at the slot, that is setup beat k bits [63:0]
    * - [159:96]
@@ -436,9 +436,10 @@ runs west with one register per tile.
 A credit is a pulse of one cycle. At the top, bit j of a row's credit vector
 (the ``credit_out`` of the row's first tile) belongs to tile j of that row and
 arrives j + 1 cycles after that tile raised it. The last tile's ``credit_in`` is
-tied to 0. The top's credit
-counter for each tile (0 to 2) is 0 after a core reset, and each tile raises its
-two credits in the first two cycles after its own reset ends.
+tied to 0. The top's credit counter for each tile (0 to 2) is 0 after a core
+reset, and each tile raises its two credits in the first two cycles after its
+own reset ends. At the tile's pins they appear on ``credit_out[0]`` 3 and 4
+cycles after ``rst_n`` rises there, as the ``tile_reset`` run checks.
 
 Ring frames
 -----------
@@ -590,7 +591,10 @@ Latency and throughput
        the last tile of its row
      - at the end of cycle 15 at the latest
    * - quad accepted to its header on the result port
-     - to be measured (latency run)
+     - 14 cycles at tiles 0 and 8 and one more for each tile further east, so
+       21 at tiles 7 and 15 (latency run)
+   * - beat 3 entering an idle tile to the tile's header on ``res_*``
+     - 7 cycles (``tile_basic`` run)
    * - frame on ``ring_in`` to ``ring_out``
      - 35 ``ring_clk`` cycles
    * - quad port
@@ -600,7 +604,7 @@ Latency and throughput
    * - each result port
      - one record a cycle while ``res_ready`` is high
    * - sustained quads, 4 samples per pixel, all three requests
-     - one quad every 4.0 cycles or better, planned 3.75
+     - one quad every 4.0 cycles or better, 3.75 in the workload run
 
 Within one tile, quads return in the order in which they were launched to it.
 Records of different tiles come out on different ports, and their order against
@@ -684,9 +688,10 @@ Resets
 Each reset pin is synchronized in two flops at each level, so a reset takes
 effect and ends on clock edges. The top registers its synchronized core reset
 once more and drives the tiles' ``rst_n`` from that register, and does the
-same for ``ring_rst_n``. Both clocks must run during either reset. Each reset
-must stay low for at least its minimum length, given with its reason in the
-plan (section Resets).
+same for ``ring_rst_n``. The top's ring input register leaves reset one
+``ring_clk`` cycle after the top's node. Both clocks must run during either
+reset. Each reset must stay low for at least its minimum length, given with its
+reason in the plan (section Resets).
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -711,8 +716,8 @@ plan (section Resets).
      - ``quad_ready`` and ``coef_ready`` are low in every cycle in which the
        top's core logic is in reset, and each tile's ``res_valid`` is low in
        every cycle in which that tile is in reset.
-     - Frames that enter while the top's ring logic is in reset are dropped,
-       and ``ring_out_valid`` is low in those cycles.
+     - Frames that enter while the top's ring input is in reset are dropped.
+       ``ring_out_valid`` is low while the top's ring logic is in reset.
    * - other domain
      - Table requests get busy while the node sees the core side in reset. A
        transfer that the core side served before the reset is not repeated, and
@@ -737,20 +742,21 @@ synchronizers are bypassed and these counts do not apply.
      - ``clk`` cycle 2
    * - ``quad_ready`` and ``coef_ready`` high (queues empty), first setup beat
        is beat 0
-     - cycle 2
+     - cycle 2, so the first transfer can be taken at edge 3
    * - tiles' core logic out of reset (top register 1, tile synchronizer 2)
      - cycle 5
    * - tile j of a row raises its credits, which reach the top
      - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
    * - first packet launched, first record on a result port
      - to be measured (reset_core run)
-   * - top's ring logic out of reset, first frame taken by ``ring_in``
+   * - top's ring node out of reset
      - ``ring_clk`` cycle 2
+   * - top's ring input out of reset, first frame taken by ``ring_in``
+     - ``ring_clk`` cycle 3. A frame presented in cycle 2 is dropped at the top.
    * - tiles' ring logic out of reset
      - ``ring_clk`` cycle 5
    * - first frame that goes round the whole ring
-     - presented in ``ring_clk`` cycle 3. A frame presented in cycle 2 passes
-       the top's node and is dropped at tile 0, which is still in reset.
+     - the first frame taken (cycle 3), which reaches every tile out of reset
    * - table requests no longer busy for the core reset
      - within 3 ``ring_clk`` cycles and one ``clk`` cycle after the tile's core
        logic leaves reset

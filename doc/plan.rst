@@ -23,10 +23,10 @@ Levels, clocks and modes
      - value
    * - tile, hardened once and placed 16 times
      - ``bary_tile``
-     - 17,000 cells estimated
+     - about 28,000 cells after synthesis
    * - top, with the control logic, 8 SRAMs and 16 tiles
      - ``bary_top``
-     - 20,000 cells of its own estimated
+     - about 4,600 cells of its own after synthesis
    * - core clock
      - ``clk``
      - 694 ps (1.44 GHz) in ``func``, 5 ns in ``shift``
@@ -101,8 +101,9 @@ count.
 
 The requirement is that beat 3 of a quad's packet reaches the last tile of its
 row within 16 cycles of acceptance, without contention, which is the end of
-cycle 15 when acceptance is cycle 0. The planned pipeline meets it with one
-cycle to spare.
+cycle 15 when acceptance is cycle 0. The pipeline meets it with one cycle to
+spare, and the latency run puts beat 3 in tile 7's hop register at the end of
+cycle 14.
 
 .. list-table:: Latency count
    :header-rows: 1
@@ -147,10 +148,10 @@ Tile pipeline
 4. Each lane is a ``bary_point_unit``. A point issues as five consecutive cycles
    (``issue_index`` 0 to 4) that carry the coefficients of the planes 1/w, i/w,
    j/w, linear i and linear j with the same X and Y, and the next point may
-   issue in the following cycle. The plane evaluation takes about five pipeline
-   stages, and the divide unit forms the reciprocal of 1/w and multiplies it
-   into i/w and j/w. The record appears exactly ``POINT_LATENCY`` cycles after
-   the cycle of index 4 (a package constant).
+   issue in the following cycle. The plane evaluation takes 6 cycles
+   (``PLANE_LATENCY``), and the divide unit forms the reciprocal of 1/w and
+   multiplies it into i/w and j/w in 13 more (``DIVIDE_LATENCY``). The record
+   appears exactly ``POINT_LATENCY`` (15) cycles after the cycle of index 4.
 5. The result queue sends the header and then the point records on ``res_*``.
 
 A write to the sample-position table takes effect between two quads, so each
@@ -176,7 +177,9 @@ setup beats find free cycles.
 
 The workload run of the testbench prints ``FIGURE cycles_per_quad N``, measured
 in steady state as the cycles between two quad acceptances far apart divided by
-the quads between them, and the top's limits bound it.
+the quads between them, and the top's limits bound it. The workload run
+measured 3.75 cycles per quad, and the noreq run 3.77 after a stretch of quads
+with no point.
 
 Numerics
 --------
@@ -229,10 +232,13 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in a two-flop reset
 synchronizer that asserts and releases on the clock edge. The top registers its
 synchronized resets once more and drives the tiles' reset pins from those
 registers, and each tile synchronizes them again, so a tile enters and leaves
-reset exactly 3 cycles after the top's logic of the same clock. All flops have a
-synchronous reset or none, because ASAP7's scan flops have no reset pin. Both
-clocks must run during either reset. In ``test_mode`` the synchronizers are
-bypassed and each level's reset follows its pin.
+reset exactly 3 cycles after the top's logic of the same clock. The top's ring
+input register stays in reset one ``ring_clk`` cycle longer than the top's node,
+because a frame taken in the node's first cycle would reach tile 0 while the
+tile is still in reset. All flops have a synchronous reset or none, because
+ASAP7's scan flops have no reset pin. Both clocks must run during either reset.
+In ``test_mode`` the synchronizers are bypassed and each level's reset follows
+its pin.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -301,71 +307,118 @@ reset and test pins of both rows face the central channel.
 
 .. list-table:: Main sizes
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 20 56 24
 
    * - item
      - derivation
-     - planned
+     - size
    * - tile cells
-     - about 1,840 scan flops of storage (packet buffer, hop register, ring
-       node and table, 670 µm²) and about 15,200 other cells at about
-       0.124 µm² (1,880 µm²), plus a fifth for scan, clock tree and repair
-     - about 0.18 µm² a routed cell, 3,060 µm²
+     - 27,922 cells (4,350 µm²) at the first synthesis, which scan flops, the
+       clock tree and repair grow by about a fifth
+     - 33,565 cells, 5,354 µm² (tile run T4)
    * - tile outline
-     - 3,060 / 0.68 = 4,500 µm², as 960 sites of 54 nm by 320 rows of
-       270 nm, with the width also a multiple of 48 nm
-     - 51.84 by 86.4 µm (4,479 µm²)
+     - 5,354 / 0.68 = 7,874 µm² of core. The width stays at 960 sites, and
+       the height is a multiple of 10.8 µm, which keeps it on the 48 nm tracks
+       and on the 5.4 µm strap pitch. At 151.2 µm the tile placed at 67.1%
+       (tile run T2), which left too little room for the tree and repair
+       within 68%, and at 162.0 µm it placed at 62.9% (tile run T3).
+     - 51.84 by 162.0 µm (960 sites by 600 rows), core 0.54 µm inside each
+       edge
    * - top region
-     - (20,000 × 0.18 µm² + 8 SRAMs × 702 µm²) / 0.62 = 14,870 µm², which
-       needs 80.9 µm of the die height. 82.08 µm puts tile 0 at 84.0 µm with
-       the gap below and leaves the SRAM halos room (61.1%).
-     - 82.08 µm wide, full height
+     - The two SRAM columns (16.72 µm each, with a 6 µm channel between them)
+       and an 8 µm strip for the logic beside the tile array set the width,
+       because the top's own logic needs far less.
+     - 47.472 µm wide, full height
    * - gap between tiles in a row
-     - Only the hop wires cross it, and a multiple of 48 nm keeps the tile
-       origins on the M5 grid.
-     - 1.92 µm
+     - The tile pitch is a multiple of 48 nm and of the tile's 5.4 µm M5 strap
+       pitch, so that the tile origins stay on the M5 tracks and one pattern of
+       the top's M5 straps clears every tile's pins. 54.000 µm is the first such
+       pitch with a gap of at least 2 µm.
+     - 2.160 µm (pitch 54.000 µm)
    * - central channel
      - It holds the clock trunks and the reset and test fan-out. It is at
-       most 10 µm wide and 24 nm more than a multiple of 48 nm (origin rules
+       least 5.4 µm wide and 24 nm more than a multiple of 48 nm (origin rules
        below).
-     - 9.96 µm
+     - 5.400 µm
    * - die height
-     - 0.48 µm edge margin, 86.4 µm tile, channel, 86.4 µm tile, 0.48 µm
-     - 183.72 µm
+     - 2.736 µm edge margin (2.7 µm on the 48 nm grid), 162.0 µm tile, channel,
+       162.0 µm tile and at least 2.7 µm, rounded up to a whole row
+     - 335.070 µm
    * - die width
-     - 82.08 µm top region, 1.92 µm gap, 8 tiles at a pitch of 53.76 µm less
-       one gap, and a 4.8 µm east margin for the ring turn and the scan outputs
-     - 516.96 µm
+     - 47.472 µm top region, 8 tiles at a pitch of 54.000 µm less one gap, and
+       one gap east of the array for the ring turn and the scan outputs
+     - 479.472 µm
 
-The tile size was chosen per routed cell rather than per synthesized cell,
-because scan flops, the clock tree and repair add about a fifth after sizing.
-The first placed run with scan flops and clock gates confirms it.
+The tile with two lanes was estimated at 17,000 cells, and its first synthesis
+at SS gave 28,000. The table below shows its largest parts. ``LANES`` = 2 stays,
+because it is the only setting that meets the throughput target (section
+Throughput).
+
+.. list-table:: Tile cells at the first synthesis
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - part
+     - cells
+     - registers
+     - area
+   * - arithmetic of one lane (``bary_point_unit``, the fused plane
+       evaluation with its 74-bit window and the divide unit)
+     - about 9,400
+     -
+     -
+   * - result queue
+     - about 3,100
+     - 1,775
+     -
+   * - packet buffer
+     - about 2,250
+     -
+     -
+   * - tile with ``LANES`` = 2
+     - 27,922
+     - 6,739
+     - 4,350 µm²
+   * - tile with ``LANES`` = 1
+     - 16,912
+     - 4,548
+     - 2,702 µm²
+
+The top's own logic synthesizes to 4,567 cells and 1,546 registers, a quarter
+of its estimate of 20,000 cells. Because the SRAM columns set the region's
+width, the top region's utilization is 42.9% against the specification's 62%
+(top run P4). This miss is open.
 
 The eight SRAMs (16.72 by 42 µm, obstructing M1 to M4) stand in two columns of
-four in the top region, with pair k at the same height in both columns. They
-are mirrored so that their pins face east, with a routing channel between the
-columns, and four of them take 168 µm of the 183.72 µm height, which leaves
-about 3 µm between SRAMs for halos and straps. The top's logic and the two row
-launch registers sit between the SRAMs and the tile array, each launch register
-beside its row's first tile. The quad, setup, ring, clock and test pins (318 in
-all) are on the west edge at mid-height on M6 and cross the SRAMs above their M4
-obstruction. The scan outputs are on the east edge.
+four in the top region. Pair k is at level k from the south, with SRAM 2k in the
+west column and SRAM 2k+1 in the east column. Both columns are mirrored so that
+the pins face east, with a routing channel between the columns. The SRAMs are
+spread evenly over the height, about 33.4 µm apart, which leaves room for halos
+and straps. The top's logic and the two row launch registers sit between the
+SRAMs and the tile array, each launch register beside its row's first tile. The
+quad, setup, ring, clock and test pins (318 in all) are on the west edge at
+mid-height on M6 and cross the SRAMs above their M4 obstruction. The scan
+outputs are on the east edge.
 
 Every west pin of the tile sits on the same M4 track as its east twin, so a
 tile's output meets its east neighbour's input across the gap without a jog.
-West and east pins use M4 alone (248 pins on 1,800 tracks), because no tile
-height or origin puts both M4 and M6 pins on the top's tracks in the mirrored
-row. South and north pins use M5. On the platform's tracks (M4 at 12 + 48n nm in
-y, M5 at 12 + 48n nm in x), the origins follow three rules:
+The twin of ``credit_out[j]`` is ``credit_in[j]``, and ``credit_out[7]`` has
+none. West and east pins use M4 alone (248 pins on the 3,375 M4 tracks of the
+tile's height), because no tile height or origin puts both M4 and M6 pins on the
+top's tracks in the mirrored row. South and north pins use M5 tracks, and the
+``clk`` pin is at x = 25.932 µm on the north edge. On the platform's tracks (M4
+at 12 + 48n nm in y, M5 at 12 + 48n nm in x), the origins follow three rules:
 
 * Each tile's x origin is a multiple of 48 nm.
 * The south row's y origin is a multiple of 48 nm.
 * The north row's y origin plus the tile height is 24 nm modulo 48 nm, because
   a mirrored pin at height y lands at the origin plus the height less y.
 
+The south row is placed at y = 2.736 µm and the north row at y = 170.136 µm.
 Tiles route on M1 to M6 and the top on M1 to M7. One M7 track in three over the
-whole die is reserved for the chip's texture-return bus, and the top never draws
-on it (the integration notes, section Reserved tracks).
+whole die, starting with the track at x = 16 nm (2,498 tracks), is reserved for
+the chip's texture-return bus and blocked for the router, and no wire of the top
+lies on it (the integration notes, section Reserved tracks).
 
 Clocking
 --------
@@ -378,45 +431,69 @@ registers to the tiles' internal insertion delay, so that the launch and credit
 registers meet the first tile of each row as one tile meets the next.
 ``ring_clk`` has its own tree of the same shape in the same channel.
 
-Flat skew across the hierarchy stays within 120 ps. Clock arrival at
+Flat skew across the hierarchy must stay within 120 ps. Clock arrival at
 neighbouring tiles' clock pins, and at the top's launch and credit registers
-against the first tile of their row, differs by under 20 ps. A hop is the hop
-register's output, the east pin, the 1.92 µm wire and the next tile's input. At
-FF it is estimated to have about 25 ps of hold margin over the capture
-register's hold time and the 8 ps hold uncertainty, and a later clock at the
-capturing tile takes from that margin one for one. With skew under 20 ps, 5 ps
-of margin remains, so the hops need no hold buffers on the 248 west pins of each
-tile. The tile's constraints time its hop inputs for hold against a neighbour 20
-ps early, so any shortfall is repaired inside the tile.
+against the first tile of their row, must differ by under 20 ps. Inside the
+tile, ``clk`` reaches the registers 287 to 297 ps after the pin (9.3 ps of skew)
+and ``ring_clk`` 131 to 133 ps after it (tile run T4). The top's tree puts the
+16 tile clock pins at 259.2 to 261.9 ps at SS, within 2.7 ps of each other and
+under 1.1 ps apart between neighbours (top's routed run). The top's own
+registers are not balanced yet (section Figures from runs).
+
+A hop is the hop register's output, the east pin, the 2.16 µm wire and the next
+tile's input. At FF it is estimated to have about 25 ps of hold margin over the
+capture register's hold time and the 8 ps hold uncertainty, and a later clock at
+the capturing tile takes from that margin one for one, so with skew under 20 ps
+about 5 ps remains. The tile's constraints time every hop port for hold from a
+minimum external delay of 0 at the mean clock arrival, so any hold shortfall of
+a hop is repaired inside the tiles.
 
 Timing budgets
 --------------
 
-A hop (packet, credit, ring and the scan links between tiles) gets half of the
-period on each side of the boundary. The tile's constraints give each hop input
-and output 347 ps of external delay, so a path from a register to a hop pin, or
-from a hop pin to a register, gets 694 - 347 - 21 = 326 ps inside the tile. A
-whole hop then uses at most 652 ps, and the remaining 694 - 21 - 652 = 21 ps
-covers the 20 ps neighbour skew and the short wire. The ring hops get 5 ns on
-each side, and the scan links 2.5 ns in ``shift``. The top's launch and credit
-registers face the first tile of their row under the same budgets.
+A hop (packet, credit and the scan links of chains 0 to 7 between tiles) gets
+half of the period on each side of the boundary. The tile's constraints give
+each hop input and output 347 ps of external delay, so a path from a register to
+a hop pin, or from a hop pin to a register, gets 694 - 347 - 21 = 326 ps inside
+the tile. A whole hop then uses at most 652 ps, and the remaining
+694 - 21 - 652 = 21 ps covers the neighbour skew and the short wire. The ring
+ports and scan chain 8 get 5,000 ps against ``ring_clk``. In ``shift`` every
+port gets 40% of the 5 ns period (2,000 ps). Every minimum budget is 0 from the
+mean clock arrival. The top's launch and credit registers face the first tile of
+their row under the same budgets.
 
-The tile's result pins connect straight to the top's result ports, so the
-tile's result budget is the top's port budget less the wire from the tile edge
-to the die edge. The port budgets of the top are in the integration notes
-(section Timing at the ports). Centroid selection, from the registered coverage
-to the registered offsets, takes one cycle.
+The tile's result pins reach the top's result ports through a port buffer and
+wire in the top. The tile's ``res_*`` budget is therefore the top's port budget
+of 278 ps plus 30 ps for that buffer and wire, 308 ps in all. The top's port
+budgets are in the integration notes (section Timing at the ports). Centroid
+selection, from the registered coverage to the registered offsets, takes one
+cycle.
+
+Paths between ``clk`` and ``ring_clk`` are bounded to 694 ps by
+``set_max_delay -ignore_clock_latency``, and their hold is not checked, because
+each passes a two-flop synchronizer or is held still while the other side
+samples it. The tile's reset pins are bounded to one core period in the same
+way, and their hold is checked from a zero delay.
 
 Power grid
 ----------
 
-Power comes from M8 and M9 straps over the whole die, fed from a bump array
-assumed at 50 µm per rail, each bump modelled as feed points across its 16 µm
-pad on M9. M8 straps run straight over the tiles' M6 straps, and single-track M7
-segments on free tracks join each such pair at regular points, because the
-reserved tracks leave M7 no room for wide straps. M5 straps reach the SRAMs' M4
-pins. Each SRAM is counted at 2 mW, so the SRAM columns are the densest load, at
-2 mW / 702 µm² = 2.85 W/mm².
+The tile's supply pins are its M6 straps, 0.288 µm wide at a 5.4 µm pitch, with
+VDD centred at y = 2.7 + 5.4k µm and VSS at y = 5.4k µm. That pattern maps onto
+itself under the mirror, so the top's M8 straps run straight over the tiles' M6
+straps in both rows. The tile's M5 strap pairs start at x = 2.64 + 5.4k µm, and
+the top's M5 straps in the margins and the channel follow the same pattern. The
+top's own grid has VDD and VSS pairs of 0.288 µm straps every 2.7 µm on M6 and
+M8, and M9 straps 1.6 µm wide at an 8 µm pitch over the whole die. Single-track
+M7 segments on every 12th M7 track, none of them reserved, join M6 to M8,
+because the reserved tracks leave M7 no room for wide straps. M5 straps reach
+the SRAMs' M4 pins. Each SRAM is counted at 2 mW, so the SRAM columns are the
+densest load, at 2 mW / 702 µm² = 2.85 W/mm².
+
+The drop analysis feeds the grid from an assumed bump array. VDD and VSS bumps
+form a checkerboard with the bumps of each rail 50 µm apart, and each bump is a
+16 µm pad with feed points every 4 µm on the M9 straps under it. That gives 70
+VDD bumps with 700 feed points and 54 VSS bumps with 540.
 
 The static drop limit of 2.5% per rail is shared between the levels, because
 their drops add. A tile takes 0.6% (4.2 mV at 0.7 V) from its M6 straps to its
@@ -428,37 +505,47 @@ abstract power model and are estimates.
 Figures from runs
 -----------------
 
+Tile and top runs are named as in the table of runs, and bench runs are those of
+the testbenches.
+
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 36 20 44
 
    * - figure
      - limit
      - measured
    * - tile cells after synthesis
      - estimate 17,000
-     - to be measured
+     - 27,922 (first synthesis, SS)
    * - top cells of its own after synthesis
      - estimate 20,000
-     - to be measured
+     - 4,567 (top synthesis)
    * - tile utilization
      - 68%
-     - to be measured
+     - 66.2% (tile run T4)
    * - top region utilization
      - 62%
-     - to be measured
+     - 42.9% (top run P4), open
    * - channel widths
      - 10 µm
-     - to be measured
-   * - setup slack at SS, hold slack at SS and FF, flat, both modes
+     - 2.160 µm between tiles, 5.400 µm between the rows (top run P4)
+   * - tile setup slack at SS, hold slack at SS and FF, both modes
      - 0 ps
-     - to be measured
+     - setup +19.0 ps at SS, hold +10.3 ps at FF (tile run T4, extracted)
+   * - top setup and hold slack, both modes
+     - 0 ps
+     - setup +35.8 ps at SS placed (top run P4), -14.0 ps on the ``res_ready``
+       paths after extraction of the top's routed run, open
+   * - flat setup and hold slack across both levels
+     - 0 ps
+     - hold fails, open (below)
    * - flat clock skew
      - 120 ps
-     - to be measured
+     - 177.5 ps on ``clk``, open (below)
    * - neighbour skew at the tiles' clock pins
      - 20 ps
-     - to be measured
+     - under 1.1 ps at SS (top's routed run)
    * - hop hold margin at FF before skew
      - about 25 ps (estimate)
      - to be measured
@@ -467,19 +554,46 @@ Figures from runs
      - to be measured
    * - static IR drop, tile and top
      - 0.6% and 1.9%
-     - to be measured
+     - tile within its share (tile run T4), top to be measured
    * - SLVT share of cells
      - 35%
-     - to be measured
+     - tile 14.4% (tile run T4), top to be measured
    * - hold buffers, share of cell area
      - 7%
-     - to be measured
+     - tile 4.98% (tile run T4), top to be measured
    * - beat 3 in the last tile's hop register
      - end of cycle 15
-     - to be measured
+     - end of cycle 14 (latency run)
    * - cycles per quad, sustained workload
      - 4.0
-     - to be measured
+     - 3.75 (workload run), 3.77 after quads with no point (noreq run)
    * - scan chain lengths, ``clk`` and ``ring_clk`` chains
      -
-     - to be measured
+     - tile 827 to 828 flops on each of its 8 ``clk`` chains and 116 on its
+       ``ring_clk`` chain (tile run T4), top to be measured
+
+Tile run T4 is the tile's sign-off run, on extracted parasitics in both modes at
+every corner. Timing repair added 2,930 hold buffers after the clock tree and
+438 after routing, and the tile takes 20.5 mW at the workload. Sign-off passed
+every check of the tile except the run record, which was written afterwards.
+Its DRC check samples 36 of the tile's 102 windows, so the other windows are not
+checked for DRC.
+
+The top's routed run has no router violation. After extraction its
+``res_ready`` paths miss setup by 14.0 ps, because the top's port buffer and
+wire need about 45 ps where the tile's result budget leaves 30 ps. Flat timing
+across both levels, the project's own check, still fails on these items of the
+top's clock tree, which are open:
+
+* hold on the reset distribution, from the top's reset registers to the tiles'
+  synchronizers, by 43 ps at SS and 83 ps at FF on ``ring_clk``
+* hold from the row launch register to tile 0, by 55.6 ps at FF
+* flat ``clk`` skew of 177.5 ps between two of the top's own launch registers
+
+RTL status
+----------
+
+The RTL is not frozen yet, because the top's layout closure may still ask for
+RTL changes. Each level's last netlist is proved equal to the RTL with scan held
+off, and sign-off's own equivalence and RTL checks passed at the tile (tile run
+T4).
