@@ -151,19 +151,30 @@ if {$::top_mode eq "shift"} {
     set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports ring_rst_n]
     set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 } else {
-    set_input_delay {*}$core_static 0 [get_ports rst_n]
-    set_input_delay {*}$ring_static 0 [get_ports ring_rst_n]
-
     # Both resets are asynchronous to their clocks and enter through two-flop synchronizers, so a path from the
-    # pin is bounded by one core period and needs no hold check.
+    # pin is bounded by one core period.
     set_max_delay -ignore_clock_latency 694 -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
     set_max_delay -ignore_clock_latency 694 -from [get_ports ring_rst_n]
-    set_false_path -hold -from [get_ports ring_rst_n]
+    if {$::top_mode eq "func"} {
+        # The functional mode needs no hold check on them.
+        set_input_delay {*}$core_static 0 [get_ports rst_n]
+        set_input_delay {*}$ring_static 0 [get_ports ring_rst_n]
+        set_false_path -hold -from [get_ports rst_n]
+        set_false_path -hold -from [get_ports ring_rst_n]
+    } else {
+        # The shift mode times both pins as ports of their clocks, so the flow repairs their hold as that mode
+        # checks it, from the registers' mean clock arrival.
+        set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+        set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+    }
 
     # Each tile takes its reset pins as asynchronous and synchronizes them in two flops of its own, and its timing
     # views bound them as its own constraints do. The paths from the top's reset registers into them get the same
     # bound of one core period and no hold check.
+    # Why the hold cut is safe: with test_mode at 0 a tile's reset pin reaches only the first stage of its reset
+    # synchronizer, which sign-off's crossings check confirms at the tile. A hold miss there could only move the
+    # tile's reset by one cycle, and the project's flat timing check times these paths with hold across the
+    # hierarchy and meets them, so the reset counts of the specification stand.
     set tile_resets [get_pins {*/rst_n */ring_rst_n}]
     set_max_delay -ignore_clock_latency 694 -to $tile_resets
     set_false_path -hold -to $tile_resets

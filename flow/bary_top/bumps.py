@@ -76,8 +76,9 @@ def main():
         if not points:
             sys.exit("bumps: no %s strap lies under any bump" % net)
         print("bumps: %s, %d bumps, %d feed points" % (net, len(bumps), len(points)), file=sys.stderr)
-        entries = ", ".join('["%s", %.3f, %.3f]' % (LAYER, x / 1000, y / 1000) for x, y in points)
-        lines.append("sources.%s = [%s]" % (net, entries))
+        entries = ['["%s", %.3f, %.3f]' % (LAYER, x / 1000, y / 1000) for x, y in points]
+        rows = [", ".join(entries[i:i + 4]) for i in range(0, len(entries), 4)]
+        lines.append("sources.%s = [\n    %s,\n]" % (net, ",\n    ".join(rows)))
     print("\n".join(lines))
 
 

@@ -112,18 +112,23 @@ class Def:
                     self.read_wire(line)
 
     def read_wire(self, line):
-        """M7 wires and vias, as (x, y) points with the via name or the wire width."""
-        found = re.search(r"(?:ROUTED|NEW)\s+M7\s+(\d+)(.*)", line)
+        """M7 wires and vias, as segments (x1, y1, x2, y2) with the via name or the wire width.
+
+        Special wires give their width, and the signal wires of NETS have none, which is read as 0.
+        """
+        found = re.search(r"(?:ROUTED|NEW)\s+M7\b(?:\s+(\d+))?(.*)", line)
         if not found:
             return
+        width = int(found.group(1)) if found.group(1) else 0
         points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", found.group(2))
         via = re.search(r"\)\s+(\w+)\s*;?\s*$", found.group(2))
         previous = None
         for x, y in points:
             x = previous[0] if x == "*" else int(x)
             y = previous[1] if y == "*" else int(y)
+            start = previous if previous else (x, y)
             previous = (x, y)
-            self.wires.append((x, y, int(found.group(1)), via.group(1) if via else None))
+            self.wires.append((start[0], start[1], x, y, width, via.group(1) if via else None))
 
 
 class Checker:
@@ -242,10 +247,15 @@ def main():
                  "%d of %d reserved tracks blocked over the whole die height"
                  % (len(reserved) - len(missing), len(reserved))
                  + ("; missing at x = %s nm" % " ".join(str(x) for x in missing[:5]) if missing else ""))
-    drawn = [w for w in design.wires if (w[0] - start) % step == 0 and (w[0] - start) // step % 3 == 0]
+    def on_reserved(wire):
+        low, high = sorted((wire[0], wire[2]))
+        first = start + step * 3 * max(0, -(-(low - start) // (3 * step)))
+        return first <= high
+    drawn = [w for w in design.wires if on_reserved(w)]
     check.result("M7 reserved tracks", not drawn,
-                 "%d M7 wire and via points, none on a reserved track" % len(design.wires)
-                 + ("; drawn at (%d, %d)" % drawn[0][:2] if drawn else ""))
+                 "%d M7 wire segments and vias, " % len(design.wires)
+                 + ("%d on or across a reserved track, the first at (%d, %d)" % (len(drawn), *drawn[0][:2])
+                    if drawn else "none on or across a reserved track"))
 
     # SRAMs with every signal pin on the east edge
     srams = [c for c in design.components if c[1] == "fakeram_256x64"]

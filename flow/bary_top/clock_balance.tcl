@@ -5,78 +5,24 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Read the insertion delay behind a tile clock pin from the tile's Liberty at the given input slew
-# It is the mean of the min and max clock tree paths, rise and fall, interpolated in the slew.
-proc tile_insertion {lib pin slew} {
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "clock balance: no pin $pin in $lib"
-    }
-    set body [string range $text $start [expr {$start + 20000}]]
-    set delays {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;(.*?)\}\\s*\}" $body -> group]} {
-            error "clock balance: no $kind on $pin in $lib"
-        }
-        foreach edge {cell_rise cell_fall} {
-            regexp "$edge\\((\\w+)\\)\\s*\{\\s*values\\(\"(\[^\"\]+)\"\\)" $group -> template values
-            regexp "lu_table_template\\($template\\)\\s*\{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
-            set slews [split $index ,]
-            set values [split $values ,]
-            set i 0
-            while {$i < [llength $slews] - 2 && [lindex $slews [expr {$i + 1}]] < $slew} {
-                incr i
-            }
-            set s0 [lindex $slews $i]
-            set s1 [lindex $slews [expr {$i + 1}]]
-            set v0 [lindex $values $i]
-            set v1 [lindex $values [expr {$i + 1}]]
-            lappend delays [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-}
+source $::env(TOP_FLOW_DIR)/clock_arrival.tcl
 
-# Measure the mean slow-corner arrival at the tiles' pins of a clock, midway between early and late
-proc tile_pin_arrival {clock} {
-    set times {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "bary_tile"} {
-            continue
-        }
-        set pin "[$inst getName]/$clock"
-        with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-            error "clock balance: no arrival at [$inst getName]/$clock"
-        }
-        lappend times [expr {($early + $late) / 2}]
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Measure how much later the tiles' registers see a clock than the top's registers do, at the slow corner
-proc clock_gap {clock} {
-    set pins_at [tile_pin_arrival $clock]
-    set inside [tile_insertion $::env(TOP_TILE_SLOW_LIB) $clock 25]
-    set top [mean_clock_arrival $clock slow]
-    puts [format "clock balance: %s tile pins at %.1f ps, %.1f ps inside the tiles, top registers at %.1f ps (slow)" \
-        $clock $pins_at $inside $top]
-    return [expr {$pins_at + $inside - $top}]
-}
-
-# Delay the top's tree, or the tiles' trunk where the top's registers are the later ones
+# Delay one root of the top's registers, or the tiles' trunk where those registers are the later ones
 # The top's registers must see the clock when the tiles' registers do, so that the paths between them share the
-# period evenly. Delay buffers go in front of the early side until the arrivals have moved by the gap.
-proc delay_chain {clock gap} {
+# period evenly. Delay buffers go in front of the early side until the arrivals have moved by the gap. Only the
+# top's own root may delay the trunk, since that moves every other root's registers against the tiles as well.
+proc delay_chain {clock scene root pins gap} {
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
     set root_net [[[$block findInst ${clock}_west_root] findITerm Y] getNet]
-    set top_pin [[$block findInst ${clock}_top_root] findITerm A]
-    set start [expr {[mean_clock_arrival $clock slow] - [tile_pin_arrival $clock]}]
+    set root_pin [[$block findInst $root] findITerm A]
+    if {$gap < 0 && $root ne "${clock}_top_root"} {
+        puts [format "clock balance: %s is %.1f ps late against the tiles, and stays so" $root [expr {-$gap}]]
+        return
+    }
     set direction [expr {$gap > 0 ? 1 : -1}]
+    set prefix [regsub {_root$} $root {}]
+    set start [root_gap $clock $scene $root $pins]
     set step 20.0
     set moved 0.0
     set added {}
@@ -86,23 +32,23 @@ proc delay_chain {clock gap} {
             break
         }
         if {$gap > 0} {
-            set loads [list $top_pin]
+            set loads [list $root_pin]
         } else {
             set loads {}
             foreach iterm [$root_net getITerms] {
-                if {[$iterm isInputSignal] && $iterm ne $top_pin} {
+                if {[$iterm isInputSignal] && ![string match "${clock}_*_root" [[$iterm getInst] getName]]} {
                     lappend loads $iterm
                 }
             }
         }
         set net [[lindex $loads 0] getNet]
         set location [[[lindex $loads 0] getInst] getLocation]
-        set name ${clock}_balance_$i
-        set pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        set name ${prefix}_balance_$i
+        set pins_to_move [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
         set cells [lmap iterm $loads { [$iterm getInst] getName }]
         unset_dont_touch [get_nets [$net getName]]
         unset_dont_touch [get_cells $cells]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $pins] \
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $pins_to_move] \
             -location [list [expr {double([lindex $location 0]) / $microns}] \
             [expr {double([lindex $location 1]) / $microns}]] -buffer_name $name -net_name ${name}_net
         set_dont_touch [get_nets [$net getName]]
@@ -110,42 +56,60 @@ proc delay_chain {clock gap} {
         lappend added $name
         estimate_parasitics -placement
         set last $moved
-        set moved [expr {[mean_clock_arrival $clock slow] - [tile_pin_arrival $clock] - $start}]
+        set moved [expr {$start - [root_gap $clock $scene $root $pins]}]
         set step [expr {abs($moved - $last)}]
     }
     foreach name $added {
         set_dont_touch [get_cells $name*]
     }
-    puts [format "clock balance: %s gap of %.1f ps met with %d delay buffers" $clock $gap [llength $added]]
+    puts [format "clock balance: %s gap of %.1f ps met with %d delay buffers" $root $gap [llength $added]]
 }
 
 # Balance each clock, once the tile's timing views exist
 # The gaps are measured on global routes, which price the long wires of the channel as they will be laid. The delay
-# buffers are then counted on the placement's estimates, by how far they move the arrivals.
+# buffers are then counted on the placement's estimates, by how far they move the arrivals. The core clock is
+# balanced at the slow corner, where setup between the levels binds, and the ring clock at the fast corner, since
+# its period leaves only hold between the levels to balance. The top's own root goes first, since it may move the
+# trunk.
+set balance_scenes {clk slow ring_clk fast}
 if {[info exists ::env(TOP_TILE_SLOW_LIB)] && $::env(TOP_TILE_SLOW_LIB) ne ""} {
-    set_global_routing_layer_adjustment $::env(TOP_ROUTING_LAYERS) 0.25
-    set_routing_layers -signal $::env(TOP_ROUTING_LAYERS) -clock $::env(TOP_CLOCK_ROUTING_LAYERS)
+    set roots {}
+    dict for {clock scene} $balance_scenes {
+        foreach root [list ${clock}_top_root ${clock}_gate_root] {
+            if {[[ord::get_db_block] findInst $root] ne "NULL"} {
+                dict set roots $root [list $clock $scene [root_registers $root]]
+            }
+        }
+    }
+    dict for {root group} $roots {
+        lassign $group clock scene pins
+        set_global_routing_layer_adjustment $::env(TOP_ROUTING_LAYERS) 0.25
+        set_routing_layers -signal $::env(TOP_ROUTING_LAYERS) -clock $::env(TOP_CLOCK_ROUTING_LAYERS)
+        global_route
+        estimate_parasitics -global_routing
+        set gap [root_gap $clock $scene $root $pins]
+        estimate_parasitics -placement
+        delay_chain $clock $scene $root $pins $gap
+    }
     global_route
     estimate_parasitics -global_routing
-    set gaps {}
-    foreach clock {clk ring_clk} {
-        dict set gaps $clock [clock_gap $clock]
+    dict for {root group} $roots {
+        lassign $group clock scene pins
+        puts [format "clock balance: %s gap of %.1f ps left on global routes (%s)" $root \
+            [root_gap $clock $scene $root $pins] $scene]
     }
     estimate_parasitics -placement
-    dict for {clock gap} $gaps {
-        delay_chain $clock $gap
-    }
-    global_route
-    estimate_parasitics -global_routing
-    foreach clock {clk ring_clk} {
-        puts [format "clock balance: %s gap of %.1f ps left on global routes" $clock [clock_gap $clock]]
-    }
-    estimate_parasitics -placement
+
+    # Read the constraints again, since the port budgets follow the moved arrivals
+    read_sdc $::env(TOP_SDC)
 } else {
     puts "clock balance: no timing view of the tile, so the top's trees stay as built"
 }
 
 # Repair timing on the balanced trees
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars along with the weak logic
+# cells. They give more delay for their area than buffers, and the input ports need several each.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

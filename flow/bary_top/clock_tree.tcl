@@ -65,11 +65,21 @@ foreach {clock line} [list clk $channel_middle ring_clk [expr {$channel_middle +
     set root [clock_buffer ${clock}_west_root $trunk_master $root_x $line $port_net]
     lappend tile_buffers ${clock}_west_root
 
-    # Hang the top's own sinks on a root of their own beside the west root
+    # Hang the top's own sinks on a root of their own beside the west root, and its clock gates on another
+    # The registers behind a gate see the clock a gate and a tree later than the others. With a root of their own,
+    # the balance can delay each group apart to the tiles' registers.
     set top_net [clock_buffer ${clock}_top_root $trunk_master [expr {$root_x - 3.0}] $line $root]
+    set gate_net NULL
     foreach iterm $top_sinks {
         $iterm disconnect
-        $iterm connect $top_net
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            if {$gate_net eq "NULL"} {
+                set gate_net [clock_buffer ${clock}_gate_root $trunk_master [expr {$root_x - 6.0}] $line $root]
+            }
+            $iterm connect $gate_net
+        } else {
+            $iterm connect $top_net
+        }
     }
 
     # Run the trunk east to the middle of the columns, one repeater every two tile pitches

@@ -23,6 +23,11 @@ export TOP_TILE_FAST_LIB ?=
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SRAM_LIB) $(TOP_TILE_SLOW_LIB)
 
+# The GDS takes the routed tile. The platform has no drawn SRAM, so the SRAMs stay empty cells there, as the
+# platform's GDS_ALLOW_EMPTY lets them.
+export TOP_TILE_GDS ?= $(abspath $(TOP_BUILD)/../bary_tile/6_final.gds)
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+
 # Libraries
 # As in the tile: every Vt, scan flops in place of every register after the floorplan, clock gates from the RTL.
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -47,3 +52,4 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 include $(TOP_FLOW_DIR)/floorplan.mk
 include $(TOP_FLOW_DIR)/place.mk
 include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/eco.mk
