@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 -include tools/top.mk
 -include tools/checks.mk
+-include tools/equiv.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE
-all: final-tile
+all: final-tile views-tile final-top picture-top
 
 # Stage inputs by content
 # A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they change, so a stage
@@ -120,3 +121,73 @@ $(TILE_BUILD)/views/bary_tile.lef: $(TILE_BUILD)/views.inputs
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# Continuous integration
+# Each step runs even when an earlier one fails, and the target fails at the end. A project check passes when every
+# item that it fails stands open in signoff/pending.
+CI_BUILD := build/ci
+CI_JOBS ?= 8
+LISTED := python3 checks/listed.py --pending signoff/pending --
+CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-flow ci-early-tile ci-early-top ci-targets \
+    ci-layout-tile ci-layout-top equiv-tile equiv-top
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
+
+# Reference model and arithmetic units
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-units:
+	sh tests/unit/run_arith.sh
+
+# Benches and mutants on the RTL
+ci-bench-tile:
+	signoff run signoff/bary_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_tile
+
+ci-bench-top:
+	signoff run signoff/bary_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_top
+
+# Both levels through the whole flow
+ci-flow:
+	$(MAKE) --no-print-directory final-tile views-tile
+	$(MAKE) --no-print-directory final-top
+
+# Constraints on each placed level
+ci-early-tile:
+	signoff run signoff/bary_tile.toml --early $(TILE_BUILD)/3_place.def -j $(CI_JOBS) --out $(CI_BUILD)/early_tile
+
+ci-early-top:
+	signoff run signoff/bary_top.toml --early $(TOP_BUILD)/3_place.def -j $(CI_JOBS) --out $(CI_BUILD)/early_top
+
+# Floorplan, pin, reservation, utilization and scan targets
+ci-targets:
+	$(LISTED) $(MAKE) --no-print-directory check-top
+	$(LISTED) $(MAKE) --no-print-directory check-util
+	$(LISTED) $(MAKE) --no-print-directory check-pins
+	$(LISTED) $(MAKE) --no-print-directory check-m7
+	$(LISTED) $(MAKE) --no-print-directory check-scan
+
+# Placement, grid, routing and timing of each routed level; misses must stand in signoff/pending
+ci-layout-tile:
+	signoff run signoff/bary_tile.toml --only placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions \
+	    -j $(CI_JOBS) --out $(CI_BUILD)/layout_tile
+
+ci-layout-top:
+	signoff run signoff/bary_top.toml --only placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions \
+	    -j $(CI_JOBS) --out $(CI_BUILD)/layout_top
+
+# Sign-off of every level from its sources, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-tile views-tile final-top picture-top
+	signoff run signoff/bary_tile.toml -j $(CI_JOBS)
+	signoff run signoff/bary_top.toml -j $(CI_JOBS)
+	$(MAKE) --no-print-directory check-all
