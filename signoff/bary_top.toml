@@ -24,11 +24,16 @@ sdc = ["constraints/bary_top_func.sdc", "constraints/bary_top.sdc"]
 name = "shift"
 sdc = ["constraints/bary_top_shift.sdc", "constraints/bary_top.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["quad_data[45]", "quad_data[46]", "quad_data[47]", "quad_data[53]", "quad_data[54]", "quad_data[55]", "quad_data[61]", "quad_data[62]", "quad_data[63]", "quad_data[80]", "quad_data[81]", "quad_data[82]", "quad_data[83]", "quad_data[84]", "quad_data[85]", "quad_data[86]", "quad_data[87]", "quad_data[88]", "quad_data[89]", "quad_data[90]", "quad_data[91]", "quad_data[92]", "quad_data[93]", "quad_data[94]", "quad_data[95]"]
+reason = "reserved bits of the quad word, which the specification says the block ignores"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "gen_tile[0].u_tile/scan_in*" = 0, "gen_tile[8].u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement. The top's own flops head each row's chains, so the first tile of each row takes its scan inputs from them; with scan_en at 0 the tile's outputs do not depend on scan_in, which its own equivalence proves, so those pins are held at 0 in both designs"
 
 # Clock-domain crossings
 [[crossing]]
