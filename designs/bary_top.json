@@ -73,7 +73,8 @@
       "+test=latency",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=numeric"
     ]
   },
   "spec": "doc/plan.rst",

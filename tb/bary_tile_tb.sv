@@ -867,6 +867,7 @@ module bary_tile_tb;
       int opening = int'(meta[META_PHASE + 0]);
       int lone = int'(meta[META_PHASE + 1]);
       int mirrored = int'(meta[META_PHASE + 2]);
+      int vanishing = int'(meta[META_PHASE + 3]);
       real figure;
       start_run(0);
 
@@ -906,12 +907,20 @@ module bary_tile_tb;
                        header_cycle[lone] - last_beat3_cycle[lone], TILE_HEADER_DELAY));
 
       note("sustained quads with 4 samples per pixel and every point");
-      send_quads(lone + 1, quad_count - lone - 1, 0);
+      send_quads(lone + 1, vanishing - lone - 1, 0);
       drain(20000);
-      figure = real'(header_cycle[quad_count - 1] - header_cycle[lone + 5]) / real'(quad_count - 1 - lone - 5);
+      figure = real'(header_cycle[vanishing - 1] - header_cycle[lone + 5]) / real'(vanishing - 1 - lone - 5);
       $display("FIGURE tile_cycles_per_quad %0.2f", figure);
       if (figure > TILE_CYCLES_PER_QUAD_LIMIT)
         fail($sformatf("%0.2f cycles per quad in one tile, limit %0.2f", figure, TILE_CYCLES_PER_QUAD_LIMIT));
+
+      // Random gaps and back-pressure vary the spacing of the points in each lane
+      note("centers and centroids whose 1/w is zero and normal in turn, with random gaps and back-pressure");
+      ready_mode = READY_RANDOM;
+      ready_percent = 65;
+      packet_gap_percent = 60;
+      send_quads(vanishing, quad_count - vanishing, 30);
+      drain(20000);
     endtask
 
     task automatic run_ring();

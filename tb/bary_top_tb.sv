@@ -465,7 +465,8 @@ module bary_top_tb;
     // ports in reset
     if (core_checks && top_in_reset && (quad_ready || coef_ready))
       fail($sformatf("quad_ready=%0d coef_ready=%0d in a cycle of core reset", quad_ready, coef_ready));
-    if (core_checks && tile_in_reset && res_valid != 0)
+    // From a random start the tiles' own synchronizers hold the reset only from the sixth edge on
+    if (core_checks && core_edges >= 6 && tile_in_reset && res_valid != 0)
       fail($sformatf("res_valid=%h while the tiles are in reset", res_valid));
     if (core_rise_cycle >= 0 && cycle >= core_rise_cycle && first_quad_ready_cycle < 0 && quad_ready)
       first_quad_ready_cycle = cycle;
@@ -502,9 +503,10 @@ module bary_top_tb;
       end
     end
 
-    // result ports
-    for (int p = 0; p < TILE_COUNT; p++)
-      sample_port(p);
+    // result ports, once the tiles' reset has acted
+    if (core_edges >= 6)
+      for (int p = 0; p < TILE_COUNT; p++)
+        sample_port(p);
   endtask
 
   // Result checking
@@ -1584,12 +1586,72 @@ module bary_top_tb;
       end
       read_back('1, 16'h8281, expected, 0, "after ring reset");
 
+      writes_before_ring_reset(4, 16'hFFFC, expected);
+      writes_before_ring_reset(3, 16'hFFFE, expected);
+
       note("table version 1 and quads");
       program_table(1, -1);
       set_ready('1, READY_RANDOM, 70);
       send_quads(0, quad_count);
       wait_quads_sent(20000);
       drain(20000);
+    endtask
+
+    // Writes that reach tiles in ring cycle 3 or 4 of a ring reset, before the tiles' ring logic enters reset in
+    // cycle 5. Tile 0 cannot be reached then, because the top's node is in reset from cycle 2, nor tile 1 in
+    // cycle 4. The frames are dropped further on, but with no quad in the tiles the core side applies each
+    // write within its synchronizer's two clk cycles, long before the ring reset reaches the tile, so each
+    // write must hold.
+    task automatic writes_before_ring_reset(int arrival, logic [15:0] tile_mask, inout int expected [TILE_COUNT][16]);
+      int ids [TILE_COUNT];
+      longint send_cycle [TILE_COUNT];
+      longint first_edge;
+      int tiles [$];
+      int addresses [$];
+      int values [$];
+      note($sformatf("writes that reach tiles %h in ring cycle %0d of a ring reset", tile_mask, arrival));
+      ring_idle(20);
+      first_edge = ring_cycle + 30;
+      for (int t = 0; t < TILE_COUNT; t++) begin
+        send_cycle[t] = -1;
+        if (!tile_mask[t]) continue;
+        send_cycle[t] = first_edge + arrival - (t < 8 ? 2 + t : 10 + t) - 1;
+        expected[t][(t + arrival) % 16] = 16'(16'hC3A5 ^ (t * 16'h0F1D) ^ (arrival * 16'h1111));
+        tiles.push_back(t);
+        addresses.push_back((t + arrival) % 16);
+      end
+
+      // A frame queued after ring edge c is presented in cycle c + 1, and ring_rst_n set after edge c is first
+      // sampled low by the top's synchronizer at edge c + 2
+      forever begin
+        for (int t = 0; t < TILE_COUNT; t++)
+          if (send_cycle[t] == ring_cycle + 1)
+            ring_send(frame(RING_OP_WRITE, 0, t + 1, (t + arrival) % 16, expected[t][(t + arrival) % 16]), ids[t]);
+        if (ring_cycle == first_edge - 2)
+          break;
+        ring_step();
+      end
+      ring_rst_n = 1'b0;
+      repeat (RING_RESET_CYCLES) ring_step();
+      ring_rst_n = 1'b1;
+      wait_ring_out_of_reset();
+      wait_ring_first_cycle();
+      ring_idle(40);
+
+      foreach (tiles[k]) begin
+        int t = tiles[k];
+        if (frame_send_cycle[ids[t]] != send_cycle[t])
+          fail($sformatf("the bench sent the write for tile %0d in ring cycle %0d, not %0d", t,
+                         frame_send_cycle[ids[t]], send_cycle[t]));
+        if (frame_state[ids[t]] == FRAME_RETURNED)
+          fail($sformatf("write for tile %0d, in the ring when the ring reset began, came back as %h", t,
+                         frame_got[ids[t]]));
+      end
+      read_registers(tiles, addresses, 0, values);
+      foreach (tiles[k])
+        if (values[k] >= 0 && values[k] != expected[tiles[k]][addresses[k]])
+          fail($sformatf("tile %0d register %h read %h, expected %h written in ring cycle %0d of a ring reset",
+                         tiles[k], addresses[k], values[k], expected[tiles[k]][addresses[k]], arrival));
     endtask
 
     // Reset trials shared by the reset runs
@@ -1605,6 +1667,30 @@ module bary_top_tb;
       check_core_first_cycle("core reset in mid-traffic");
       wait_quads_sent(20000);
       wait_primitives_sent(20000);
+      drain(20000);
+    endtask
+
+    // A record waits on every result port when the core reset starts, so each res_valid must hold until its
+    // tile enters reset in cycle 5, and not fall before
+    task automatic held_core_reset(inout int next_quad);
+      logic [15:0] waiting;
+      int guard = 0;
+      note("core reset with a record waiting on every result port");
+      set_ready('1, READY_LOW, 0);
+      send_quads(next_quad, 40);
+      next_quad += 40;
+      while (res_valid != '1 && guard < 2000) begin
+        core_step();
+        guard++;
+      end
+      wait_cycles(20);
+      waiting = res_valid;
+      core_reset(CORE_RESET_CYCLES);
+      if (waiting != '1)
+        fail($sformatf("only ports %h held a record when the core reset started", waiting));
+      check_core_first_cycle("core reset with every result port held");
+      set_ready('1, READY_RANDOM, 60);
+      wait_quads_sent(20000);
       drain(20000);
     endtask
 
@@ -1859,6 +1945,8 @@ module bary_top_tb;
       wait_helpers();
       note($sformatf("%0d background reads, %0d done", background_reads, background_done));
 
+      held_core_reset(next_quad);
+
       note("test_mode: the core reset follows its pin");
       test_mode = 1'b1;
       send_quads(next_quad, 40);
@@ -2005,6 +2093,27 @@ module bary_top_tb;
       next_quad += 150;
       wait_quads_sent(20000);
       drain(20000);
+    endtask
+
+    // Each burst is 16 quads of one primitive with 32 points each. By the scheduler rule they go to the 16 tiles,
+    // one each, because no tile can return a credit before it has issued 32 points in its two lanes.
+    task automatic run_numeric();
+      int bursts = quad_count / TILE_COUNT;
+      start_run(0);
+      set_ready('1, READY_HIGH, 100);
+      note($sformatf("%0d bursts of one quad for each tile, every sample at 8 samples per pixel", bursts));
+      for (int b = 0; b < bursts; b++) begin
+        logic [15:0] ports = '0;
+        send_quads(TILE_COUNT * b, TILE_COUNT);
+        wait_quads_sent(2000);
+        drain(4000);
+        for (int q = TILE_COUNT * b; q < TILE_COUNT * (b + 1); q++)
+          if (header_port[q] >= 0) ports[header_port[q]] = 1'b1;
+        if (ports != '1)
+          fail($sformatf("burst %0d of quads %0d to %0d reached only ports %h", b, TILE_COUNT * b,
+                         TILE_COUNT * (b + 1) - 1, ports));
+        wait_cycles(TILE_COUNT);
+      end
     endtask
 
     // Hold the ports in mask low and send quads until the tiles behind them take no more
@@ -2258,6 +2367,7 @@ module bary_top_tb;
       "reset_ring": runner.run_reset_ring();
       "reset_both": runner.run_reset_both();
       "latency": runner.run_latency();
+      "numeric": runner.run_numeric();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -160,13 +160,11 @@ def special_primitive(rng):
     return words
 
 
-def numeric_primitives(rng):
-    """Primitives that walk the special values through each plane, the alignment of terms whose exponents
-    differ by 0 to 62, cancellation to every depth of the normalization and rounding ties. Each comes with the
-    quad position that it is made for, or None."""
+def special_triples():
+    """Coefficient triples (a, b, c) of one plane: signed zeros, denormals, NaNs, infinities and the extremes."""
     nan, snan, inf, ninf = 0x7FC00000, 0x7F800001, 0x7F800000, 0xFF800000
     one, half = fp32(1.0), fp32(0.5)
-    specials = [
+    return [
         (0x00000000, 0x00000000, 0x00000000), (0x80000000, 0x80000000, 0x80000000),
         (0x80000000, 0x00000000, 0x80000000), (0x00000001, 0x80000001, 0x80000000),
         (nan, one, one), (one, nan, one), (one, one, nan), (snan, 0, half), (0xFFC12345, half, one),
@@ -175,9 +173,46 @@ def numeric_primitives(rng):
         (fp32(2.0 ** -126), 0, 0), (fp32(2.0 ** -120), fp32(-2.0 ** -120), fp32(2.0 ** -126)),
         (0x00800000, 0x80800000, 0x00800001),
     ]
+
+
+def alignment_plane(rng, gap):
+    """Plane whose three terms spread over an exponent gap."""
+    exponent = rng.randrange(-30, 30)
+    return [fp32(rng.uniform(1.0, 2.0) * 2.0 ** exponent),
+            fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** (exponent - gap)),
+            fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** (exponent - gap // 2 + 4))]
+
+
+def cancellation_plane(rng, depth, x):
+    """Plane whose c is close to -a x at x, to a depth in bits, with b just as small."""
+    a = model.bits_to_float(fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** rng.randrange(-8, 8)))
+    c = -a * x * (1.0 + rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** -depth)
+    return [fp32(a), fp32(rng.uniform(-1.0, 1.0) * 2.0 ** -depth), fp32(c)]
+
+
+def tie_plane(rng, x_odd, y):
+    """Plane whose a x falls half way between two FP32 values at x = x_odd / 2, with b y and c far below it and
+    of opposite signs, so that the sign of their sum decides the rounding."""
+    while True:
+        product = ((1 << 23) | rng.getrandbits(23)) << 3 | 0b100
+        product <<= rng.randrange(0, 4)
+        if product % x_odd == 0 and (product // x_odd).bit_length() == 24:
+            break
+    exponent = rng.randrange(-20, 20)
+    a = rng.choice((-1, 1)) * (product // x_odd) * 2.0 ** (exponent - 23)
+    term = abs(a) * x_odd / 2.0 * 2.0 ** -rng.randrange(28, 60)
+    b = rng.choice((-1, 1)) * term / y
+    c = -b * y * (1.0 + rng.choice((-1, 1)) * 2.0 ** -rng.randrange(1, 30))
+    return [fp32(a), fp32(b), fp32(c)]
+
+
+def numeric_primitives(rng):
+    """Primitives that walk the special values through each plane, the alignment of terms whose exponents
+    differ by 0 to 62, cancellation to every depth of the normalization and rounding ties. Each comes with the
+    quad position that it is made for, or None."""
     primitives = []
     for plane in (2, 0, 1, 3, 4):
-        for triple in specials:
+        for triple in special_triples():
             words = perspective_primitive(rng)
             words[3 * plane:3 * plane + 3] = list(triple)
             primitives.append(words)
@@ -186,42 +221,84 @@ def numeric_primitives(rng):
     for gap in range(0, 63, 2):
         words = []
         for plane in range(5):
-            exponent = rng.randrange(-30, 30)
-            words += [fp32(rng.uniform(1.0, 2.0) * 2.0 ** exponent),
-                      fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** (exponent - gap)),
-                      fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** (exponent - gap // 2 + 4))]
+            words += alignment_plane(rng, gap)
         primitives.append(words)
 
-    # cancellation: c is close to -a x at the center of pixel 0 or 1 of quad (0, 0), which lanes 0 and 1 take
+    # cancellation at the center of pixel 0 or 1 of quad (0, 0), which lanes 0 and 1 take
     placed = [(words, None) for words in primitives]
     for depth in range(0, 48):
         words = []
-        x = 0.5 if depth % 2 == 0 else 1.5
         for plane in range(5):
-            a = model.bits_to_float(fp32(rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** rng.randrange(-8, 8)))
-            c = -a * x * (1.0 + rng.choice((-1, 1)) * rng.uniform(1.0, 2.0) * 2.0 ** -depth)
-            words += [fp32(a), fp32(rng.uniform(-1.0, 1.0) * 2.0 ** -depth), fp32(c)]
+            words += cancellation_plane(rng, depth, 0.5 if depth % 2 == 0 else 1.5)
         placed.append((words, (0, 0)))
 
-    # ties: a x falls half way between two FP32 values at the center of pixel 0 or 1, and b y and c, far
-    # below it and of opposite signs, decide the rounding by the sign of their sum
+    # ties at the center of pixel 0 or 1
     for index in range(40):
         quad_x, quad_y = rng.randrange(1, 8), rng.randrange(0, 8)
-        x_odd = 4 * quad_x + (1 if index % 2 == 0 else 3)
-        y = (4 * quad_y + 1) / 2.0
         words = []
         for plane in range(5):
-            while True:
-                product = ((1 << 23) | rng.getrandbits(23)) << 3 | 0b100
-                product <<= rng.randrange(0, 4)
-                if product % x_odd == 0 and (product // x_odd).bit_length() == 24:
-                    break
-            exponent = rng.randrange(-20, 20)
-            a = rng.choice((-1, 1)) * (product // x_odd) * 2.0 ** (exponent - 23)
-            term = abs(a) * x_odd / 2.0 * 2.0 ** -rng.randrange(28, 60)
-            b = rng.choice((-1, 1)) * term / y
-            c = -b * y * (1.0 + rng.choice((-1, 1)) * 2.0 ** -rng.randrange(1, 30))
-            words += [fp32(a), fp32(b), fp32(c)]
+            words += tie_plane(rng, 4 * quad_x + (1 if index % 2 == 0 else 3), (4 * quad_y + 1) / 2.0)
+        placed.append((words, (quad_x, quad_y)))
+    return placed
+
+
+def corner_primitives(rng):
+    """A compact set of the numeric corners for every tile and lane. Planes 3 and 4 carry the special triples
+    straight to the record and planes 0 and 1 through the product with a normal 1/w, then each triple takes
+    plane 2. Alignment, cancellation and ties put a different gap or depth in each plane. Each comes with its
+    quad position."""
+    triples = special_triples()
+    placed = []
+
+    # special triples in the linear planes and the numerators
+    for k in range(0, len(triples), 2):
+        words = perspective_primitive(rng)
+        for plane, offset in ((3, 0), (4, 1), (0, 5), (1, 6)):
+            words[3 * plane:3 * plane + 3] = list(triples[(k + offset) % len(triples)])
+        placed.append((words, (rng.randrange(32), rng.randrange(32))))
+
+    # each triple as 1/w
+    for k, triple in enumerate(triples):
+        words = perspective_primitive(rng)
+        words[6:9] = list(triple)
+        words[0:3] = list(triples[(k + 7) % len(triples)])
+        placed.append((words, (rng.randrange(32), rng.randrange(32))))
+
+    # alignment gaps
+    for first in range(0, 32, 5):
+        words = []
+        for plane in range(5):
+            words += alignment_plane(rng, 2 * ((first + plane) % 32))
+        placed.append((words, (rng.randrange(32), rng.randrange(32))))
+
+    # cancellation depths at the center of pixel 0 or 1 of quad (0, 0)
+    for first in range(0, 48, 5):
+        words = []
+        for plane in range(5):
+            words += cancellation_plane(rng, (first + plane) % 48, 0.5 if first % 2 == 0 else 1.5)
+        placed.append((words, (0, 0)))
+
+    # ties at the center of pixel 0 or 1
+    for index in range(8):
+        quad_x, quad_y = rng.randrange(1, 8), rng.randrange(0, 8)
+        words = []
+        for plane in range(5):
+            words += tie_plane(rng, 4 * quad_x + (1 if index % 2 == 0 else 3), (4 * quad_y + 1) / 2.0)
+        placed.append((words, (quad_x, quad_y)))
+    return placed
+
+
+def vanishing_primitives(rng, count):
+    """Primitives whose 1/w is exactly zero on the column of pixels 0 and 2 or on that of pixels 1 and 3 of their
+    quad, and at least 1 in magnitude on the other, so the centers and centroids of a full or empty pixel divide by
+    zero and by a normal value in turn in each lane. Each comes with its quad position."""
+    placed = []
+    for index in range(count):
+        quad_x, quad_y = rng.randrange(32), rng.randrange(32)
+        words = perspective_primitive(rng)
+        scale = rng.choice((1.0, -1.0, 2.0, -0.5, 0.75))
+        column = 16 * (2 * quad_x + index % 2) + 8
+        words[6:9] = [fp32(scale * 16.0), fp32(0.0), fp32(-scale * column)]
         placed.append((words, (quad_x, quad_y)))
     return placed
 
@@ -494,6 +571,24 @@ def case_latency():
     return case
 
 
+def case_numeric():
+    case = Case("numeric", 1001)
+
+    # samples 0 and 1 of every pixel at its center, so both lanes evaluate each center
+    table = random_table(case.rng)
+    case.add_table(tuple(((0, 0), (0, 0)) + pixel[2:] for pixel in table))
+    placed = corner_primitives(case.rng)
+    for slot, (words, position) in enumerate(placed):
+        case.add_primitive(slot, words, case.rng.getrandbits(24))
+
+    # a burst of one quad for each tile for every primitive
+    for slot, (words, position) in enumerate(placed):
+        for _ in range(16):
+            quad = make_quad(case, slot, samples_code=3, requests=4, position=position)
+            case.add_quad(quad, [(slot, 0)])
+    return case
+
+
 # Tile-level runs
 
 def mirrored_table(table):
@@ -531,6 +626,14 @@ def case_tile_basic():
         case.add_quad(quad, [(index, 1)])
     case.meta[META_PHASE + 1] = len(case.quads)
     add_quads(case, 25, slots, [1], heavy_quad)
+
+    # centers and centroids whose 1/w alternates between zero and a normal value in each lane
+    case.meta[META_PHASE + 3] = len(case.quads)
+    for number, (words, position) in enumerate(vanishing_primitives(case.rng, 64)):
+        index = case.add_primitive((24 + len(numeric) + number) % 256, words)
+        quad = make_quad(case, case.primitives[index][0], samples_code=0, requests=3,
+                         coverage_style=case.rng.choice(("full", "empty")), position=position, reserved=False)
+        case.add_quad(quad, [(index, 1)])
     return case
 
 
@@ -624,10 +727,11 @@ BUILDERS = {
     "noreq": case_noreq,
     "table_traffic": case_table_traffic,
     "ring": case_ring,
-    "reset_core": lambda: case_reset("reset_core", 701, 440),
+    "reset_core": lambda: case_reset("reset_core", 701, 480),
     "reset_ring": lambda: case_reset("reset_ring", 702, 420),
     "reset_both": lambda: case_reset("reset_both", 703, 400),
     "latency": case_latency,
+    "numeric": case_numeric,
     "tile_basic": case_tile_basic,
     "tile_ring": case_tile_ring,
     "tile_reset": case_tile_reset,
