@@ -150,10 +150,10 @@ ci-units:
 
 # Benches and mutants on the RTL
 ci-bench-tile:
-	signoff run signoff/bary_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_tile
+	signoff run signoff/bary_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_tile
 
 ci-bench-top:
-	signoff run signoff/bary_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_top
+	signoff run signoff/bary_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_top
 
 # Both levels through the whole flow
 ci-flow:

@@ -593,7 +593,11 @@ top's clock tree, which are open:
 RTL status
 ----------
 
-The RTL is not frozen yet, because the top's layout closure may still ask for
-RTL changes. Each level's last netlist is proved equal to the RTL with scan held
-off, and sign-off's own equivalence and RTL checks passed at the tile (tile run
-T4).
+The RTL is frozen at commit 8c62545, the last commit that changed ``rtl/``. The
+layout closure of both levels (tile runs T4 to T6, top runs P4 to P6) asked for
+no RTL change: every fix was in the constraints, the layout scripts or the
+testbench. From here on the RTL changes only for a reason from a sign-off
+report, a review finding or a failing test, named in the commit. Coverage runs
+in CI from the freeze on. Each level's last netlist is proved equal to the RTL
+with scan held off, and sign-off's equivalence and RTL checks pass at both
+levels.
