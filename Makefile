@@ -6,6 +6,7 @@ SHELL := /bin/bash
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/equiv.mk
+-include tools/handoff.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:

@@ -137,8 +137,8 @@ signed off, the README says so and the views come from the best routed database.
    * - view
      - contents
    * - GDS
-     - ``bary_tile`` and ``bary_top``, merged with the standard cells and the
-       SRAMs
+     - ``bary_tile`` and ``bary_top``, merged with the standard cells; the
+       SRAMs stay empty black boxes, since the kit ships no GDS for them
    * - LEF
      - abstracts of ``bary_tile`` and ``bary_top``: outline, pins and
        obstructions, with the reserved M7 tracks free
@@ -146,12 +146,77 @@ signed off, the README says so and the views come from the best routed database.
      - final Verilog of ``bary_tile`` and of ``bary_top`` with its tile and SRAM
        instances
    * - Liberty
-     - timing models of ``bary_tile`` and ``bary_top`` at SS and FF, each
+     - timing models of ``bary_tile`` and ``bary_top`` at SS, FF and TT, each
        written in a session with that corner alone
    * - SPEF
-     - parasitics of each level at each corner
+     - parasitics of each level, one file that serves every corner, since the
+       platform's extraction rules have one corner
    * - SDC
      - constraints of each level for ``func`` and ``shift``
+
+Hand-off
+--------
+
+``make handoff`` collects the views of both levels from the final databases into
+``build/handoff/``, with one folder for each level. It first brings
+``final-tile``, ``views-tile`` and ``final-top`` up to date, which reruns only
+the stages whose inputs have changed, and then writes the top's LEF and timing
+models (``make views-top``, into ``build/handoff_work/bary_top/views/``), each
+corner in a session of its own. Every file is named after its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - final layout (the flow's ``6_final.gds``). The top's contains the tile's
+       layout. Its SRAMs are empty cells, because the platform has no drawn
+       SRAM.
+   * - ``LEVEL.lef``
+     - abstract. The tile's blocks M1 to M6 over its outline. The top's blocks
+       M1 to M9, except that M7 is blocked only between the reserved tracks,
+       one M7 spacing (32 nm) away from each, so that a wire on a reserved track
+       can cross the block.
+   * - ``LEVEL.v``
+     - final netlist (``6_final.v``). The top's instantiates ``bary_tile`` and
+       ``fakeram_256x64`` without their modules.
+   * - ``LEVEL.spef``
+     - extracted parasitics of the level's own nets (``6_final.spef``). The
+       platform's extraction rules have one corner, so this file serves every
+       corner.
+   * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
+     - timing models at SS, FF and TT. The top's models time each tile with the
+       tile's model of the same corner, and the SRAMs with the platform's
+       ``fakeram_256x64`` view, which is typical only, under the 10% derate that
+       the top's SDC puts on it.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL.sdc``
+     - sign-off constraints of the modes ``func`` and ``shift``. Read the mode's
+       file first. The tile's mode files source ``bary_tile.sdc`` from their own
+       folder, and the top's mode file is read followed by ``bary_top.sdc``.
+
+``build/handoff/MANIFEST`` names the commit that the views come from and every
+build input that differs from it, and gives the SHA-256 of each level's final
+DEF, which that level's sign-off report lists among its inputs. It then lists
+the SHA-256 of every file, so that you can check a copy with
+``sha256sum -c MANIFEST`` in that folder.
+
+Note these limits of the views:
+
+* The timing models are written from the constraints that the flow reads,
+  without ``set_driving_cell`` and with ``scan_en`` and ``test_mode`` free. Hold
+  both by case analysis at the chip, as the mode files do.
+* The models leave out the exceptions that name ``-through`` or ``-to`` pins,
+  so they time those paths, such as ``test_mode`` to the result outputs, more
+  tightly than the SDC does.
+* Both level SDCs source the sign-off command's helper ``/opt/signoff/sdc.tcl``
+  for ``at_mean_arrival``, which refers the port budgets to the mean clock
+  arrival at the registers. You need that file, or a procedure of that name, to
+  read them.
+* The top's VDD and VSS pins in the LEF are the ends of its straps on the west
+  edge. The M9 straps on which the bumps land are not pins there, and M9 is
+  blocked over the outline, so take the straps from the GDS.
 
 Limits you must respect
 -----------------------
