@@ -99,11 +99,9 @@ Setup is signed off at SS (0.63 V, 100 C) with OCV and hold at SS and FF, with
 21 ps of setup and 8 ps of hold uncertainty. The specification limits the flat
 clock skew inside the block to 120 ps.
 
-The block does not meet all of these yet. After extraction, the top's routed
-run misses setup by 14.0 ps on the ``res_ready`` paths, and flat timing shows
-177.5 ps of ``clk`` skew and misses hold on the reset distribution to the tiles
-and from the south row's launch register to tile 0. These are open (the plan,
-section Figures from runs).
+Both levels meet these at sign-off (tile run T6, top run P6), and the project's
+flat timing check meets setup and hold across the hierarchy with 32.5 ps of flat
+clock skew (top run P5).
 
 Result ports
 ------------

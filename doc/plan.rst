@@ -523,29 +523,28 @@ the testbenches.
      - 4,567 (top synthesis)
    * - tile utilization
      - 68%
-     - 66.2% (tile run T4)
+     - 66.2% (tile run T6)
    * - top region utilization
      - 62%
-     - 42.9% (top run P4), open
+     - 41.7% (top run P5), open
    * - channel widths
      - 10 µm
-     - 2.160 µm between tiles, 5.400 µm between the rows (top run P4)
+     - 2.160 µm between tiles, 5.400 µm between the rows (top run P5)
    * - tile setup slack at SS, hold slack at SS and FF, both modes
      - 0 ps
-     - setup +19.0 ps at SS, hold +10.3 ps at FF (tile run T4, extracted)
+     - setup +19.4 ps at SS, hold +10.6 ps at FF (tile run T6, extracted)
    * - top setup and hold slack, both modes
      - 0 ps
-     - setup +35.8 ps at SS placed (top run P4), -14.0 ps on the ``res_ready``
-       paths after extraction of the top's routed run, open
+     - setup +26.8 ps at SS, hold +4.0 ps at FF (top run P6, extracted)
    * - flat setup and hold slack across both levels
      - 0 ps
-     - hold fails, open (below)
+     - setup +15.1 ps, hold +9.45 ps, both modes at SS and FF (top run P5)
    * - flat clock skew
      - 120 ps
-     - 177.5 ps on ``clk``, open (below)
+     - 32.5 ps (top run P5)
    * - neighbour skew at the tiles' clock pins
      - 20 ps
-     - under 1.1 ps at SS (top's routed run)
+     - within 1.0 ps (top run P5)
    * - hop hold margin at FF before skew
      - about 25 ps (estimate)
      - to be measured
@@ -554,13 +553,13 @@ the testbenches.
      - to be measured
    * - static IR drop, tile and top
      - 0.6% and 1.9%
-     - tile within its share (tile run T4), top to be measured
+     - 0.55% in the tile (tile run T6), 1.65% in the top (top run P6)
    * - SLVT share of cells
      - 35%
-     - tile 14.4% (tile run T4), top to be measured
+     - tile 14.4% (tile run T6), top 19.3% (top run P5)
    * - hold buffers, share of cell area
      - 7%
-     - tile 4.98% (tile run T4), top to be measured
+     - tile 4.98% (tile run T6), top 4.28% (top run P5)
    * - beat 3 in the last tile's hop register
      - end of cycle 15
      - end of cycle 14 (latency run)
@@ -570,25 +569,23 @@ the testbenches.
    * - scan chain lengths, ``clk`` and ``ring_clk`` chains
      -
      - tile 827 to 828 flops on each of its 8 ``clk`` chains and 116 on its
-       ``ring_clk`` chain (tile run T4), top to be measured
+       ``ring_clk`` chain (tile run T6); the top's 18 chains hold 969 to 6,721
+       flops each, its own 1,546 flops at their heads (top run P5)
 
-Tile run T4 is the tile's sign-off run, on extracted parasitics in both modes at
-every corner. Timing repair added 2,930 hold buffers after the clock tree and
-438 after routing, and the tile takes 20.5 mW at the workload. Sign-off passed
-every check of the tile except the run record, which was written afterwards.
-Its DRC check samples 36 of the tile's 102 windows, so the other windows are not
-checked for DRC.
+Tile runs T4 to T6 are the tile's sign-off runs, on extracted parasitics in both
+modes at every corner. Timing repair added 2,930 hold buffers after the clock
+tree and 438 after routing, and the tile takes 20.6 mW at the workload. Run T6
+gave SIGNOFF PASS. Sign-off's DRC samples 36 of the tile's 102 windows and a
+fifth of the top's, so the other windows are not checked for DRC.
 
-The top's routed run has no router violation. After extraction its
-``res_ready`` paths miss setup by 14.0 ps, because the top's port buffer and
-wire need about 45 ps where the tile's result budget leaves 30 ps. Flat timing
-across both levels, the project's own check, still fails on these items of the
-top's clock tree, which are open:
-
-* hold on the reset distribution, from the top's reset registers to the tiles'
-  synchronizers, by 43 ps at SS and 83 ps at FF on ``ring_clk``
-* hold from the row launch register to tile 0, by 55.6 ps at FF
-* flat ``clk`` skew of 177.5 ps between two of the top's own launch registers
+The top's run P5 closed the ``res_ready`` paths that missed by 14.0 ps in run P4.
+The cause was clock balance, not the 30 ps that the tile's result budget leaves
+the top: on extracted wires the tiles' registers saw the clock 25 ps before the
+top's. A post-route ECO stage now balances the top's clock roots against the
+extracted tile clock pins, and the flat hold and skew misses of run P4 are gone
+with it. Run P6 gave SIGNOFF PASS for the top. The top region's utilization
+(41.7% against 62%) stays open, because the two SRAM columns set the region's
+width and the top's own logic is a quarter of its estimate.
 
 RTL status
 ----------

@@ -65,6 +65,15 @@ the figures of the last recorded sign-off run, which the sign-off command compar
      - 0
      - 5,351
      - SIGNOFF PASS for ``bary_tile``
+   * - T6
+     - sign-off
+     - +19.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,351
+     - SIGNOFF PASS, recorded, with the final benches
    * - P1
      - placement (stand-in tile views)
      - +68.8
@@ -110,6 +119,15 @@ the figures of the last recorded sign-off run, which the sign-off command compar
      - 0
      - 1,230
      - sign-off timing and layout checks pass
+   * - P6
+     - sign-off of P5's layout
+     - +26.8
+     - 0
+     - +4.0
+     - 17 gcells by 1 track
+     - 0
+     - 1,230
+     - SIGNOFF PASS for ``bary_top``, recorded
 
 Tile
 ----
@@ -150,6 +168,11 @@ neighbour's ``credit_out[j]``. With the pairs corrected the tile was rebuilt and
 
    figures: ... setup_slack_ns=0.019377 hold_slack_ns=0.010613 ... power_mw=20.5442
    SIGNOFF PASS bary_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+**T6** repeated the whole sign-off of T5's layout with ``--record`` after the benches gained the tests that
+answer the mutant survivors (``numeric`` at the top, the zero-1/w phase of ``tile_basic``). It gave SIGNOFF PASS,
+with 30 of 30 mutants caught over all modules and 18 of 20 in control logic, and its figures stand in
+``runs/signoff.csv``.
 
 Top
 ---
@@ -215,3 +238,32 @@ The sign-off subset (placement, macros, grid, routing, slack, clocks, electrical
 and crossings pass on P5. Two trials were rejected: an ECO setup margin of 10 ps left hold at +1.5 ps, and an ECO
 hold margin of 10 ps added 912 hold buffers. The top region's utilization (41.7% against 62%) stays open: the two
 SRAM columns set the region's width and the top's own logic is a quarter of its estimate.
+
+**P6** is the whole sign-off of P5's layout. Its first attempt failed four checks, none of them in the layout:
+
+.. code-block:: text
+
+   FAIL  structure    unread_input: 25 unread inputs not listed: quad_data[45], quad_data[46], ...
+   FAIL  equiv        macros: 18 of 4664 macro inputs differ: gen_tile[8].u_tile/scan_in[0], ...
+   FAIL  rtl          macros: 18 of 4664 macro inputs differ from the RTL: gen_tile[8].u_tile/scan_in[0], ...
+   FAIL  gatesim      BENCH FAIL workload: cycle 3: res_valid=4c80 while the tiles are in reset
+
+The 25 inputs are the quad word's reserved bits, which the specification tells the block to ignore; they are now
+listed as allowed unread inputs. The 18 macro inputs are the scan inputs of the first tile of each row, which the
+stitching feeds from the top's own flops at the head of each chain; with ``scan_en`` at 0 the tile's outputs do
+not depend on them (its own equivalence proves it), so they are held at 0 in both designs. The gate-level runs
+from a random and from an all-ones start failed because the bench judged the result ports from the third clock
+edge, while the tiles' own synchronizers hold their reset only from the sixth; the bench now judges those ports
+from then on, and every top run passed on the synthesized netlist from both starts before the repeat. The repeat
+gave SIGNOFF PASS (``runs/bary_top_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2631 s
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS bary_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its static drop is 1.65% of the supply (limit 1.9%), against 0.55% inside the tile (limit 0.6%). Sign-off's DRC
+sampled a fifth of the top's windows, as it does for a die of this size. The project's check of the top region's
+utilization still fails (41.7% against 62%) and stays open.

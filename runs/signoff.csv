@@ -9,8 +9,27 @@ bary_tile,exceptions,7
 bary_tile,hold_slack_ns,0.010613
 bary_tile,max_delays_ns,0.694
 bary_tile,period_ns,0.694
-bary_tile,power_mw,20.5442
+bary_tile,power_mw,20.6251
 bary_tile,setup_slack_ns,0.019377
 bary_tile,synth_cells,27922
 bary_tile,timed_endpoints,27798
 bary_tile,wire_length_um,168216
+bary_top,bench_cycles_per_quad,3.75
+bary_top,bench_cycles_per_quad_after_empty,3.77
+bary_top,bench_header_latency_tile0,14
+bary_top,bench_header_latency_tile15,21
+bary_top,bench_header_latency_tile7,21
+bary_top,bench_header_latency_tile8,14
+bary_top,cell_area_um2,1230.39
+bary_top,core_area_um2,159691
+bary_top,die_area_um2,160657
+bary_top,excepted_endpoints,164
+bary_top,exceptions,15
+bary_top,hold_slack_ns,0.003992
+bary_top,max_delays_ns,0.694
+bary_top,period_ns,0.694
+bary_top,power_mw,381.802
+bary_top,setup_slack_ns,0.026831
+bary_top,synth_cells,4567
+bary_top,timed_endpoints,19614
+bary_top,wire_length_um,176462

@@ -17,8 +17,8 @@ The picture is written by `make picture-top` from the routed top (run P5).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 694 ps | setup +19.4 ps (tile), +26.8 ps (top), SS with 5% OCV | T5, P5 |
-| hold at SS and FF | met | +10.6 ps (tile), +4.0 ps (top) at FF | T5, P5 |
+| core clock | 694 ps | setup +19.4 ps (tile), +26.8 ps (top), SS with 5% OCV | T6, P5 |
+| hold at SS and FF | met | +10.6 ps (tile), +4.0 ps (top) at FF | T6, P5 |
 | flat timing across the hierarchy | met at SS and FF | setup +15.1 ps, hold +9.45 ps, both modes | P5 |
 | flat clock skew | 120 ps | 32.5 ps; neighbour tiles within 1.0 ps | P5 |
 | sustained workload | one quad every 4 cycles | 3.75 cycles per quad | bench run `workload` |
@@ -29,13 +29,18 @@ The picture is written by `make picture-top` from the routed top (run P5).
 | channels between tiles | at most 10 um | 2.16 um, central 5.40 um | P5 |
 | tile pins on neighbour's track | every pin | 3,458 hops on their twin's track | P5 |
 | M7 reservation | every third track free | 2,498 of 2,498 blocked, no wire on them | P5 |
-| static IR drop | 0.6% tile, 1.9% top | tile passes; top in its sign-off run | T5 |
-| cells | tile 17,000 estimated | 27,922 synthesized (16,912 with one lane) | T5 |
+| static IR drop | 0.6% tile, 1.9% top | 0.55% tile, 1.65% top | T6, P5 |
+| power at the workload | | 381.8 mW (16 tiles at 20.6 mW, 8 SRAMs counted at 2 mW) | P5 |
+| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized (16,912 with one lane), top 4,567; 451,158 over both levels | T6, P5 |
 
-`bary_tile` is signed off: the whole sign-off command gave SIGNOFF PASS in run T5 (excerpt in
-[runs/bary_tile_signoff.txt](runs/bary_tile_signoff.txt)). `bary_top` is **not signed off yet**. Its open items
-stand in [signoff/pending](signoff/pending), and the table of runs with their causes and fixes is in
-[runs/README.rst](runs/README.rst).
+Both levels gave SIGNOFF PASS from the whole sign-off command: `bary_tile` in run T6 and `bary_top` in run P6
+(excerpts in [runs/bary_tile_signoff.txt](runs/bary_tile_signoff.txt) and
+[runs/bary_top_signoff.txt](runs/bary_top_signoff.txt), figures in [runs/signoff.csv](runs/signoff.csv)). The
+design is **not fully signed off**, because one of the project's own checks still fails: the top region's
+utilization is 41.7% against the specification's 62%. That miss stands in [signoff/pending](signoff/pending) with
+its cause, and the table of runs with their causes and fixes is in [runs/README.rst](runs/README.rst). The RTL is
+frozen at commit 8c62545. `make handoff` collects the GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of
+both levels from the signed-off databases into `build/handoff/`, with a manifest of checksums and the commit.
 
 ## Building and testing
 
