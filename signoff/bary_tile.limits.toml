@@ -30,3 +30,7 @@ ir_drop_pct = 0.6               # the tile's share of the 2.5% per rail
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"         # the outline at 68% utilization of the routed tile's cells
+max = 8200

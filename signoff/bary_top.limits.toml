@@ -83,3 +83,7 @@ macro_mw.fakeram_256x64 = 2.0   # per SRAM, as the specification counts it
 [[goal]]
 figure = "bench_cycles_per_quad"   # from 'FIGURE cycles_per_quad N' in the sustained workload
 max = 4.0
+
+[[goal]]
+figure = "die_area_um2"         # tiles at 68%, the top region at 62%, channels as planned
+max = 159000
