@@ -5,7 +5,7 @@ TOP_FLOW := flow/bary_top
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/bary_top/base
 TOP_RTL_DIR ?= rtl
 TOP_RTL = $(wildcard $(TOP_RTL_DIR)/*.sv)
-TOP_SETTINGS := $(TOP_FLOW)/config.mk
+TOP_SETTINGS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl flow/bary_tile/layer_rc.tcl
 
 # Tile views and GDS, as the tile's flow writes them; its view step writes the LEF and every Liberty file
 TOP_TILE_VIEWS ?= build/bary_tile/views
