@@ -28,7 +28,7 @@ TILE_FLOW := flow/bary_tile
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/bary_tile/base
 TILE_RTL_DIR ?= rtl
 TILE_RTL = $(filter-out $(TILE_RTL_DIR)/bary_top%.sv,$(wildcard $(TILE_RTL_DIR)/*.sv))
-TILE_SETTINGS := $(TILE_FLOW)/config.mk
+TILE_SETTINGS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/layer_rc.tcl
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile
 synth-tile: $(TILE_BUILD)/synth.v

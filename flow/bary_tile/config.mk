@@ -27,6 +27,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4_* DFFL
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Parasitics, with the vias' resistance in the extraction
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/layer_rc.tcl
+
 include $(TILE_FLOW_DIR)/floorplan.mk
 include $(TILE_FLOW_DIR)/place.mk
 include $(TILE_FLOW_DIR)/cts.mk
