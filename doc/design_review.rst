@@ -4,7 +4,9 @@ Vitoria-BARY design review
 The plan was reviewed before design work by working concrete cases through it by
 hand, covering area and pins against the floorplan, budgets across boundaries
 and corners, clocks and power, and the design's own hazards. The first review
-gave R1 to R14 and a second review gave S1 to S4. Each fix below is in the
+gave R1 to R14 and a second review gave S1 to S4. The floorplan with one SRAM
+column and the narrower tile had a review of its own, F1 to F5 (section
+Floorplan review). Each fix below is in the
 specification. Bench runs are those of the top-level testbench
 (``tb/bary_top_tb.sv``) selected with ``+test=NAME``. Layout items are covered
 by the project's floorplan and pin checks and by the sign-off checks named.
@@ -167,3 +169,76 @@ share and the sign-off capacity of each level.
 Runs later corrected the plan's cell estimates. The tile synthesized to about
 28,000 cells against 17,000, which nearly doubled its height, and the top's own
 logic to about 4,600 against 20,000 (the plan, section Floorplan).
+
+Floorplan review
+----------------
+
+The second floorplan narrows the tile to 50.544 by 162.0 µm and stacks the
+eight SRAMs in one column at the west edge, with a strip of the top's logic
+beside it (the plan, section Floorplan). It was reviewed from the requirements
+and the specification alone, with the kit's SRAM, cell and technology data for
+the numbers. The reviewer recomputed the areas, pin counts, origins and
+channels, the coefficient read at SS, the address path of pair 0, the west pins
+over the column, the clock entry and the drop over the SRAM column, with small
+delay and resistor-mesh models of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan's figures from runs still describe the two-column die: 2.160 µm
+       gaps, 2,498 reserved M7 tracks (2,416 on a 463.7 µm die), the top
+       region at 41.7%, and drop, skew and slack from runs P5 and P6.
+     - major
+     - Every figure of the new floorplan names its run (T7, P9 and later), and
+       the old ones are kept only where the text compares the two floorplans.
+     - the plan, sections Floorplan and Figures from runs
+   * - F2
+     - 318 west pins on every second M6 track over 40.7 µm put about 53 pins
+       on or next to the top's M6 straps (0.288 µm every 2.7 µm), and the
+       clock's track at y = 168.288 µm lies under a VDD strap. The router
+       left one V6 cut-spacing fault at such a pin (run P8).
+     - minor
+     - The pins use only M6 tracks that clear each strap by a track, which
+       spreads them over about 61 µm, still over SRAMs 0 and 1.
+     - floorplan check (pin sides), router DRC of run P9 and later
+   * - F3
+     - The plan counted about 300 signals across the middle of the die, and
+       leaves out the ring link (33), the far row's quad fields (37), a credit
+       vector (8) and scan (9), so at least 387. The power segments on every
+       12th M7 track leave 137 M7 tracks in the strip, not 156, so the strip
+       alone is 91% full.
+     - minor
+     - The count and the strip's capacity are corrected, and the column's own
+       M5 and M7 tracks are counted with it.
+     - global route overflow of runs P9 and later
+   * - F4
+     - With VDD bumps on the 50 µm lattice and VSS offset by 25 µm, no VSS
+       bump lies over the SRAM column (x = 0 to 16.72 µm), so the column's
+       22.9 mA of VSS current runs east on M8 and M6. The reviewer's mesh
+       model gave 5.6 to 11.1 mV on VSS there, against the top's share of
+       13.3 mV.
+     - minor
+     - The lattice origin and the M8 and M9 resistance are stated, and the
+       drop at the column is read from sign-off's analysis.
+     - sign-off ``ir`` of the top
+   * - F5
+     - The plan gave the SRAM read as about 360 ps with no derate. With the
+       10% derate on the typical-only SRAM view, the read across the halves
+       to the far launch register arrives at 379 to 403 ps, and to tile 8's
+       pins at up to 474 ps, which still leaves 192 ps.
+     - minor
+     - The plan states the derate and the read across the halves.
+     - sign-off ``slack`` of the top (estimate on the SRAM's typical view)
+
+The reviewer found sound the tile's utilization (67.94%) and area (8,188 µm²),
+its pin counts on their tracks, the die area (156,133 µm² against 159,000 µm²
+in the first layout), the top region at 61.9%, the origin and channel rules,
+the strap pattern under the mirror, the address path of pair 0 (347 ps of
+slack), the clock pins of both rows facing the channel, and the hop budget.

@@ -303,7 +303,9 @@ The block is a long rectangle. The top region sits at the west end. The south
 row of eight tiles runs east from it along the bottom, the north row runs above
 it, and a central channel separates the rows. The north row is placed mirrored
 about the x axis (MX), so its result ports face the north edge and the clock,
-reset and test pins of both rows face the central channel.
+reset and test pins of both rows face the central channel. The top region holds
+one column of the eight SRAMs along the west edge and a strip of the top's
+logic between that column and the tile array.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -315,39 +317,41 @@ reset and test pins of both rows face the central channel.
    * - tile cells
      - 27,922 cells (4,350 µm²) at the first synthesis, which scan flops, the
        clock tree and repair grow by about a fifth
-     - 33,565 cells, 5,354 µm² (tile run T4)
+     - 34,761 cells, 5,408 µm² (tile run T7)
    * - tile outline
-     - 5,354 / 0.68 = 7,874 µm² of core. The width stays at 960 sites, and
-       the height is a multiple of 10.8 µm, which keeps it on the 48 nm tracks
-       and on the 5.4 µm strap pitch. At 151.2 µm the tile placed at 67.1%
-       (tile run T2), which left too little room for the tree and repair
-       within 68%, and at 162.0 µm it placed at 62.9% (tile run T3).
-     - 51.84 by 162.0 µm (960 sites by 600 rows), core 0.54 µm inside each
-       edge
-   * - top region
-     - The two SRAM columns (16.72 µm each, with a 6 µm channel between them)
-       and an 8 µm strip for the logic beside the tile array set the width,
-       because the top's own logic needs far less.
-     - 47.472 µm wide, full height
+     - The routed cells with taps (about 5,400 µm²) over 68% of the core give
+       7,950 µm² of core. The height stays at 162.0 µm, a multiple of 10.8 µm,
+       which keeps it on the 48 nm tracks and on the 5.4 µm strap pitch. The
+       width is then 49.46 µm of core plus the 0.54 µm margin at each side,
+       which is 936 sites and a whole number of 48 nm tracks at 50.544 µm.
+     - 50.544 by 162.0 µm (936 sites by 600 rows), core 0.54 µm inside each
+       edge, 8,188 µm²
    * - gap between tiles in a row
      - The tile pitch is a multiple of 48 nm and of the tile's 5.4 µm M5 strap
-       pitch, so that the tile origins stay on the M5 tracks and one pattern of
-       the top's M5 straps clears every tile's pins. 54.000 µm is the first such
-       pitch with a gap of at least 2 µm.
-     - 2.160 µm (pitch 54.000 µm)
+       pitch (10.8 µm together), so that the tile origins stay on the M5 tracks
+       and one pattern of the top's M5 straps clears every tile's pins. 54.0 µm
+       is the first such pitch with a gap of at least 2 µm.
+     - 3.456 µm (pitch 54.0 µm)
    * - central channel
      - It holds the clock trunks and the reset and test fan-out. It is at
        least 5.4 µm wide and 24 nm more than a multiple of 48 nm (origin rules
        below).
      - 5.400 µm
    * - die height
-     - 2.736 µm edge margin (2.7 µm on the 48 nm grid), 162.0 µm tile, channel,
-       162.0 µm tile and at least 2.7 µm, rounded up to a whole row
-     - 335.070 µm
+     - The SRAM column sets it: eight SRAMs of 42 µm, abutted, from the first
+       row above the die's lower edge with every SRAM pin on an M4 track, and
+       one row above the column, rounded up to a whole row. The two tile rows
+       and the channel need 329.4 µm of it, and the rest goes to the outer
+       margins.
+     - 336.690 µm
+   * - top region
+     - The SRAMs (5,618 µm²) and 1.3 times the top's synthesized cell area
+       (766 µm²) over 62% of the die height give 31.7 µm, on the 48 nm grid.
+     - 31.728 µm wide, full height
    * - die width
-     - 47.472 µm top region, 8 tiles at a pitch of 54.000 µm less one gap, and
-       one gap east of the array for the ring turn and the scan outputs
-     - 479.472 µm
+     - top region, 8 tiles at a pitch of 54.0 µm less one gap, and one gap east
+       of the array for the ring turn and the scan outputs
+     - 463.728 µm (156,133 µm²)
 
 The tile with two lanes was estimated at 17,000 cells, and its first synthesis
 at SS gave 28,000. The table below shows its largest parts. ``LANES`` = 2 stays,
@@ -384,21 +388,46 @@ Throughput).
      - 4,548
      - 2,702 µm²
 
-The top's own logic synthesizes to 4,567 cells and 1,546 registers, a quarter
-of its estimate of 20,000 cells. Because the SRAM columns set the region's
-width, the top region's utilization is 42.9% against the specification's 62%
-(top run P4). This miss is open.
+The top's own logic synthesizes to about 4,550 cells and 1,546 registers, a
+quarter of its estimate of 20,000 cells, so the SRAMs are nine tenths of the top
+region's used area. Two columns of four SRAMs would set the region's width at
+47.5 µm, and the region's utilization would stay at about 42% (top run P6).
+With one column, the strip beside it is sized for the logic alone.
 
-The eight SRAMs (16.72 by 42 µm, obstructing M1 to M4) stand in two columns of
-four in the top region. Pair k is at level k from the south, with SRAM 2k in the
-west column and SRAM 2k+1 in the east column. Both columns are mirrored so that
-the pins face east, with a routing channel between the columns. The SRAMs are
-spread evenly over the height, about 33.4 µm apart, which leaves room for halos
-and straps. The top's logic and the two row launch registers sit between the
-SRAMs and the tile array, each launch register beside its row's first tile. The
-quad, setup, ring, clock and test pins (318 in all) are on the west edge at
-mid-height on M6 and cross the SRAMs above their M4 obstruction. The scan
-outputs are on the east edge.
+The eight SRAMs (16.72 by 42 µm, obstructing M1 to M4) stand in one column at
+the west edge, mirrored about the y axis (MY) so that their pins face the logic
+strip. From south to north the column holds SRAMs 6, 4, 2, 0, 1, 3, 5 and 7,
+which are the low halves of pairs 3 to 0 and then the high halves of pairs 0 to
+3. The order follows the reads:
+
+* Pair 0 takes its address and enable straight from the scheduler's decision in
+  the cycle of the read (section Top pipeline), so both its SRAMs sit at
+  mid-height, next to the quad queue and the scheduler and the west pins. Pairs
+  1 to 3 are addressed from registers one cycle ahead and can lie farther out.
+* A launch register bit takes beat k's bit from pair k in cycle k, so each bit
+  has four sources. With the halves split, the four sources of a low bit lie in
+  the south half of the column and those of a high bit in the north half, each
+  within 168 µm. The read from an SRAM to the launch register, which is the
+  critical part of the SRAM path, therefore stays within one half.
+* The south row's launch register sits near the south half and the north row's
+  near the north half, next to its row's first tile. The bits whose sources lie
+  in the other half cross the middle of the die once, either as read data or
+  from the launch register to the tile, which is a whole cycle from a register
+  against the tile's 347 ps input budget.
+
+The reads and the launch outputs run north and south in the strip and over the
+column on M5 and M7, and on M3 over short spans. The strip is 15 µm wide, with
+about 290 free M5 tracks and, after the reservation, 156 M7 tracks. Across the
+middle of the die about 300 signals cross: the 128 bits of each row whose
+sources lie in the other half, the setup write data and addresses for the far
+half, and the clock, reset and test fan-out. The reserved M7 tracks run north
+and south too, so the reads run beside them and never across them. East and
+west runs use M4 and M6, under and over M7.
+
+The quad, setup, ring, clock and test pins (318 in all) are on the west edge
+at mid-height on every second M6 track, over SRAMs 0 and 1, and run east on M6
+across the column above its M4 obstruction. The scan outputs are on the east
+edge.
 
 Every west pin of the tile sits on the same M4 track as its east twin, so a
 tile's output meets its east neighbour's input across the gap without a jog.
@@ -414,7 +443,7 @@ at 12 + 48n nm in y, M5 at 12 + 48n nm in x), the origins follow three rules:
 * The north row's y origin plus the tile height is 24 nm modulo 48 nm, because
   a mirrored pin at height y lands at the origin plus the height less y.
 
-The south row is placed at y = 2.736 µm and the north row at y = 170.136 µm.
+The south row is placed at y = 3.648 µm and the north row at y = 171.048 µm.
 Tiles route on M1 to M6 and the top on M1 to M7. One M7 track in three over the
 whole die, starting with the track at x = 16 nm (2,498 tracks), is reserved for
 the chip's texture-return bus and blocked for the router, and no wire of the top
@@ -423,8 +452,9 @@ lies on it (the integration notes, section Reserved tracks).
 Clocking
 --------
 
-``clk`` enters the west edge at the height of the central channel. A trunk runs
-east along the channel, and a tap at each tile column drives the clock pins of
+``clk`` enters the west edge at the height of the central channel, crosses
+the SRAM column on M6 between SRAMs 0 and 1, and a trunk runs east along the
+channel, and a tap at each tile column drives the clock pins of
 the south and north tile of that column, which both face the channel. The clock
 tree script balances the taps to the tiles' clock pins and tunes the top's own
 registers to the tiles' internal insertion delay, so that the launch and credit
@@ -486,9 +516,12 @@ the top's M5 straps in the margins and the channel follow the same pattern. The
 top's own grid has VDD and VSS pairs of 0.288 µm straps every 2.7 µm on M6 and
 M8, and M9 straps 1.6 µm wide at an 8 µm pitch over the whole die. Single-track
 M7 segments on every 12th M7 track, none of them reserved, join M6 to M8,
-because the reserved tracks leave M7 no room for wide straps. M5 straps reach
-the SRAMs' M4 pins. Each SRAM is counted at 2 mW, so the SRAM columns are the
-densest load, at 2 mW / 702 µm² = 2.85 W/mm².
+because the reserved tracks leave M7 no room for wide straps. Over the SRAM
+column, M5 strap pairs every 1.44 µm reach the SRAMs' M4 supply pins and meet
+the M6 straps above. Each SRAM is counted at 2 mW, so the column is the densest
+load, at 2 mW / 702 µm² = 2.85 W/mm² over 16.72 by 336 µm (16 mW in all). The
+column's current rises through M5 and M6 into the two or three M9 strap pairs
+that cross it, so the bumps nearest the west edge carry it.
 
 The drop analysis feeds the grid from an assumed bump array. VDD and VSS bumps
 form a checkerboard with the bumps of each rail 50 µm apart, and each bump is a
@@ -499,7 +532,7 @@ The static drop limit of 2.5% per rail is shared between the levels, because
 their drops add. A tile takes 0.6% (4.2 mV at 0.7 V) from its M6 straps to its
 cells, because that path is short and the tile's load is spread evenly. The top
 takes 1.9% (13.3 mV) from the bumps through M9, M8 and M7 to the tile pins and
-its own cells, including the SRAM columns. IR figures rest on the SRAM's
+its own cells, including the SRAM column. IR figures rest on the SRAM's
 abstract power model and are estimates.
 
 Figures from runs

@@ -280,15 +280,22 @@ def main():
                  "%d of %d pins on the top's M4 tracks" % (count - len(off_track), count)
                  + ("; off: %s" % " ".join(off_track[:3]) if off_track else ""))
 
-    # Keep-out between the SRAM columns
-    columns = sorted({placed_box(c, lef.sizes["fakeram_256x64"])[0] for c in srams})
-    gap = None
-    if len(columns) == 2:
-        west_edge = columns[0] + lef.sizes["fakeram_256x64"][0]
-        gap = (west_edge, columns[1])
-    kept = gap is not None and any(b[0] == "PLACEMENT" and b[1] and b[2][0] <= gap[0] and b[2][2] >= gap[1]
-                                   for b in design.blockages)
-    check.result("SRAM channel keep-out", kept, "soft placement blockage between the two SRAM columns")
+    # One column at the west edge, south to north in the floorplan's order, three M4 tracks apart
+    column_order = [6, 4, 2, 0, 1, 3, 5, 7]
+    sram_size = lef.sizes["fakeram_256x64"]
+    boxes = {}
+    for component in srams:
+        found = re.search(r"gen_sram\[(\d+)\]", component[0])
+        if found:
+            boxes[int(found.group(1))] = placed_box(component, sram_size)
+    stacked = sorted(boxes, key=lambda index: boxes[index][1])
+    abutted = all(boxes[b][1] - boxes[a][3] == 3 * TRACK_PITCH for a, b in zip(stacked, stacked[1:]))
+    column = (len(boxes) == 8 and len({box[0] for box in boxes.values()}) == 1 and abutted
+              and stacked == column_order and min(box[0] for box in boxes.values()) == die_x1)
+    check.result("SRAM column", column, "south to north %s, at x = %s, %s"
+                 % (" ".join(str(index) for index in stacked),
+                    " ".join(sorted({"%.3f" % (box[0] / 1000) for box in boxes.values()})),
+                    "3 tracks apart" if abutted else "not 3 tracks apart"))
 
     # Pin sides
     tile_spans = {}

@@ -8,8 +8,8 @@
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 
 # Rows
-# No rows in the 2.16 um gaps between tiles, and one row of space above and below every macro.
-export MACRO_ROWS_HALO_X = 1.1
+# No rows in the 3.456 um gaps between tiles, and one row of space above and below every macro.
+export MACRO_ROWS_HALO_X = 1.75
 export MACRO_ROWS_HALO_Y = 0.54
 
 # Scan flops, which are stitched by a later step

@@ -17,7 +17,15 @@ SITE_WIDTH = 54
 TILE_GAP = 2000
 CHANNEL = 5400
 EDGE_MARGIN = 2700
-SRAM_CHANNEL = 6000
+LOGIC_STRIP = 8000
+
+# SRAM column from south to north: the low halves of pairs 3 to 0, then the high halves of pairs 0 to 3
+# Pair 0 takes its address straight from the scheduler, so both its SRAMs sit at mid-height beside the logic. Each
+# launch register bit then has its four sources within one half of the column.
+SRAM_ORDER = [6, 4, 2, 0, 1, 3, 5, 7]
+
+# Three M4 tracks between SRAMs in the column keep the wire to one SRAM's lowest pin clear of the obstruction below.
+SRAM_GAP = 144
 
 # Supply straps of the top's own grid on M6 and M8: VDD and VSS side by side, one pair every 2.7 um
 STRAP_WIDTH = 288
@@ -137,10 +145,8 @@ def main():
                 for net, edges in straps.items()}
     mirrored_vdd = strap_pattern(mirrored["VDD"])[0]
     mirrored_vss = strap_pattern(mirrored["VSS"])[0]
-    sram_width, sram_height = macro_size(args.sram_lef, "fakeram_256x64")
     cell_area, cell_count = netlist_area(args.netlist, cell_areas(glob.glob(args.cell_lefs)))
-    print("floorplan: tile %.3f x %.3f um, SRAM %.3f x %.3f um" % (tile_width / 1000, tile_height / 1000,
-                                                                   sram_width / 1000, sram_height / 1000))
+    print("floorplan: tile %.3f x %.3f um" % (tile_width / 1000, tile_height / 1000))
     print("floorplan: %d synthesized cells, %.1f um2" % (cell_count, cell_area))
 
     # Rows of tiles
@@ -160,6 +166,20 @@ def main():
     north_y = south_y + tile_height + channel
     height = round_up(north_y + tile_height + EDGE_MARGIN, ROW_HEIGHT)
 
+    # SRAM column: one row above the core's lower edge, every pin on an M4 track, the die just tall enough
+    sram_width, sram_height = macro_size(args.sram_lef, "fakeram_256x64")
+    sram_pin = first_pin_centre(args.sram_lef, "fakeram_256x64")
+    column_y = ROW_HEIGHT
+    column_y += (TRACK_PITCH - (column_y + sram_pin - 12) % TRACK_PITCH) % TRACK_PITCH
+    column_top = column_y + len(SRAM_ORDER) * sram_height + (len(SRAM_ORDER) - 1) * SRAM_GAP
+    height = max(height, round_up(column_top + ROW_HEIGHT, ROW_HEIGHT))
+
+    # Share the height that the column adds between the two outer margins, on the rows' track rules
+    spare = height - (north_y + tile_height + EDGE_MARGIN)
+    shift = (spare // 2) // TRACK_PITCH * TRACK_PITCH
+    south_y += shift
+    north_y += shift
+
     # Place the strap pairs so that each margin and the channel get one
     free_spans = [(0, south_y), (south_y + tile_height, north_y), (north_y + tile_height, height)]
     strap_offset = None
@@ -170,30 +190,22 @@ def main():
     if strap_offset is None:
         sys.exit("floorplan: no strap offset puts a VDD and VSS pair into both margins and the channel")
 
-    # Top region: two SRAM columns of four, then the logic, at the utilization that the specification gives
-    # with the SRAMs counted in, as the placement's utilization counts them.
-    sram_block = 2 * sram_width + SRAM_CHANNEL
+    # Top region: the SRAM column, then a strip of logic, at the utilization that the specification gives with the
+    # SRAMs counted in, as the placement's utilization counts them
     needed = (CELL_GROWTH * cell_area * 1e6 + 8 * sram_width * sram_height) / UTILIZATION / height
-    top_width = round_up(max(needed, sram_block + 8000), TRACK_PITCH)
+    top_width = round_up(max(needed, sram_width + LOGIC_STRIP), TRACK_PITCH)
     tile_x = [top_width + i * tile_pitch for i in range(8)]
     array_east = tile_x[-1] + tile_width
     width = round_up(array_east + gap, TRACK_PITCH)
 
-    # SRAMs: pair k at level k from the south, its low half in the west column, every pin on an M4 track
-    sram_pin = first_pin_centre(args.sram_lef, "fakeram_256x64")
-    sram_gap = (height - 4 * sram_height) // 5
-    sram_y = []
-    for level in range(4):
-        y = sram_gap + level * (sram_height + sram_gap)
-        y -= (y + sram_pin - 12) % TRACK_PITCH
-        sram_y.append(y)
-    sram_x = [0, sram_width + SRAM_CHANNEL]
+    # SRAM y origins in index order
+    sram_y = [column_y + SRAM_ORDER.index(index) * (sram_height + SRAM_GAP) for index in range(len(SRAM_ORDER))]
 
     utilization = (CELL_GROWTH * cell_area * 1e6 + 8 * sram_width * sram_height) / (top_width * height)
     print("floorplan: die %.3f x %.3f um, top region %.3f um wide, utilization %.1f%% expected"
           % (width / 1000, height / 1000, top_width / 1000, 100 * utilization))
-    if needed < sram_block + 8000:
-        print("floorplan: the SRAM columns set the top region's width, so its utilization stays under %.0f%%"
+    if needed < sram_width + LOGIC_STRIP:
+        print("floorplan: the logic strip's minimum width sets the top region, so its utilization stays under %.0f%%"
               % (100 * UTILIZATION))
     print("floorplan: tile gap %.3f um, channel %.3f um, rows at y %.3f and %.3f um"
           % (gap / 1000, channel / 1000, south_y / 1000, north_y / 1000))
@@ -209,7 +221,7 @@ def main():
         handle.write("set tile_y {%s %s}\n" % (um(south_y), um(north_y)))
         handle.write("set tile_gap %s\n" % um(gap))
         handle.write("set tile_channel %s\n" % um(channel))
-        handle.write("set sram_x {%s}\n" % " ".join(um(x) for x in sram_x))
+        handle.write("set sram_x 0.000\n")
         handle.write("set sram_y {%s}\n" % " ".join(um(y) for y in sram_y))
         handle.write("set strap_width %s\n" % um(STRAP_WIDTH))
         handle.write("set strap_spacing %s\n" % um(STRAP_SPACING))

@@ -39,23 +39,11 @@ dict for {index inst} $tiles {
 }
 
 # Place the SRAMs
-# Pair k sits at level k from the south, its low half in the west column. Both columns are mirrored about the y
-# axis so that the pins face east, the west column's into the channel between the columns.
+# One column at the west edge, mirrored about the y axis so that the pins face the logic strip
 dict for {index inst} $srams {
-    set x [lindex $sram_x [expr {$index % 2}]]
-    set y [lindex $sram_y [expr {$index / 2}]]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location [list $sram_x [lindex $sram_y $index]] -orientation MY -exact
     $inst setPlacementStatus FIRM
 }
-
-# Keep the global placer out of the channel between the SRAM columns
-# Legalization and repair may still put buffers there, next to the SRAM pins that need them for hold.
-set sram_width [expr {double([[[dict get $srams 0] getMaster] getWidth]) / $microns}]
-set channel_west [expr {[lindex $sram_x 0] + $sram_width}]
-set channel_east [lindex $sram_x 1]
-set blockage [odb::dbBlockage_create $block [expr {round($channel_west * $microns)}] 0 \
-    [expr {round($channel_east * $microns)}] [expr {round([lindex $top_die 3] * $microns)}]]
-$blockage setSoft
 
 # Reserve every third M7 track over the whole die for the chip's texture-return bus
 # Each reserved track gets a routing blockage of one wire width, which the router honours and nothing draws on.
@@ -75,8 +63,10 @@ foreach x [$grid getGridX] {
 puts "floorplan: $reserved of $index M7 tracks reserved"
 
 # Place the west pins at mid-height on M6
-# Every second M6 track, south to north: the south row's scan inputs, the quad port, the core clock and reset in
-# the middle beside the central channel, the ring, the setup port and the north row's scan inputs.
+# Every second M6 track that clears the top's M6 strap pairs by a track, south to north: the south row's scan
+# inputs, the quad port, the core clock and reset in the middle beside the central channel, the ring, the setup
+# port and the north row's scan inputs. A pin next to a strap would have to jog at the die edge, where the router
+# runs out of room.
 proc bus {name low high} {
     set bits {}
     for {set i $low} {$i <= $high} {incr i} {
@@ -87,8 +77,24 @@ proc bus {name low high} {
 set west [concat [lreverse [bus scan_in 0 8]] [bus quad_data 0 95] quad_ready quad_valid scan_en rst_n clk \
     ring_clk ring_rst_n test_mode ring_in_valid [bus ring_in_data 0 31] ring_out_valid [bus ring_out_data 0 31] \
     coef_valid coef_ready [bus coef_data 0 127] [bus scan_in 9 17]]
-set m6_grid [$block findTrackGrid [$tech findLayer M6]]
-set m6_tracks [$m6_grid getGridY]
+set m6 [$tech findLayer M6]
+set clearance [expr {round(($strap_width / 2 + 0.064) * $microns) + [$m6 getWidth] / 2 + [$m6 getSpacing]}]
+set centres [list [expr {round($strap_offset * $microns)}] \
+    [expr {round(($strap_offset + $strap_width + $strap_spacing) * $microns)}]]
+set pitch [expr {round($strap_pitch * $microns)}]
+set m6_tracks {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+    set clear 1
+    foreach centre $centres {
+        set distance [expr {($y - $centre) % $pitch}]
+        if {$distance < $clearance || $pitch - $distance < $clearance} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend m6_tracks $y
+    }
+}
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set centre 0
 foreach y $m6_tracks {
