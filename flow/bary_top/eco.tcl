@@ -19,6 +19,16 @@ proc extract {spef} {
     read_spef -corner fast $spef
 }
 
+# Read the constraints, with more hold uncertainty at the tiles' clock pins
+# Sign-off's extraction makes the clock trunk in the channel slower than this repair's does. It puts the tiles' clock
+# pins up to 7 ps later at the fast corner and the port budgets 3 ps earlier (run P9), which takes up to 10 ps of hold
+# slack from the paths that a tile captures from the top's registers and ports. Those paths get the extra margin.
+proc read_constraints {} {
+    read_sdc $::env(TOP_SDC)
+    set pins [get_pins {gen_tile*/clk gen_tile*/ring_clk}]
+    set_clock_uncertainty -hold [expr {8 + $::env(TOP_ECO_TILE_HOLD_MARGIN)}] $pins
+}
+
 # Report the worst slacks
 proc report_eco {title} {
     set figures {}
@@ -154,7 +164,7 @@ proc route_changes {cells_before nets_before} {
 # Extract the routed design, then read the constraints, whose port budgets count from the extracted tree
 set ::clock_tree_built 1
 extract $spef
-read_sdc $::env(TOP_SDC)
+read_constraints
 report_checks -path_delay max -group_path_count 3 -format end -scenes slow
 report_checks -path_delay min -group_path_count 3 -format end -scenes fast
 report_eco routed
@@ -228,7 +238,7 @@ dict for {clock scene} $balance_scenes {
 }
 
 # Read the constraints again, since the port budgets follow the moved arrivals
-read_sdc $::env(TOP_SDC)
+read_constraints
 report_eco balanced
 
 # Repair on the extracted wires and route the changes, round by round until both corners meet
@@ -242,7 +252,7 @@ for {set round 1} {1} {incr round} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     extract $spef
-    read_sdc $::env(TOP_SDC)
+    read_constraints
     report_eco "round $round routed"
     if {([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0) || $round >= $::env(TOP_ECO_ROUNDS)} {
         break
