@@ -62,8 +62,8 @@ $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/floorplan.inputs
 # Placement, scan stitching and setup repair
 $(TILE_BUILD)/place.inputs: $(TILE_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< $(TILE_BUILD)/2_floorplan.sdc $(TILE_SETTINGS) $(TILE_FLOW)/place.mk \
-	    $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/scan_enable.tcl $(TILE_FLOW)/place_repair.tcl \
-	    $(TILE_FLOW)/write_def.tcl,$(LAYOUT_VERSION))
+	    $(TILE_FLOW)/scan_stitch.tcl flow/common/scan_chains.tcl $(TILE_FLOW)/scan_enable.tcl \
+	    $(TILE_FLOW)/place_repair.tcl $(TILE_FLOW)/write_def.tcl,$(LAYOUT_VERSION))
 
 $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/place.inputs
 	@echo "place-tile: placement at the core period"

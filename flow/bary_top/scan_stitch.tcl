@@ -1,95 +1,11 @@
 # Top scan chain stitching
 
+source $::env(TOP_FLOW_DIR)/../common/scan_chains.tcl
+
 set block [ord::get_db_block]
-set microns [$block getDbUnitsPerMicron]
 set core_chains 8
 set strips 3
-set asynchronous_ports {rst_n ring_rst_n}
-
-# Place the cells once, since every pin is fixed and the flow skipped this placement
-set placed 0
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} {
-        incr placed
-    }
-}
-if {$placed < [llength [$block getInsts]] / 2} {
-    global_placement -density [place_density_with_lb_addon] -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
-proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]
-}
-
-proc is_flop {inst} {
-    regexp {^SDFH} [[$inst getMaster] getName]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# The flop or input port behind a pin, through buffers and inverters
-proc source_of {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
-            }
-        }
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        if {![is_repeater $inst]} {
-            return [list inst $inst]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return {none {}}
-}
-
-# What a flop's output reaches through buffers and inverters: the flops on their data pin, the tile rows, and the
-# count of other readers
-proc readers_of {inst} {
-    set flops {}
-    set rows {}
-    set others 0
-    set nets [list [[$inst findITerm QN] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} {
-            continue
-        }
-        incr others [llength [$net getBTerms]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set reader [$iterm getInst]
-            set master [[$reader getMaster] getName]
-            if {[is_repeater $reader]} {
-                lappend nets [[$reader findITerm Y] getNet]
-            } elseif {[is_flop $reader] && [[$iterm getMTerm] getName] eq "D"} {
-                lappend flops $reader
-            } else {
-                if {$master eq "bary_tile" && [regexp {gen_tile\\?\[(\d+)\\?\]} [$reader getName] -> tile]} {
-                    lappend rows [expr {$tile / 8}]
-                }
-                incr others
-            }
-        }
-    }
-    list [lsort -unique $flops] [lsort -unique $rows] $others
-}
+place_once $block
 
 # Find the tiles at the west end of each row
 set west_tiles {}
@@ -102,106 +18,31 @@ if {[dict size $west_tiles] != 2} {
     error "scan stitching: found [dict size $west_tiles] of the two west tiles"
 }
 
-# Sort the flops by clock
-set domain [dict create]
-foreach clock {clk ring_clk} {
-    foreach cell [all_registers -clock $clock -cells] {
-        dict set domain [sta::sta_to_db_inst $cell] $clock
-    }
-}
-set flops {}
-foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
-        if {![dict exists $domain $inst]} {
-            error "scan stitching: [$inst getName] is on neither clk nor ring_clk"
-        }
-        lappend flops $inst
-    }
-}
-
-# Pair each synchronizer's first stage with its second, so that a chain takes the pair whole and no chain ends on
-# a first stage
-set second_of [dict create]
-set rows_of [dict create]
-foreach inst $flops {
-    lassign [readers_of $inst] readers rows others
-    dict set rows_of $inst $rows
-    lassign [source_of [$inst findITerm D]] kind source
-    set foreign [expr {($kind eq "port" && $source in $asynchronous_ports) ||
-        ($kind eq "inst" && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst])}]
-    if {$foreign && [llength $readers] == 1 && $others == 0 &&
-        [dict get $domain [lindex $readers 0]] eq [dict get $domain $inst]} {
-        dict set second_of $inst [lindex $readers 0]
-    }
-}
+# Sort the flops by clock and pair the synchronizer stages
+set domain [register_clocks {clk ring_clk}]
+set flops [scan_flops $block $domain]
+set second_of [synchronizer_pairs $flops $domain {rst_n ring_rst_n}]
 puts "Scan stitching: [llength $flops] flops, [dict size $second_of] synchronizers"
 
 # Give each unit the row that it feeds
 # A flop whose output reaches the tiles of one row alone, such as a row's launch register, heads that row's chains.
 # The others feed both rows through the shared queues and the scheduler, and go to the row beside them.
+set rows_of [dict create]
+foreach inst $flops {
+    dict set rows_of $inst [lindex [readers_of $inst] 1]
+}
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set seconds [dict values $second_of]
 set units {}
-foreach inst $flops {
-    if {$inst in $seconds} {
-        continue
-    }
-    set members [list $inst]
-    if {[dict exists $second_of $inst]} {
-        lappend members [dict get $second_of $inst]
-    }
-    lassign [$inst getLocation] x y
+foreach unit [scan_units $flops $second_of] {
+    lassign $unit x y members
     set rows [lsort -unique [concat {*}[lmap member $members {dict get $rows_of $member}]]]
     if {[llength $rows] == 1} {
         set row [lindex $rows 0]
     } else {
         set row [expr {$y < $middle ? 0 : 1}]
     }
-    dict lappend units [list $row [dict get $domain $inst]] [list $x $y $members]
-}
-
-proc flop_count {units} {
-    set count 0
-    foreach unit $units {
-        incr count [llength [lindex $unit 2]]
-    }
-    return $count
-}
-
-# Cut units sorted by one coordinate into parts of about equal flop count
-proc cut {units index parts} {
-    set units [lsort -integer -index $index $units]
-    set total [flop_count $units]
-    set result {}
-    set part {}
-    set count 0
-    foreach unit $units {
-        lappend part $unit
-        incr count [llength [lindex $unit 2]]
-        if {$count * $parts >= $total * ([llength $result] + 1) && [llength $result] < $parts - 1} {
-            lappend result $part
-            set part {}
-        }
-    }
-    lappend result $part
-    return $result
-}
-
-# Order a band's units in strips from south to north, alternately west to east and east to west
-# With an odd count of strips the chain ends on the east side, towards the tile that it enters.
-proc serpentine {units strips} {
-    set order {}
-    set eastward 1
-    foreach strip [cut $units 1 $strips] {
-        set strip [lsort -integer -index 0 $strip]
-        if {!$eastward} {
-            set strip [lreverse $strip]
-        }
-        lappend order {*}$strip
-        set eastward [expr {!$eastward}]
-    }
-    return $order
+    dict lappend units [list $row [dict get $domain [lindex $members 0]]] $unit
 }
 
 # Take out of a list of units the one nearest a tile pin whose flops drive no tile pin
@@ -230,16 +71,7 @@ proc take_last {units_name pin rows_of} {
     return [list $unit]
 }
 
-proc flops_of {units} {
-    set flops {}
-    foreach unit $units {
-        lappend flops {*}[lindex $unit 2]
-    }
-    return $flops
-}
-
 # Insert a chain of flops between a top scan input and the west tile's scan input
-# SDFH has only QN, so every stage of a chain inverts.
 proc stitch {block port tile pin flops} {
     set port_net [[$block findBTerm $port] getNet]
     set tile_pin [$tile findITerm $pin]
@@ -250,17 +82,7 @@ proc stitch {block port tile pin flops} {
         return
     }
     $tile_pin disconnect
-    set previous $port_net
-    foreach inst $flops {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
-            $output connect $previous
-        }
-    }
-    $tile_pin connect $previous
+    $tile_pin connect [link_chain $block $port_net $flops]
     puts "Scan chain $port: [llength $flops] top flops ahead of [$tile getName]"
 }
 
@@ -270,7 +92,8 @@ proc pin_centre {inst pin} {
 }
 
 # Stitch each row's core chains by band, each band beside the tile pin that its chain enters, and its ring chain
-# Chain c of row r starts at scan_in[9r + c] and enters the row's west tile at its scan_in[c].
+# Chain c of row r starts at scan_in[9r + c] and enters the row's west tile at its scan_in[c]. With an odd count of
+# strips each chain ends on the east side of its band, towards the tile that it enters.
 dict for {row tile} $west_tiles {
     set core_units [expr {[dict exists $units [list $row clk]] ? [dict get $units [list $row clk]] : {}}]
     set pins {}
