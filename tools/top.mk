@@ -75,7 +75,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 # Placement at the core period, and its DEF for the floorplan check and early sign-off
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< $(TOP_BUILD)/2_floorplan.sdc $(TOP_SETTINGS) $(TOP_FLOW)/place.mk $(TOP_FLOW)/scan_stitch.tcl \
-	    flow/bary_tile/scan_enable.tcl $(TOP_FLOW)/write_def.tcl,$(LAYOUT_VERSION))
+	    flow/common/scan_chains.tcl flow/bary_tile/scan_enable.tcl $(TOP_FLOW)/write_def.tcl,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/place.inputs
 	@echo "place-top: placement at the core period"
