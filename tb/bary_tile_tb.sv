@@ -3,39 +3,10 @@
 module bary_tile_tb;
   import bary_pkg::*;
 
-  // Vector file limits (tests/gen_cases.py)
-  localparam int QUAD_MAX = 2048;
-  localparam int PRIMITIVE_MAX = 512;
-  localparam int TABLE_MAX = 32;
-  localparam int CANDIDATE_MAX = 8192;
-  localparam int RECORD_MAX = 65536;
-
-  // Meta words
-  localparam int META_QUADS = 0;
-  localparam int META_PRIMITIVES = 1;
-  localparam int META_TABLES = 2;
-  localparam int META_RECORDS = 4;
-  localparam int META_PHASE = 8;
-
-  // Figures of the specification, and the tile's header delay that the top bench relies on
-  localparam int CORE_RESET_CYCLES = 5;
-  localparam int RING_RESET_CYCLES = 3;
+  // Figures of the specification
   localparam int CREDIT_FIRST_CYCLE = 3;
   localparam int RING_FIRST_CYCLE = 2;
-  localparam int TILE_HEADER_DELAY = 7;
   localparam real TILE_CYCLES_PER_QUAD_LIMIT = 64.0;
-
-  // Quad states
-  localparam int QUAD_IDLE = 0;
-  localparam int QUAD_QUEUED = 1;
-  localparam int QUAD_ACCEPTED = 2;
-  localparam int QUAD_DONE = 3;
-  localparam int QUAD_LOST = 4;
-
-  // Ready modes
-  localparam int READY_LOW = 0;
-  localparam int READY_HIGH = 1;
-  localparam int READY_RANDOM = 2;
 
   // Inputs are driven with nonblocking assignments at the rising edge from the bench's own copies
   logic clk = 1'b0;
@@ -118,29 +89,7 @@ module bary_tile_tb;
   event core_tick;
   event ring_tick;
 
-  // Vectors
-  logic [95:0] quads [QUAD_MAX];
-  logic [31:0] quad_candidates [QUAD_MAX];
-  logic [63:0] candidates [CANDIDATE_MAX];
-  logic [127:0] records [RECORD_MAX];
-  logic [127:0] setup [4 * PRIMITIVE_MAX];
-  logic [15:0] tables [16 * TABLE_MAX];
-  logic [31:0] meta [64];
-
-  string test_name;
-  string case_dir;
-  int seed;
-  int quad_count;
-  int primitive_count;
-  int table_count;
-  real period_ns;
-  realtime clk_half;
-
-  // Run state
-  longint cycle;
-  longint ring_cycle;
-  int failures;
-  int helpers;
+  `include "bary_bench.svh"
 
   // Reset models of the tile's synchronizers
   bit core_sync [2];
@@ -211,76 +160,6 @@ module bary_tile_tb;
   logic [31:0] ret_previous_data;
   int ret_frames;
   int frames_dropped;
-
-  // Reporting
-
-  function automatic void fail(string message);
-    failures++;
-    if (failures <= 8)
-      $display("BENCH FAIL %s: cycle %0d (ring cycle %0d): %s", test_name, cycle, ring_cycle, message);
-    if (failures == 8) begin
-      $display("BENCH FAIL %s: stopping after %0d failures", test_name, failures);
-      $finish;
-    end
-  endfunction
-
-  function automatic void note(string message);
-    $display("[%0d] %s: %s", cycle, test_name, message);
-  endfunction
-
-  // Fields
-
-  function automatic logic [31:0] frame(int operation, int status, int count, int address, int data);
-    return {operation[1:0], status[1:0], count[4:0], address[6:0], data[15:0]};
-  endfunction
-
-  function automatic int frame_op(logic [31:0] f);
-    return int'(f[31:30]);
-  endfunction
-
-  function automatic int frame_status(logic [31:0] f);
-    return int'(f[29:28]);
-  endfunction
-
-  function automatic int frame_count(logic [31:0] f);
-    return int'(f[27:23]);
-  endfunction
-
-  function automatic int frame_address(logic [31:0] f);
-    return int'(f[22:16]);
-  endfunction
-
-  function automatic int frame_data(logic [31:0] f);
-    return int'(f[15:0]);
-  endfunction
-
-  function automatic int candidate_first(int q);
-    return int'(quad_candidates[q][31:8]);
-  endfunction
-
-  function automatic int candidate_count(int q);
-    return int'(quad_candidates[q][7:0]);
-  endfunction
-
-  function automatic int candidate_primitive(int c);
-    return int'(candidates[c][63:48]);
-  endfunction
-
-  function automatic int candidate_table(int c);
-    return int'(candidates[c][47:40]);
-  endfunction
-
-  function automatic int candidate_length(int c);
-    return int'(candidates[c][39:32]);
-  endfunction
-
-  function automatic int candidate_offset(int c);
-    return int'(candidates[c][31:0]);
-  endfunction
-
-  function automatic int table_register(int version, int address);
-    return int'(tables[16 * version + address]);
-  endfunction
 
   // Beat k of a quad's packet: the top clears the quad's reserved bits
   function automatic logic [159:0] packet_beat_data(int q, int k);
@@ -660,28 +539,7 @@ module bary_tile_tb;
   endtask
 
   // Test sequences
-  // A class keeps each task one function in the simulator, where module tasks are copied into every caller.
-  class sequences;
-
-    task automatic core_step();
-      @(core_tick);
-    endtask
-
-    task automatic ring_step();
-      @(ring_tick);
-    endtask
-
-    task automatic wait_cycles(int cycles);
-      repeat (cycles) core_step();
-    endtask
-
-    task automatic ring_idle(int cycles);
-      repeat (cycles) ring_step();
-    endtask
-
-    task automatic wait_helpers();
-      while (helpers > 0) core_step();
-    endtask
+  class sequences extends bench_steps;
 
     // Ring frames to this tile's node come back one ring cycle after they enter
     task automatic ring_send(logic [31:0] f, output int id);
@@ -762,20 +620,6 @@ module bary_tile_tb;
       end
     endtask
 
-    task automatic core_reset(int cycles);
-      core_step();
-      rst_n = 1'b0;
-      repeat (cycles) core_step();
-      rst_n = 1'b1;
-    endtask
-
-    task automatic ring_reset(int cycles);
-      ring_step();
-      ring_rst_n = 1'b0;
-      repeat (cycles) ring_step();
-      ring_rst_n = 1'b1;
-    endtask
-
     task automatic wait_core_out_of_reset();
       while (in_reset || !rst_n || !dut_rst_n || core_rise_cycle < 0) core_step();
     endtask
@@ -815,13 +659,7 @@ module bary_tile_tb;
 
     // Start with both resets at their minimum length, after which the tile sends exactly its two credits
     task automatic start_run(int version);
-      helpers++;
-      fork
-        begin
-          ring_reset(RING_RESET_CYCLES);
-          helpers--;
-        end
-      join_none
+      start_ring_reset(RING_RESET_CYCLES);
       core_reset(CORE_RESET_CYCLES);
       check_credits_after_reset("power-up reset");
       wait_helpers();
@@ -1073,13 +911,7 @@ module bary_tile_tb;
       begin
         int dropped = frames_dropped;
         int id;
-        helpers++;
-        fork
-          begin
-            ring_reset(RING_RESET_CYCLES);
-            helpers--;
-          end
-        join_none
+        start_ring_reset(RING_RESET_CYCLES);
         while (ring_rise_cycle >= 0) ring_step();
         while (ring_rise_cycle < 0 || ring_cycle < ring_rise_cycle) begin
           ring_send(frame(RING_OP_WRITE, 0, 0, 2, 16'hDEAD), id);
@@ -1142,15 +974,7 @@ module bary_tile_tb;
           ring_idle(4);
           ring_transact(frame(RING_OP_WRITE, 0, 0, address, new_value), got);
           ring_idle(offset);
-          if (both) begin
-            helpers++;
-            fork
-              begin
-                core_reset(CORE_RESET_CYCLES);
-                helpers--;
-              end
-            join_none
-          end
+          if (both) start_core_reset(CORE_RESET_CYCLES);
           ring_reset(RING_RESET_CYCLES);
           wait_helpers();
           wait_ring_out_of_reset();
@@ -1192,25 +1016,6 @@ module bary_tile_tb;
   endclass
 
   // Main
-
-  task automatic load_case();
-    $readmemh({case_dir, "/meta.hex"}, meta);
-    quad_count = int'(meta[META_QUADS]);
-    primitive_count = int'(meta[META_PRIMITIVES]);
-    table_count = int'(meta[META_TABLES]);
-    if (quad_count == 0 || quad_count > QUAD_MAX || primitive_count > PRIMITIVE_MAX || table_count > TABLE_MAX
-        || meta[META_RECORDS] > RECORD_MAX) begin
-      fail($sformatf("vectors in %s are missing or too large", case_dir));
-      $finish;
-    end
-    $readmemh({case_dir, "/quads.hex"}, quads, 0, quad_count - 1);
-    $readmemh({case_dir, "/quad_candidates.hex"}, quad_candidates, 0, quad_count - 1);
-    $readmemh({case_dir, "/records.hex"}, records, 0, int'(meta[META_RECORDS]) - 1);
-    $readmemh({case_dir, "/setup.hex"}, setup, 0, 4 * primitive_count - 1);
-    $readmemh({case_dir, "/tables.hex"}, tables, 0, 16 * table_count - 1);
-    $readmemh({case_dir, "/candidates.hex"}, candidates, 0,
-              candidate_first(quad_count - 1) + candidate_count(quad_count - 1) - 1);
-  endtask
 
   task automatic clear_state();
     cycle = 0;
@@ -1292,12 +1097,6 @@ module bary_tile_tb;
     ret_frames = 0;
     frames_dropped = 0;
   endtask
-
-  initial begin : watchdog
-    #(1ms);
-    $display("BENCH FAIL %s: watchdog expired at cycle %0d", test_name, cycle);
-    $finish;
-  end
 
   sequences runner;
 
