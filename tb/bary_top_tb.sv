@@ -1680,6 +1680,18 @@ module bary_top_tb;
       end
     endtask
 
+    // Reset the ring, or both clock domains, 10 ring cycles after a frame was sent, and wait for the first ring cycle
+    task automatic reset_behind_frame(int id, bit both);
+      while (frame_send_cycle[id] < 0) ring_step();
+      ring_idle(10);
+      if (both) start_core_reset(CORE_RESET_CYCLES);
+      ring_reset(RING_RESET_CYCLES);
+      wait_helpers();
+      wait_ring_out_of_reset();
+      wait_core_out_of_reset();
+      wait_ring_first_cycle();
+    endtask
+
     // Ring resets against ring transfers, one tile a trial. Every frame is sent 10 ring cycles before its reset,
     // so the reset meets the transfer of tile t about 14 - t ring cycles after its frame reached the node.
     task automatic ring_reset_trials(bit both, inout int values [TILE_COUNT][16]);
@@ -1696,14 +1708,7 @@ module bary_top_tb;
         old_values[t] = values[t][t];
         new_values[t] = 16'(t * 16'h1F3 + 16'hA5);
         ring_send(frame(RING_OP_WRITE, 0, t + 1, t, new_values[t]), id);
-        while (frame_send_cycle[id] < 0) ring_step();
-        ring_idle(10);
-        if (both) start_core_reset(CORE_RESET_CYCLES);
-        ring_reset(RING_RESET_CYCLES);
-        wait_helpers();
-        wait_ring_out_of_reset();
-        wait_core_out_of_reset();
-        wait_ring_first_cycle();
+        reset_behind_frame(id, both);
         tiles.push_back(t);
         addresses.push_back(t);
       end
@@ -1721,14 +1726,7 @@ module bary_top_tb;
       for (int t = 0; t < TILE_COUNT; t++) begin
         int id;
         ring_send(frame(RING_OP_READ, 0, t + 1, (t + 5) % 16, 0), id);
-        while (frame_send_cycle[id] < 0) ring_step();
-        ring_idle(10);
-        if (both) start_core_reset(CORE_RESET_CYCLES);
-        ring_reset(RING_RESET_CYCLES);
-        wait_helpers();
-        wait_ring_out_of_reset();
-        wait_core_out_of_reset();
-        wait_ring_first_cycle();
+        reset_behind_frame(id, both);
         tiles.push_back(t);
         addresses.push_back((t + 5) % 16);
       end
