@@ -13,6 +13,7 @@ TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/bary_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/bary_tile_ss.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/bary_tile_ff.lib
 TOP_TILE_GDS ?= build/bary_tile/6_final.gds
+TOP_TILE_DEF ?= build/bary_tile/6_final.def
 
 # Top synthesis, with the tile and the SRAMs as black boxes
 TOP_SYNTH = $(SYNTH_EXE) tools/synth_top.tcl $(TOP_BUILD) $(TOP_RTL_DIR) $(TOP_TILE_SLOW_LIB)
@@ -143,15 +144,15 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.inputs
 	    $(TOP_BUILD)/
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-# Layout picture of the whole top from the final DEF
+# Layout picture of the whole top from the final DEF, with the routed tile in every tile instance
 $(TOP_BUILD)/picture.inputs: $(TOP_BUILD)/6_final.odb FORCE
-	$(call stamp,$(TOP_BUILD)/6_final.def $(TOP_FLOW)/picture.tcl $(TOP_TILE_LEF),$(shell openroad -version 2>&1 | tail -1))
+	$(call stamp,$(TOP_BUILD)/6_final.def $(TOP_FLOW)/picture.py $(TOP_TILE_LEF) $(TOP_TILE_DEF),$(shell klayout -v 2>&1))
 
 $(TOP_BUILD)/bary_top.png: $(TOP_BUILD)/picture.inputs
 	@echo "picture-top: layout picture"
 	TOP_DEF=$(abspath $(TOP_BUILD)/6_final.def) TOP_PICTURE=$(abspath $@) TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	    TOP_TILE_DEF=$(abspath $(TOP_TILE_DEF)) FLOW_HOME=$(FLOW_HOME) klayout -zz -r $(TOP_FLOW)/picture.py \
+	    > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP_BUILD)
