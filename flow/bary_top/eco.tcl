@@ -21,14 +21,16 @@ proc extract {spef} {
 
 # Read the constraints, moved where sign-off sees the tiles' clock pins later
 # Sign-off's extraction makes the clock trunk in the channel slower than this repair's does. It puts the tiles' clock
-# pins up to 7 ps later at the fast corner and the port budgets 3 ps earlier (run P9), which takes up to 10 ps of hold
-# slack from the paths that a tile captures from the top's registers and ports, and gives the result outputs that
-# the tiles launch 7 ps more. The first get that much more hold uncertainty, and the second that much less hold
-# requirement, so that the repair spends no buffers where sign-off has the slack.
+# pins up to 7 ps later at the fast corner and the port budgets 3 ps earlier (run P9). The paths that a tile captures
+# from the top's registers and ports then have up to 10 ps less hold and 7 ps more setup there, and the result
+# outputs that the tiles launch 7 ps more hold. The uncertainty at the tiles' clock pins and the outputs' hold
+# requirement follow that, so that the repair spends no buffers where sign-off has the slack and finds the setup
+# room that sign-off gives.
 proc read_constraints {} {
     read_sdc $::env(TOP_SDC)
     set pins [get_pins {gen_tile*/clk gen_tile*/ring_clk}]
     set_clock_uncertainty -hold [expr {8 + $::env(TOP_ECO_TILE_HOLD_MARGIN)}] $pins
+    set_clock_uncertainty -setup [expr {21 - $::env(TOP_ECO_TILE_SETUP_CREDIT)}] $pins
     set results [get_ports {res_valid[*] res_last[*] res_data[*]}]
     set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_ECO_TILE_OUTPUT_CREDIT)}] $results
 }
