@@ -128,8 +128,10 @@ cycle 14.
      - hop register of the row's last tile, beats 1 to 3
 
 The spare cycle is the only room on this path. The SRAM read path, from the
-output register through the fan-out to both rows' launch registers, is about
-360 ps of the 694 ps period (estimate on the SRAM's abstract timing model).
+SRAM's clock through the fan-out to both rows' launch registers, takes 350 to
+400 ps of the 694 ps period, and up to 403 ps from one half of the SRAM column
+to the launch register of the far row. These figures are estimates on the SRAM's
+typical-only timing view under a 10% derate.
 
 Tile pipeline
 -------------
@@ -418,9 +420,12 @@ which are the low halves of pairs 3 to 0 and then the high halves of pairs 0 to
 The reads and the launch outputs run north and south in the strip and over the
 column on M5 and M7, and on M3 over short spans. The strip is 15 µm wide, with
 about 290 free M5 tracks and, after the reservation, 156 M7 tracks. Across the
-middle of the die about 300 signals cross: the 128 bits of each row whose
+middle of the die about 390 signals cross: the 128 bits of each row whose
 sources lie in the other half, the setup write data and addresses for the far
-half, and the clock, reset and test fan-out. The reserved M7 tracks run north
+half, the far row's quad fields, the ring link, a credit vector, the scan links,
+and the clock, reset and test fan-out. The power segments on every twelfth M7
+track leave 137 M7 tracks in the strip, so the strip alone offers about 427
+tracks, and the column's own M5 and M7 tracks carry the rest. The reserved M7 tracks run north
 and south too, so the reads run beside them and never across them. East and
 west runs use M4 and M6, under and over M7.
 
@@ -445,7 +450,7 @@ at 12 + 48n nm in y, M5 at 12 + 48n nm in x), the origins follow three rules:
 
 The south row is placed at y = 3.648 µm and the north row at y = 171.048 µm.
 Tiles route on M1 to M6 and the top on M1 to M7. One M7 track in three over the
-whole die, starting with the track at x = 16 nm (2,498 tracks), is reserved for
+whole die, starting with the track at x = 16 nm (2,415 tracks), is reserved for
 the chip's texture-return bus and blocked for the router, and no wire of the top
 lies on it (the integration notes, section Reserved tracks).
 
@@ -463,14 +468,13 @@ registers meet the first tile of each row as one tile meets the next.
 
 Flat skew across the hierarchy must stay within 120 ps. Clock arrival at
 neighbouring tiles' clock pins, and at the top's launch and credit registers
-against the first tile of their row, must differ by under 20 ps. Inside the
-tile, ``clk`` reaches the registers 287 to 297 ps after the pin (9.3 ps of skew)
-and ``ring_clk`` 131 to 133 ps after it (tile run T4). The top's tree puts the
-16 tile clock pins at 259.2 to 261.9 ps at SS, within 2.7 ps of each other and
-under 1.1 ps apart between neighbours (top's routed run). The top's own
-registers are not balanced yet (section Figures from runs).
+against the first tile of their row, must differ by under 20 ps. The ECO
+stage balances the roots of the top's own registers against the extracted tile
+clock pins, with the tiles' internal insertion delay taken from their timing
+views. Across both levels the flat skew is 31.3 ps at SS and neighbouring tiles'
+registers are within 0.9 ps of each other (top run P12).
 
-A hop is the hop register's output, the east pin, the 2.16 µm wire and the next
+A hop is the hop register's output, the east pin, the 3.456 µm wire and the next
 tile's input. At FF it is estimated to have about 25 ps of hold margin over the
 capture register's hold time and the 8 ps hold uncertainty, and a later clock at
 the capturing tile takes from that margin one for one, so with skew under 20 ps
@@ -525,8 +529,12 @@ that cross it, so the bumps nearest the west edge carry it.
 
 The drop analysis feeds the grid from an assumed bump array. VDD and VSS bumps
 form a checkerboard with the bumps of each rail 50 µm apart, and each bump is a
-16 µm pad with feed points every 4 µm on the M9 straps under it. That gives 70
-VDD bumps with 700 feed points and 54 VSS bumps with 540.
+16 µm pad with feed points every 4 µm on the M9 straps under it. The VDD array
+is centred on the die (first bump at x = 6.8 µm) and the VSS array is offset by
+25 µm both ways. That gives 70 VDD bumps with 665 feed points and 54 VSS bumps
+with 540. A VDD bump lies over the SRAM column, but the first VSS bumps are at
+x = 31.8 µm, so the column's ground current runs east on M8 and M6 first. M8 and
+M9 are taken at 8.4 and 8.9 mΩ a square in the flow's drop analysis.
 
 The static drop limit of 2.5% per rail is shared between the levels, because
 their drops add. A tile takes 0.6% (4.2 mV at 0.7 V) from its M6 straps to its
@@ -556,43 +564,44 @@ the testbenches.
      - 4,567 (top synthesis)
    * - tile utilization
      - 68%
-     - 66.2% (tile run T6)
+     - 67.9% (tile run T8)
    * - top region utilization
      - 62%
-     - 41.7% (top run P5), open
+     - 62.7% (top run P12)
+   * - die area, tile and top
+     - 8,200 µm² and 159,000 µm²
+     - 8,188 µm² (tile run T8), 156,598 µm² (top run P12)
    * - channel widths
      - 10 µm
-     - 2.160 µm between tiles, 5.400 µm between the rows (top run P5)
+     - 3.456 µm between tiles, 5.400 µm between the rows (top run P12)
    * - tile setup slack at SS, hold slack at SS and FF, both modes
      - 0 ps
-     - setup +19.4 ps at SS, hold +10.6 ps at FF (tile run T6, extracted)
+     - setup +21.6 ps at SS, hold +10.0 ps at FF (tile run T8, extracted)
    * - top setup and hold slack, both modes
      - 0 ps
-     - setup +26.8 ps at SS, hold +4.0 ps at FF (top run P6, extracted)
+     - setup +9.1 ps at SS, hold +5.3 ps at FF (top run P12, extracted)
    * - flat setup and hold slack across both levels
      - 0 ps
-     - setup +15.1 ps, hold +9.45 ps, both modes at SS and FF (top run P5)
+     - setup +14.09 ps at SS, hold +7.25 ps at FF, both modes (top run P12)
    * - flat clock skew
      - 120 ps
-     - 32.5 ps (top run P5)
+     - 31.3 ps at SS (top run P12)
    * - neighbour skew at the tiles' clock pins
      - 20 ps
-     - within 1.0 ps (top run P5)
-   * - hop hold margin at FF before skew
-     - about 25 ps (estimate)
-     - to be measured
+     - within 0.9 ps (top run P12)
    * - SRAM read path to the farther launch register
-     - about 360 ps (estimate)
-     - to be measured
+     - about 400 ps (estimate)
+     - within the top's setup slack of +9.1 ps (top run P12, on the SRAM's
+       typical-only view)
    * - static IR drop, tile and top
      - 0.6% and 1.9%
-     - 0.55% in the tile (tile run T6), 1.65% in the top (top run P6)
+     - IRDROP_PLACEHOLDER
    * - SLVT share of cells
      - 35%
-     - tile 14.4% (tile run T6), top 19.3% (top run P5)
+     - tile 12.6% (tile run T8), top 7.1% (top run P12)
    * - hold buffers, share of cell area
      - 7%
-     - tile 4.98% (tile run T6), top 4.28% (top run P5)
+     - tile 4.79% (tile run T8), top 5.20% (top run P12)
    * - beat 3 in the last tile's hop register
      - end of cycle 15
      - end of cycle 14 (latency run)
@@ -602,29 +611,28 @@ the testbenches.
    * - scan chain lengths, ``clk`` and ``ring_clk`` chains
      -
      - tile 827 to 828 flops on each of its 8 ``clk`` chains and 116 on its
-       ``ring_clk`` chain (tile run T6); the top's 18 chains hold 969 to 6,721
-       flops each, its own 1,546 flops at their heads (top run P5)
+       ``ring_clk`` chain (tile run T8); the top's 18 chains hold 969 to 6,715
+       flops each, its own 1,546 flops at their heads (top run P12)
 
-Tile runs T4 to T6 are the tile's sign-off runs, on extracted parasitics in both
-modes at every corner. Timing repair added 2,930 hold buffers after the clock
-tree and 438 after routing, and the tile takes 20.6 mW at the workload. Run T6
-gave SIGNOFF PASS. Sign-off's DRC samples 36 of the tile's 102 windows and a
-fifth of the top's, so the other windows are not checked for DRC.
+Tile runs T4 to T8 are the tile's sign-off runs, on extracted parasitics in both
+modes at every corner. Runs T6 and T8 gave SIGNOFF PASS, T8 in the outline of
+50.544 by 162.0 µm. Sign-off's DRC samples 36 of the tile's windows and a fifth
+of the top's, so the other windows are not checked for DRC.
 
-The top's run P5 closed the ``res_ready`` paths that missed by 14.0 ps in run P4.
-The cause was clock balance, not the 30 ps that the tile's result budget leaves
-the top: on extracted wires the tiles' registers saw the clock 25 ps before the
-top's. A post-route ECO stage now balances the top's clock roots against the
-extracted tile clock pins, and the flat hold and skew misses of run P4 are gone
-with it. Run P6 gave SIGNOFF PASS for the top. The top region's utilization
-(41.7% against 62%) stays open, because the two SRAM columns set the region's
-width and the top's own logic is a quarter of its estimate.
+The top's runs P7 to P12 laid out the single SRAM column. The SRAMs stand three
+M4 tracks apart, because the router could not reach the lowest pin of an SRAM
+that abuts the one below (run P7), and the west pins keep clear of the M6 strap
+pairs (run P9). Sign-off puts the tiles' clock pins about 7 ps later at FF than
+the flow's own extraction does, so the post-route ECO gives the paths into the
+tiles 10 ps more hold margin and 7 ps less setup uncertainty, and the result
+outputs 7 ps less hold margin (runs P10 to P12). The top's hold buffers then
+fall from 10.1% to 5.2% of its cell area.
 
 RTL status
 ----------
 
 The RTL is frozen at commit 8c62545, the last commit that changed ``rtl/``. The
-layout closure of both levels (tile runs T4 to T6, top runs P4 to P6) asked for
+layout closure of both levels (tile runs T4 to T8, top runs P4 to P12) asked for
 no RTL change: every fix was in the constraints, the layout scripts or the
 testbench. From here on the RTL changes only for a reason from a sign-off
 report, a review finding or a failing test, named in the commit. Coverage runs

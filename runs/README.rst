@@ -74,6 +74,15 @@ the figures of the last recorded sign-off run, which the sign-off command compar
      - 0
      - 5,351
      - SIGNOFF PASS, recorded, with the final benches
+   * - T7
+     - sign-off
+     - +21.6
+     - 0
+     - +10.0
+     - 3 tracks
+     - 0
+     - 5,365
+     - tile at 50.544 um, 67.9%; every check but the record passed
    * - P1
      - placement (stand-in tile views)
      - +68.8
@@ -128,6 +137,60 @@ the figures of the last recorded sign-off run, which the sign-off command compar
      - 0
      - 1,230
      - SIGNOFF PASS for ``bary_top``, recorded
+   * - P7
+     - final
+     - +0.9 (flow)
+     - 0
+     - met (flow)
+     - not kept
+     - 7
+     - n/a
+     - one SRAM column, abutted; M4 spacing at each abutment
+   * - P8
+     - final
+     - +7.4 (flow)
+     - 0
+     - met (flow)
+     - not kept
+     - 1
+     - n/a
+     - SRAMs 3 tracks apart; one V6 fault at a west pin
+   * - P9
+     - final, sign-off slack
+     - +18.3
+     - 0
+     - -0.5
+     - 3 tracks
+     - 0
+     - 6,689 region
+     - west pins clear of the M6 straps; res_ready hold misses
+   * - P10
+     - sign-off, stopped in DRC
+     - +11.1
+     - 0
+     - +2.6
+     - 3 tracks
+     - 0
+     - 6,689 region
+     - hold buffers 10.1% of the top's cell area
+   * - P11
+     - sign-off, stopped
+     - +11.2
+     - 0
+     - +2.6
+     - 3 tracks
+     - 0
+     - 6,575 region
+     - 27 ECO hold buffers, 5.20%
+   * - P12
+     - sign-off
+     - +9.1
+     - 0
+     - +5.3
+     - 3 tracks
+     - 0
+     - 6,575 region
+     - RESULT_P12
 
 Tile
 ----
@@ -173,6 +236,34 @@ neighbour's ``credit_out[j]``. With the pairs corrected the tile was rebuilt and
 answer the mutant survivors (``numeric`` at the top, the zero-1/w phase of ``tile_basic``). It gave SIGNOFF PASS,
 with 30 of 30 mutants caught over all modules and 18 of 20 in control logic, and its figures stand in
 ``runs/signoff.csv``.
+
+**T7** narrowed the tile from 51.84 to 50.544 um at the same 162.0 um height, so that the routed cells fill 68% of the
+core (the outline goal of 8,200 um2 gives 50.544 um at most). The pins, straps and origin rules are unchanged, since
+the width is still a whole number of sites and M4 and M5 tracks. It placed at 63.4% and routed with no router
+fault at 67.9% of the core, and its whole sign-off passed every check but the record, whose figures moved with the
+outline:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed
+   FAIL  record       15 of 17 items passed
+   figures: die_area_um2=8188.1 core_area_um2=7959.7 cell_area_um2=5364.5 setup_slack_ns=0.021587 hold_slack_ns=0.010001
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T6
+     - T7
+   * - outline (um)
+     - 51.84 by 162.0
+     - 50.544 by 162.0
+   * - utilization of the core
+     - 66.2%
+     - 67.9%
+   * - setup at SS, hold at FF (ps)
+     - +19.4, +10.6
+     - +21.6, +10.0
 
 Top
 ---
@@ -267,3 +358,103 @@ gave SIGNOFF PASS (``runs/bary_top_signoff.txt``):
 Its static drop is 1.65% of the supply (limit 1.9%), against 0.55% inside the tile (limit 0.6%). Sign-off's DRC
 sampled a fifth of the top's windows, as it does for a die of this size. The project's check of the top region's
 utilization still fails (41.7% against 62%) and stays open.
+
+
+**P7** is the first layout of the top with one SRAM column. The SRAMs stand at the west edge, pins east, with the
+low halves of pairs 3 to 0 south of the middle and the high halves of pairs 0 to 3 north of it, so that pair 0 is
+next to the scheduler and each launch register bit has its four sources in one half (the plan, section
+Floorplan). The top region narrowed from 47.5 to 31.7 um and placed at 61.5%. The router left seven faults, one at
+each abutment of two SRAMs:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:_05753_ inst:u_coef_store.gen_sram\[6\].u_sram.u_ram
+       bbox = (16.6960, 42.2880) - (16.7200, 42.3360) on Layer M4
+
+The wire to the lowest pin of each upper SRAM ran too close to the M4 obstruction of the SRAM below. **P8** set
+the SRAMs three M4 tracks apart, which keeps every pin on its track and adds 1.08 um to the die height. That left
+one V6 cut-spacing fault at the west pin ``ring_out_data[9]``, reported by the router as more nets than tracks at
+the die edge: the new die height had moved the top's M6 strap pairs onto some of the pins' tracks, so those pins
+had to jog at once. **P9** places the west pins only on M6 tracks that clear each strap pair by a track, which
+spreads them over about 61 um of the column's middle, and routed with no fault.
+
+P9's sign-off timing then missed hold at the fast corner on four ``res_ready`` ports by up to 0.5 ps, where the ECO
+had read +9.1 ps. Sign-off's extraction puts the tiles' clock pins about 7 ps later at FF than the ECO's, and its
+port budgets count from a register 3 ps earlier, so hold into a tile reads about 10 ps worse there. **P10** gives
+the paths that a tile captures 8 ps more hold uncertainty in the ECO, on top of its 5 ps margin. A trial with 12 ps
+could not be met by the ECO's repair and read +1.7 ps at sign-off, so 8 ps stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P6
+     - P9
+     - P10
+   * - die (um)
+     - 479.472 by 335.070
+     - 463.584 by 337.770
+     - 463.584 by 337.770
+   * - top region utilization
+     - 41.7%
+     - 62.7%
+     - 62.7%
+   * - router faults
+     - 0
+     - 0
+     - 0
+   * - setup at SS, hold at FF (ps)
+     - +26.8, +4.0
+     - +18.3, -0.5
+     - +11.1, +2.6
+
+**P10** ran the whole sign-off with ``--record`` on that layout. Every check up to the mutants passed, but the
+project's cell mix check failed on the top's hold buffers, at 10.1% of its cell area against the specification's
+7%. The ECO had inserted 1,104 of them, 326 on the ``res_data`` outputs alone:
+
+.. code-block:: text
+
+   FAIL cellmix-bary_top: SLVT 6.2% of 10155 cells (limit 35%), hold buffers 10.13% of cell area (limit 7%)
+
+The result outputs are launched by the tiles, whose clock pins sign-off sees later, so they have more hold at
+sign-off than in the ECO, and the ECO's 5 ps margin bought buffers that sign-off did not need. The run was stopped
+in its DRC step, since the layout had to change. **P11** repairs every endpoint to a common 2 ps, the paths that a
+tile captures to 10 ps more and the result outputs to 7 ps less. The ECO then inserted 27 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P10
+     - P11
+   * - hold buffers inserted by the ECO
+     - 1,104
+     - 27
+   * - hold buffers, share of the top's cell area
+     - 10.13%
+     - 5.20%
+   * - sign-off setup at SS, hold at FF (ps)
+     - +11.1, +2.6
+     - +11.2, +2.6
+   * - flat setup at SS, hold at FF (ps)
+     - +14.09, +10.01
+     - +14.09, +7.25
+
+P11's sign-off was stopped once its slack showed where hold was still thin: the ``res_ready`` ports had +2.6 ps of
+hold at FF and about 20 ps of setup at SS, while the ECO read about 0 ps of setup on them and could add no delay.
+Sign-off sees the tiles' clock pins later at SS as well, so **P12** gives the paths that a tile captures 7 ps less
+setup uncertainty in the ECO. The ECO then met its hold margin on them with the same 27 buffers, resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P11
+     - P12
+   * - ECO's own setup, hold (ps)
+     - +0.1, +1.7
+     - +6.1, +4.9
+   * - sign-off setup at SS, hold at FF (ps)
+     - +11.2, +2.6
+     - +9.1, +5.3
