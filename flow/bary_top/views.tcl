@@ -14,9 +14,13 @@ foreach library $::env($libraries) {
 read_liberty $::env(TOP_SRAM_LIB)
 read_liberty $::env(TOP_TILE_VIEWS)/bary_tile_$corner.lib
 
-# Read the routed top and its parasitics
-read_db $::env(TOP_BUILD)/6_final.odb
-read_spef $::env(TOP_BUILD)/6_final.spef
+# Read the signed-off top and its parasitics
+# The hand-off names the DEF that sign-off read and the parasitics extracted from it, as sign-off extracts them.
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(TOP_VIEW_DEF)
+read_spef $::env(TOP_VIEW_SPEF)
 
 # Read the constraints without drivers
 # The timing model would count the clock port's driver into every arc.
@@ -88,8 +92,44 @@ if {$corner eq "ss"} {
     if {[regsub $pattern $text "\\1[join $rects \n]\n" text] != 1} {
         error "views: no single M7 obstruction in $lef"
     }
+    puts "views: M7 blocked in [llength $rects] strips beside [llength $reserved] reserved tracks"
+
+    # Find the M9 straps of each supply
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                    dict lappend straps [$net getName] [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+                        [expr {double([$box xMin] - [$die xMin]) / $micron}] \
+                        [expr {double([$box yMin] - [$die yMin]) / $micron}] \
+                        [expr {double([$box xMax] - [$die xMin]) / $micron}] \
+                        [expr {double([$box yMax] - [$die yMin]) / $micron}]]
+                }
+            }
+        }
+    }
+    if {[dict size $straps] != 2} {
+        error "views: M9 straps found on [dict keys $straps], not on VDD and VSS"
+    }
+
+    # Make the M9 straps the supply pins
+    # The bumps land on these straps, and the drop limit holds only when the block is fed there, so they replace
+    # the strap ends on the west edge as the pins. M9 carries nothing but the straps, so its obstruction goes.
+    dict for {supply rects} $straps {
+        set pattern "(\n  PIN $supply\n(?:\[^\n\]*\n)*?    PORT\n)(?:\[^\n\]*\n)*?(    END\n  END $supply\n)"
+        if {[regsub $pattern $text "\\1      LAYER M9 ;\n[join $rects \n]\n\\2" text] != 1} {
+            error "views: no single pin $supply in $lef"
+        }
+        puts "views: $supply pin on [llength $rects] M9 straps"
+    }
+    if {[regsub {(\n  OBS\n(?:[^\n]*\n)*?)    LAYER M9 ;\n\s*RECT [^\n]*\n} $text {\1} text] != 1} {
+        error "views: no single M9 obstruction in $lef"
+    }
     set file [open $lef w]
     puts -nonewline $file $text
     close $file
-    puts "views: M7 blocked in [llength $rects] strips beside [llength $reserved] reserved tracks"
 }
