@@ -97,12 +97,35 @@ def main():
     print("%s: %d shapes on pin purpose, %d supply shapes on drawing" % (args.name, counts["pin"],
                                                                           counts["drawing"]))
 
+    # Find every drawn shape of a metal layer within the LEF's pins and obstructions of that layer
+    # A layer that an obstruction covers whole needs no search, and neither does its content in the blocks below.
+    outline = db.Box(die.left, die.bottom, die.right, die.top)
+    metals = sorted(name for name in layers if re.match(r"^M\d+$", name))
+    for metal in metals:
+        covers = [box(shape) for shape in macro["obstructions"] if shape[0] == metal]
+        if any(cover.contains(outline.p1) and cover.contains(outline.p2) for cover in covers):
+            continue
+        covers += [box(shape) for pin in macro["pins"].values() for shape in pin["shapes"] if shape[0] == metal]
+        index = layout.find_layer(*layers[metal])
+        if index is None:
+            continue
+        drawn = db.Region(cell.begin_shapes_rec(index))
+        outside = drawn - db.Region(covers)
+        if not outside.is_empty():
+            first = outside.bbox()
+            failures.append("%d shapes on %s lie outside the LEF's pins and obstructions, within (%g %g) (%g %g)" % (
+                outside.count(), metal, first.left * layout.dbu, first.bottom * layout.dbu,
+                first.right * layout.dbu, first.top * layout.dbu))
+        else:
+            print("%s: every %s shape lies within the LEF's pins and obstructions" % (args.name, metal))
+
     if failures:
         for failure in failures[:20]:
             print("%s: %s" % (args.name, failure))
-        print("FAIL %s: %d LEF pin shapes are not in the GDS, first: %s" % (args.name, len(failures), failures[0]))
+        print("FAIL %s: %d differences between the LEF and the GDS, first: %s" % (args.name, len(failures),
+                                                                                failures[0]))
         return 1
-    print("PASS %s: all %d shapes of %d pins lie in the GDS on their layers" % (
+    print("PASS %s: all %d shapes of %d pins lie in the GDS on their layers, and the LEF covers every metal shape" % (
         args.name, counts["pin"] + counts["drawing"], len(macro["pins"])))
     return 0
 

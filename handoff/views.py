@@ -15,10 +15,12 @@ def plain(name):
 # LEF
 
 def read_lef_pins(path):
-    """{macro: {"size": (w, h), "pins": {pin: {"use": USE, "shapes": [(layer, x1, y1, x2, y2)]}}}} in microns."""
+    """{macro: {"size": (w, h), "pins": {pin: {"use": USE, "shapes": [shape]}}, "obstructions": [shape]}}.
+
+    A shape is (layer, x1, y1, x2, y2) in microns."""
     macros = {}
     macro = pin = layer = None
-    in_port = False
+    in_port = in_obstruction = False
     with open(path) as reader:
         for number, line in enumerate(reader, 1):
             words = line.replace(";", " ; ").split()
@@ -26,10 +28,24 @@ def read_lef_pins(path):
                 continue
             key = words[0]
             if key == "MACRO":
-                macro = {"size": None, "pins": {}}
+                macro = {"size": None, "pins": {}, "obstructions": []}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
+            elif key == "OBS":
+                in_obstruction = True
+                layer = None
+            elif in_obstruction and key == "LAYER":
+                layer = words[1]
+            elif in_obstruction and key == "RECT":
+                if layer is None:
+                    raise ViewError("%s line %d: a RECT before any LAYER" % (path, number))
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                macro["obstructions"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif in_obstruction and key == "END":
+                in_obstruction = False
+            elif in_obstruction:
+                raise ViewError("%s line %d: %s in an obstruction is not read" % (path, number, key))
             elif key == "SIZE" and pin is None:
                 macro["size"] = (float(words[1]), float(words[3]))
             elif key == "PIN":
