@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "MODEL_TSV", "NETLIST_TSV"),
                         required=True)
+    parser.add_argument("--apart", action="append", default=[],
+                        help="a port whose arcs are reported alone, outside the figures of its group")
     args = parser.parse_args()
 
     print("%-8s %-6s %-24s %6s %10s %10s %10s  %s" % ("level", "corner", "arcs", "ports", "mean", "min", "max",
@@ -59,6 +61,7 @@ def main():
         for kind, quantity, label in GROUPS:
             differences = []
             untimed = []
+            apart = []
             for key in sorted(model):
                 if key[0] != kind:
                     continue
@@ -68,6 +71,9 @@ def main():
                 if in_model is None or in_netlist is None:
                     if (in_model is None) != (in_netlist is None):
                         untimed.append("%s (%s)" % (key[1], "model" if in_model is None else "netlist"))
+                    continue
+                if key[1] in args.apart:
+                    apart.append("%s %s %+.2f" % (key[1], label, in_model - in_netlist))
                     continue
                 differences.append((in_model - in_netlist, key[1]))
             if not differences:
@@ -80,6 +86,8 @@ def main():
                 largest[1]))
             if untimed:
                 print("         untimed on one side only: %s" % ", ".join(untimed[:8]))
+            for line in apart:
+                print("         apart: %s" % line)
     print("compare_liberty: differences are model minus netlist in ps; a positive setup, hold or late "
           "difference is pessimistic, a positive early difference optimistic")
 
