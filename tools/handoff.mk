@@ -243,7 +243,7 @@ define handoff_liberty
 	    $(HANDOFF_STA) handoff/liberty_ports.tcl > $(HANDOFF_CHECK)/$(1)/ports_$(view)_$(corner).log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(HANDOFF_CHECK)/$(1)/ports_$(view)_$(corner).log; \
 	         echo "FAIL liberty-$(1): the timer stopped on the $(view) at $(corner)"; exit 1; } ; ))
-	python3 handoff/compare_liberty.py --design $(1) $(foreach corner,$(HANDOFF_CORNERS),\
+	python3 handoff/compare_liberty.py --design $(1) --apart rst_n --apart ring_rst_n $(foreach corner,$(HANDOFF_CORNERS),\
 	    --corner $(HANDOFF_CORNER_NAME_$(corner)) $(HANDOFF_CHECK)/$(1)/ports_model_$(corner).tsv \
 	        $(HANDOFF_CHECK)/$(1)/ports_netlist_$(corner).tsv) | tee $(HANDOFF_CHECK)/$(1)/liberty.txt
 endef
