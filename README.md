@@ -39,8 +39,10 @@ Both levels gave SIGNOFF PASS from the whole sign-off command: `bary_tile` in ru
 design is **not fully signed off**, because one of the project's own checks still fails: the top region's
 utilization is 41.7% against the specification's 62%. That miss stands in [signoff/pending](signoff/pending) with
 its cause, and the table of runs with their causes and fixes is in [runs/README.rst](runs/README.rst). The RTL is
-frozen at commit 8c62545. `make handoff` collects the GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC of
-both levels from the signed-off databases into `build/handoff/`, with a manifest of checksums and the commit.
+frozen at commit 8c62545. `make handoff` collects the GDS, DEF, LEF, Liberty (SS, FF, TT), netlist, SPEF and
+standalone SDCs of both levels into `build/handoff/`, only from the databases whose sign-off report says SIGNOFF
+PASS, with a manifest of checksums, the commit and the sign-off runs, and checks each view against the layout that
+sign-off read. [doc/integration.rst](doc/integration.rst) describes the views, their checks and their limits.
 
 ## Building and testing
 
