@@ -4,67 +4,126 @@ Vitoria-BARY integration notes
 Vitoria-BARY is delivered as one hard block, ``bary_top``, with 16 placed copies
 of the tile ``bary_tile`` and eight 256x64 SRAMs inside. The GPU places one block
 in each of its 12 clusters. The block is a long rectangle of 479.472 by
-335.070 µm, with the rasterizer, setup, ring, clock and test pins on the west
-edge, the scan outputs on the east edge and the 16 result ports on the north and
-south edges. It uses M1 to M7 for signals and M8 and M9 for power. The ports and
-their behaviour are specified in Ports and registers, and the design in the
-plan.
+335.070 µm. It takes quads from the rasterizer and plane coefficients from
+triangle setup on its west edge and returns results on 16 ports along its north
+and south edges. Its ports and their behaviour are specified in Ports and
+registers, and its design in the plan.
 
-What the block needs
---------------------
+You place ``bary_top`` alone. The tile's views come with it because the top's
+netlist instantiates ``bary_tile`` and the top's GDS holds the tile's layout, so
+you need them only for flat timing or a check of the tile itself.
+
+Pins and layers
+---------------
+
+The block routes signals on M1 to M7 and carries its supplies on M8 and M9. Its
+LEF blocks M1 to M6 and M8 over the whole outline and M7 between the reserved
+tracks (section Reserved tracks). M9 holds nothing but the supply straps, which
+are the supply pins.
+
+.. list-table:: Pins of bary_top
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M6
+     - 318
+     - ``quad_*``, ``coef_*``, ``ring_*``, ``clk``, ``ring_clk``, ``rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[17:0]``, at
+       mid-height beside the central channel
+   * - south
+     - M5
+     - 1,048
+     - ``res_*`` of tiles 0 to 7
+   * - north
+     - M5
+     - 1,048
+     - ``res_*`` of tiles 8 to 15
+   * - east
+     - M4
+     - 18
+     - ``scan_out[17:0]``
+   * - whole outline
+     - M9
+     - 59 and 60 straps
+     - ``VDD`` and ``VSS`` (section Supplies)
+
+Result port t belongs to tile t and lies within the width of its own tile. Tile
+column t spans x = 47.472 + 54 t µm to x = 99.312 + 54 t µm from the block's
+origin. Place each consumer across the edge from its tile, so that its 278 ps
+budget is spent on its own logic rather than on wire along the edge.
+
+The tile's LEF has 248 pins on M4 on its west edge, 247 on M4 on its east edge,
+131 result pins on M5 on its south edge and 6 clock, reset and test pins on M5 on
+its north edge. Its ``VDD`` and ``VSS`` pins are its 30 and 29 M6 straps,
+0.288 µm wide at a 5.4 µm pitch across its core, which the top's grid joins from
+M8.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 22 64
 
-   * - item
-     - requirement
+   * - clock
+     - period
+     - source
    * - ``clk``
-     - 694 ps (1.44 GHz) in functional mode and 5 ns in scan shift, on the west
-       edge at the height of the central channel. The block's own tree takes it
-       from the pin to every register.
+     - 694 ps in ``func``, 5 ns in ``shift``
+     - west edge, at the height of the central channel. The block's own tree
+       takes it from the pin to every register.
    * - ``ring_clk``
-     - 10 ns in functional mode, asynchronous to ``clk``, and 5 ns in scan
-       shift, on the west edge beside ``clk``.
-   * - ``rst_n``
-     - active low, asynchronous, held low for at least 5 ``clk`` cycles
-       (3.5 ns) with both clocks running
-   * - ``ring_rst_n``
-     - active low, asynchronous, held low for at least 3 ``ring_clk`` cycles
-       (30 ns) with both clocks running
-   * - ``scan_en``, ``test_mode``
-     - both 0 and static in functional mode, both 1 during scan shift
-   * - scan chains
-     - 18 chains from ``scan_in[17:0]`` (west) to ``scan_out[17:0]`` (east).
-       Chains 0 to 8 run through the south row and 9 to 17 through the north
-       row, and chains 8 and 17 are clocked by ``ring_clk``. Each chain passes
-       8 tile chains of 827 or 828 flops (116 on chains 8 and 17, tile run T4)
-       and the top's own flops that feed its row, whose count is to be
-       measured.
-   * - power
-     - VDD and VSS from a checkerboard of bumps over the whole block, the bumps
-       of each rail 50 µm apart, each bump a 16 µm pad landing on the block's
-       M9 straps (1.6 µm wide at an 8 µm pitch). The block's static drop limit
-       of 2.5% per rail counts from those pads and holds only with that array.
-       Each tile takes 20.5 mW at the workload (tile run T4). The total power
-       is to be measured by the top's sign-off power check.
-   * - M7 tracks
-     - The chip's texture-return bus crosses the block on every third M7 track
-       (section Reserved tracks).
-   * - result consumers
-     - placed across the north and south edges from their tiles (section Result
-       ports)
+     - 10 ns in ``func``, 5 ns in ``shift``
+     - west edge beside ``clk``, asynchronous to ``clk``
 
-Reset pins may change at any time, because each level synchronizes them. In
-``test_mode`` the synchronizers are bypassed, and each level's reset then
-follows its pin.
+Both clocks must run during either reset. The block's registers see each clock
+later than its pin by the block's own insertion delay, and the port budgets
+below count from the mean of that arrival. Balance your clock tree so that your
+registers at the block's ports see the clock at the same time as the block's
+registers, that is earlier at the block's clock pin by the figures below. The
+timing models give each clock's insertion delay as its clock tree path.
+
+.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of top run P6 and tile run T6)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - ``bary_top``
+     - ``clk``
+     - 512.3 ps
+     - 380.0 ps
+     - 304.8 ps
+   * - ``bary_top``
+     - ``ring_clk``
+     - 356.1 ps
+     - 266.9 ps
+     - 216.9 ps
+   * - ``bary_tile``
+     - ``clk``
+     - 268.3 ps
+     - 191.7 ps
+     - 148.2 ps
+   * - ``bary_tile``
+     - ``ring_clk``
+     - 117.1 ps
+     - 83.8 ps
+     - 64.6 ps
 
 Timing at the ports
 -------------------
 
 Budgets are the delay outside the block, measured from the mean clock arrival at
-the block's port registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
-outputs carry 5 fF.
+the block's registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs
+carry 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -95,22 +154,68 @@ outputs carry 5 fF.
      - 40% of the period (2 ns)
      - 0 ns
 
-Setup is signed off at SS (0.63 V, 100 C) with OCV and hold at SS and FF, with
-21 ps of setup and 8 ps of hold uncertainty. The specification limits the flat
-clock skew inside the block to 120 ps.
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF,
+with 21 ps of setup and 8 ps of hold uncertainty. The specification limits the
+flat clock skew inside the block to 120 ps. Both levels meet these at sign-off
+(tile run T6, top run P6), and the project's flat timing check meets setup and
+hold across the hierarchy with 32.5 ps of flat clock skew (top run P5).
 
-Both levels meet these at sign-off (tile run T6, top run P6), and the project's
-flat timing check meets setup and hold across the hierarchy with 32.5 ps of flat
-clock skew (top run P5).
+``rst_n`` and ``ring_rst_n`` are asynchronous, and each path from them is bounded
+to one core period. ``scan_en`` and ``test_mode`` are static in each mode. The
+scan ports are static in ``func`` and bounded to one core period there.
 
-Result ports
-------------
+Resets
+------
 
-Result port t belongs to tile t. Ports 0 to 7 are on the south edge and ports 8
-to 15 on the north edge, west to east, each on M5 within the width of its own
-tile. Tile column t spans x = 47.472 + 54 t µm to x = 99.312 + 54 t µm from the
-block's origin. Place each consumer across the edge from its tile, so that its
-278 ps budget is spent on its own logic rather than on wire along the edge.
+Both resets are active low and may change at any time, because each level
+synchronizes them in two flops of the reset's own clock. Hold each reset low for
+at least its minimum length with both clocks running. Both may be applied
+together, each for its own minimum, in any order. What each reset clears and the
+first cycles after it are given in Ports and registers (section Resets), and the
+reasons for the lengths in the plan (section Resets).
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 24 76
+
+   * - reset
+     - minimum low time
+   * - ``rst_n``
+     - 5 ``clk`` cycles (3.5 ns)
+   * - ``ring_rst_n``
+     - 3 ``ring_clk`` cycles (30 ns)
+
+In ``test_mode`` the synchronizers are bypassed, and each level's reset then
+follows its pin.
+
+Scan chains and the shift mode
+------------------------------
+
+The block has 18 chains from ``scan_in[17:0]`` on the west edge to
+``scan_out[17:0]`` on the east edge. Chains 0 to 8 run through the south row and
+9 to 17 through the north row. Chain 9r+c passes the top's own flops of its
+clock that feed row r and then chain c of the row's eight tiles, west to east.
+Chains 8 and 17 are clocked by ``ring_clk`` and the others by ``clk``. Each tile
+chain holds 827 or 828 flops, or 116 on chains 8 and 17, and the block's chains
+hold 969 to 6,721 flops each (top run P5). ASAP7's scan flop has only an
+inverted output, so every flop inverts the bit it passes on.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0, static
+     - 0, static
+     - ``clk`` 694 ps, ``ring_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1, which bypasses the reset synchronizers
+     - both at 5 ns (200 MHz), in phase
 
 Reserved tracks
 ---------------
@@ -120,101 +225,408 @@ block's origin. The block draws nothing on the tracks with n a multiple of 3
 (x = 16 + 192m nm, 2,498 tracks) over the whole outline, and the chip's
 texture-return bus may use them (proposed track phase). The block's power straps
 join M8 to M6 with single-track M7 segments on every 12th track (n = 1 + 12m),
-which is never a reserved one.
+which is never a reserved one. The LEF blocks M7 only between the reserved
+tracks, one M7 spacing (32 nm) away from each, so that a wire on a reserved
+track can cross the block.
 
-What you receive
-----------------
-
-Every view comes from one signed-off run of the Makefile. Until the block is
-signed off, the README says so and the views come from the best routed database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - view
-     - contents
-   * - GDS
-     - ``bary_tile`` and ``bary_top``, merged with the standard cells; the
-       SRAMs stay empty black boxes, since the kit ships no GDS for them
-   * - LEF
-     - abstracts of ``bary_tile`` and ``bary_top``: outline, pins and
-       obstructions, with the reserved M7 tracks free
-   * - netlists
-     - final Verilog of ``bary_tile`` and of ``bary_top`` with its tile and SRAM
-       instances
-   * - Liberty
-     - timing models of ``bary_tile`` and ``bary_top`` at SS, FF and TT, each
-       written in a session with that corner alone
-   * - SPEF
-     - parasitics of each level, one file that serves every corner, since the
-       platform's extraction rules have one corner
-   * - SDC
-     - constraints of each level for ``func`` and ``shift``
-
-Hand-off
+Supplies
 --------
 
-``make handoff`` collects the views of both levels from the final databases into
-``build/handoff/``, with one folder for each level. It first brings
-``final-tile``, ``views-tile`` and ``final-top`` up to date, which reruns only
-the stages whose inputs have changed, and then writes the top's LEF and timing
-models (``make views-top``, into ``build/handoff_work/bary_top/views/``), each
-corner in a session of its own. Every file is named after its level.
+The ``VDD`` and ``VSS`` pins of the top's LEF are its M9 straps, 1.6 µm wide at an
+8 µm pitch over the whole block. Land your bumps on them. The block was analysed
+with a checkerboard of VDD and VSS bumps whose bumps of each rail stand 50 µm
+apart, each a 16 µm pad fed along the M9 straps beneath it, so your bump array
+must be as dense as that for the drop figures below to hold. In the GDS the
+supply pin shapes and labels stay on the strap ends at the west edge, which are
+no pins of the LEF, and the M9 straps are drawn on the metal layer alone. The
+drop was analysed only with the block fed on M9.
+
+The specification allows a static drop of 2.5% per rail from the bumps, which
+the levels share because their drops add.
+
+.. list-table:: Static drop per rail (sign-off of tile run T6 and top run P6)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - share
+     - measured
+   * - ``bary_tile``, M6 straps to its cells
+     - 0.6%
+     - 0.38% on VDD, 0.55% on VSS
+   * - ``bary_top``, bumps to the tile pins and its own cells
+     - 1.9%
+     - 1.65% on VDD, 1.31% on VSS
+
+The block takes 381.8 mW at the workload at TT (top run P6). Each SRAM is counted
+at 2 mW from its abstract power model, so the drop and power figures are
+estimates.
+
+Reserved bits
+-------------
+
+Reserved input bits are ignored and reserved output bits are 0 (Ports and
+registers, section Conventions). Drive reserved inputs to 0.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - file
-     - contents
-   * - ``LEVEL.gds``
-     - final layout (the flow's ``6_final.gds``). The top's contains the tile's
-       layout. Its SRAMs are empty cells, because the platform has no drawn
-       SRAM.
-   * - ``LEVEL.lef``
-     - abstract. The tile's blocks M1 to M6 over its outline. The top's blocks
-       M1 to M9, except that M7 is blocked only between the reserved tracks,
-       one M7 spacing (32 nm) away from each, so that a wire on a reserved track
-       can cross the block.
-   * - ``LEVEL.v``
-     - final netlist (``6_final.v``). The top's instantiates ``bary_tile`` and
-       ``fakeram_256x64`` without their modules.
-   * - ``LEVEL.spef``
-     - extracted parasitics of the level's own nets (``6_final.spef``). The
-       platform's extraction rules have one corner, so this file serves every
-       corner.
-   * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
-     - timing models at SS, FF and TT. The top's models time each tile with the
-       tile's model of the same corner, and the SRAMs with the platform's
-       ``fakeram_256x64`` view, which is typical only, under the 10% derate that
-       the top's SDC puts on it.
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL.sdc``
-     - sign-off constraints of the modes ``func`` and ``shift``. Read the mode's
-       file first. The tile's mode files source ``bary_tile.sdc`` from their own
-       folder, and the top's mode file is read followed by ``bary_top.sdc``.
+   * - bits
+     - use
+   * - ``quad_data[47:45]``, ``[55:53]``, ``[63:61]``, ``[95:80]``
+     - unread. Their pins have no timing arc in the top's models.
+   * - ``coef_data[31:8]`` of beat 0
+     - stored as received (Ports and registers, section Setup beats)
+   * - ring frame operations 2 and 3, register addresses 0x10 to 0x7F
+     - answered with status error
+   * - result header bits [55:53], [63:61] and [95:69]
+     - 0
 
-``build/handoff/MANIFEST`` names the commit that the views come from and every
-build input that differs from it, and gives the SHA-256 of each level's final
-DEF, which that level's sign-off report lists among its inputs. It then lists
-the SHA-256 of every file, so that you can check a copy with
-``sha256sum -c MANIFEST`` in that folder.
+What you receive
+----------------
+
+``make handoff`` writes every view into ``build/handoff/``, one folder for each
+level, with every file named after its level. Every view comes from the DEF and
+GDS that the level's sign-off read, and from the tile views that the top's
+sign-off read. The tile's Liberty and LEF are those views themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents and limits
+   * - ``LEVEL.gds``
+     - final layout. The top's holds the tile's. The SRAMs are empty cells,
+       because the platform has no drawn SRAM, so you must merge the memory
+       provider's layout and run DRC and LVS with it.
+   * - ``LEVEL.def``
+     - the final DEF that sign-off read, with the top's M7 reservation as
+       routing blockages
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions (section Pins and layers)
+   * - ``LEVEL.v``
+     - netlist written from the signed-off DEF, without the fill, decap, tap
+       and row-end cells, which have no signal pins. The top's instantiates
+       ``bary_tile`` and ``fakeram_256x64`` without their modules.
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets, extracted from the signed-off DEF
+       with the platform's rules and via resistances, as sign-off extracts
+       them. The platform has one RC corner, so this file serves every corner.
+       The flow's own ``6_final.spef`` has 11% more wire capacitance in the
+       tile (28.58 against 25.72 pF) and is not handed over.
+   * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
+     - timing models, each written in a session with its corner alone. The
+       top's models time each tile with the tile's model of the same corner,
+       and the SRAMs with the platform's ``fakeram_256x64`` view, which is
+       typical only, under the 10% derate that the top's constraints put on
+       it, so every path through an SRAM is an estimate.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - standalone constraints of ``func`` and ``shift`` at ``ss``, ``ff`` and
+       ``tt`` (section Standalone constraints)
+   * - ``MANIFEST``
+     - the commit, every build input that differs from it, the sign-off run of
+       each level with its report, and the SHA-256 of every file that sign-off
+       read and of every file handed over
 
 Note these limits of the views:
 
-* The timing models are written from the constraints that the flow reads,
-  without ``set_driving_cell`` and with ``scan_en`` and ``test_mode`` free. Hold
-  both by case analysis at the chip, as the mode files do.
-* The models leave out the exceptions that name ``-through`` or ``-to`` pins,
-  so they time those paths, such as ``test_mode`` to the result outputs, more
-  tightly than the SDC does.
-* Both level SDCs source the sign-off command's helper ``/opt/signoff/sdc.tcl``
-  for ``at_mean_arrival``, which refers the port budgets to the mean clock
-  arrival at the registers. You need that file, or a procedure of that name, to
-  read them.
-* The top's VDD and VSS pins in the LEF are the ends of its straps on the west
-  edge. The M9 straps on which the bumps land are not pins there, and M9 is
-  blocked over the outline, so take the straps from the GDS.
+* The timing models are written from the constraints that the flow reads, with
+  ``scan_en`` and ``test_mode`` free. Hold both by case analysis at the chip, as
+  the modes do. The models also leave out exceptions (section Timing models).
+* The tile's models were written with the flow's parasitics, not the
+  sign-off's, which makes their clock-to-output arcs up to 15 ps late at SS
+  (section Timing models).
+* The SRAM has a typical model alone and no layout. Paths through it are
+  estimates at SS and FF, and the GDS is incomplete until you merge it.
+* The SPEF has one RC corner. ASAP7's extraction rules have no minimum or
+  maximum set.
+
+Standalone constraints
+----------------------
+
+The project's constraints refer each port budget to the mean clock arrival at the
+registers through a helper procedure of the sign-off command. The hand-off SDCs
+need no helper. Each is written by the timer from the signed-off layout in one
+mode at one corner, and each port delay in it is a number counted from the clock
+at a named reference pin, the register nearest the mean arrival at that corner.
+That register differs between corners, so you get one file for each mode and
+corner. Read the file of the corner that you time, with the netlist, the SPEF and
+that corner's libraries. Gated-clock and recovery checks count among the setup
+and hold checks, as at sign-off.
+
+``make check-handoff-sdc`` reads each file in a fresh timer session with the
+hand-off netlist, SPEF and the corner's libraries, and compares the worst setup
+and hold slack, at internal endpoints and at output ports apart, with the slack
+items of the sign-off report. It fails on a difference over 1 ps. The table gives
+the worst of each for the old databases (tile run T6, top run P6). TT was
+compared as well and agrees in the same way.
+
+.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T6, top run P6)
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - level
+     - mode
+     - corner
+     - setup, sign-off
+     - setup, standalone
+     - hold, sign-off
+     - hold, standalone
+   * - ``bary_tile``
+     - func
+     - SS
+     - 19.38
+     - 19.38
+     - 29.49
+     - 29.49
+   * - ``bary_tile``
+     - func
+     - FF
+     - 176.39
+     - 176.39
+     - 10.61
+     - 10.61
+   * - ``bary_tile``
+     - shift
+     - SS
+     - 49.38
+     - 114.49
+     - 29.49
+     - 29.49
+   * - ``bary_tile``
+     - shift
+     - FF
+     - 331.94
+     - 394.72
+     - 10.61
+     - 10.61
+   * - ``bary_top``
+     - func
+     - SS
+     - 26.83
+     - 26.83
+     - 24.64
+     - 24.64
+   * - ``bary_top``
+     - func
+     - FF
+     - 179.02
+     - 179.02
+     - 3.99
+     - 3.99
+   * - ``bary_top``
+     - shift
+     - SS
+     - 782.35
+     - 782.35
+     - 24.64
+     - 24.64
+   * - ``bary_top``
+     - shift
+     - FF
+     - 884.26
+     - 884.26
+     - 3.99
+     - 6.30
+
+In ``func`` every slack agrees within 0.01 ps. In ``shift`` the check fails, and
+the miss stands open in the project's list of open items. Sign-off's worst setup
+path in the tile's shift mode is the bounded crossing from
+``u_ring_node.hold_address[0]`` to the D pin of the scan flop
+``u_table.gen_pixel[1].order[13]`` (49.38 ps at SS). With ``scan_en`` and
+``test_mode`` held at 1 by case analysis, a plain timer session has no setup
+check at that pin, so your timer sees up to 65 ps more setup slack there than
+sign-off. The same session also picks another reference register for ``clk``
+than sign-off did in ``shift``, which moves the top's hold and output hold slack
+by up to 2.3 ps and the tile's output hold slack by up to 2.2 ps. The
+``asap7`` notes of ``signoff help closing`` say that the timer passes no rising
+edge through a clock gate whose SE is held at 1 and that sign-off times the
+registers behind it, which fits both differences. The cause inside the timer was
+not traced further.
+
+Timing models
+-------------
+
+``make liberty-handoff`` times each level twice at each corner: once as its model
+in a wrapper of its own ports, and once as its netlist with its SPEF. Both get
+the clocks, drivers, loads, derates and ``func`` case analysis of the standalone
+SDC, a zero delay at every port and no exception, so each port's slack gives its
+input setup, input hold or clock-to-output arc. The table gives the model's arc
+less the netlist's, as mean and largest, for the old databases (tile run T6, top
+run P6). A positive setup, hold or late clock-to-output difference is
+pessimistic, and a positive early clock-to-output difference is optimistic for
+hold at your receiving register. The tile has 248 timed inputs and 378 outputs,
+and the top 268 timed inputs and 2,133 outputs. ``rst_n`` and ``ring_rst_n`` are
+left out of the table and discussed below. The 25 reserved quad bits have no arc
+in the top's model and reach no cell in its netlist.
+
+.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T6, top run P6)
+   :header-rows: 1
+   :widths: 14 8 20 20 19 19
+
+   * - level
+     - corner
+     - input setup
+     - input hold
+     - clock to output, late
+     - clock to output, early
+   * - ``bary_tile``
+     - SS
+     - -2.5 (-6.7 to 19.0)
+     - 5.5 (-0.9 to 17.8)
+     - 8.6 (1.5 to 14.7)
+     - 7.0 (1.0 to 12.9)
+   * - ``bary_tile``
+     - FF
+     - -1.4 (-3.4 to 9.3)
+     - 2.9 (-0.5 to 8.5)
+     - 4.2 (0.7 to 7.4)
+     - 3.6 (0.5 to 6.5)
+   * - ``bary_tile``
+     - TT
+     - -1.8 (-4.4 to 12.9)
+     - 3.9 (-0.7 to 11.9)
+     - 6.1 (1.0 to 10.6)
+     - 4.8 (0.7 to 8.9)
+   * - ``bary_top``
+     - SS
+     - -0.6 (-0.9 to 1.1)
+     - 0.7 (-0.8 to 9.5)
+     - 1.8 (1.0 to 2.1)
+     - 0.3 (0.0 to 0.9)
+   * - ``bary_top``
+     - FF
+     - -0.4 (-0.7 to 0.9)
+     - 0.6 (-0.8 to 1.3)
+     - 1.3 (0.9 to 1.4)
+     - 0.4 (0.1 to 0.7)
+   * - ``bary_top``
+     - TT
+     - -0.6 (-0.9 to 1.1)
+     - 0.8 (-0.7 to 5.8)
+     - 1.6 (1.0 to 1.8)
+     - 0.6 (0.4 to 0.9)
+
+The tile's models were written from the flow's own SPEF, whose wire capacitance
+is 11% above sign-off's, so their clock-to-output arcs are late by up to 15 ps at
+SS and 7 ps at FF. That is pessimistic for setup and optimistic for hold at the
+receiving register by the same amount. The top's sign-off times its tiles by
+these models, so the hops between tiles rest on them there. The project's flat
+timing check, which times the hops on both netlists, met hold across the hierarchy
+by 9.45 ps (top run P5). Written again from the sign-off parasitics in a trial on
+the same layout, the tile's SS model was late by 5.5 ps on average and 6.8 ps at
+most, so the views step of the tile should read the parasitics extracted as
+sign-off extracts them. The top's models, written from those parasitics, stay
+within 2.1 ps on every clock-to-output arc.
+
+Where a model leaves out an exception or the mode's case analysis, it times the
+path more tightly than the constraints:
+
+* The reset pins keep setup and hold arcs to their clocks. The constraints bound
+  a path from ``rst_n`` or ``ring_rst_n`` to one core period with
+  ``set_max_delay -ignore_clock_latency`` and, in ``func``, check no hold from
+  them. The models were written with ``test_mode`` free, so their ``rst_n``
+  setup arc also covers the synchronizer bypass to every register: 347 ps above
+  the functional paths in the tile at SS and 201 ps at the top. For
+  ``ring_rst_n`` the excess is 79 ps in the tile and 78 ps at the top, and the
+  top's ``ring_rst_n`` hold arc is 7.8 ps above the netlist's at SS.
+* The tile's model has arcs from ``rst_n`` and ``test_mode`` to ``res_valid``
+  through the reset bypass, which the top's constraints cut with
+  ``set_false_path -through`` the tile reset pins ``-to res_valid[*]``.
+* The top's model keeps arcs from ``test_mode`` to every ``res_valid``,
+  ``coef_ready`` and ``quad_ready``, which
+  ``set_false_path -from test_mode -to [all_outputs]`` cuts, and from ``rst_n``
+  to ``coef_ready`` and ``quad_ready`` through the bypass, which only
+  ``test_mode`` = 0 cuts.
+* The scan ports keep setup and hold arcs in every mode. In ``func`` the
+  constraints bound them to one core period and check no hold.
+* ``scan_en`` and ``test_mode`` keep setup arcs, and in the tile hold arcs too.
+  Hold both by case analysis.
+
+View checks
+-----------
+
+``make handoff`` runs these checks on the files in ``build/handoff/`` after it has
+written them, and fails if one fails. ``make check-handoff`` runs them alone, and
+``make check-handoff-bad`` runs each on a damaged copy, on which it must fail with
+the failure that the damage causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - target
+     - passes when
+     - damaged copy
+   * - ``check-handoff-gate``
+     - each sign-off report says SIGNOFF PASS, and the DEF, GDS and tile views
+       handed over have the SHA-256 that the report lists among its inputs
+     - a report whose verdict is FAIL, and a tile DEF with one cell moved by
+       one site
+   * - ``check-handoff-lef``
+     - every pin shape of each LEF lies in the GDS cell on the pin layer of its
+       metal, or a supply shape on the metal itself, and every metal shape of
+       the cell lies within the LEF's pins and obstructions
+     - a tile pin moved by one M4 track
+   * - ``check-handoff-netlist``
+     - the netlist has every instance and joins every pin exactly as the
+       signed-off DEF does, the DEF and GDS are those that sign-off read, and
+       the report's LVS check and all its items passed
+     - two nets swapped in the top's netlist, and a report whose LVS found a
+       short
+   * - ``check-handoff-spef``
+     - every SPEF net is a netlist net with exactly its pins, and every netlist
+       net of two pins or more has parasitics
+     - one instance pin dropped from a net of the top's SPEF
+   * - ``check-handoff-sdc``
+     - each standalone SDC meets sign-off's worst slacks within 1 ps (section
+       Standalone constraints); a mode whose miss is listed as open passes
+     - 2 ps more setup uncertainty in the tile's ``func`` SDC at SS
+   * - ``liberty-handoff``
+     - the comparison of section Timing models runs; it judges no figure
+     -
+
+Sign-off's LVS on ASAP7 traces the GDS's metal and vias to the cells' pins and
+extracts no device, and it takes the SRAMs as their LEF pins and the tiles as
+traced to their pins (notes of the top's report), so the netlist check inherits
+those limits. The LEF check reads rectangles only and the pin shapes of the
+level's own cell.
+
+Hand-off
+--------
+
+``make handoff`` rebuilds nothing. It takes each level's final build folder and
+the report of the sign-off run that read it, from these make variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - variable
+     - default
+     - contents
+   * - ``HANDOFF_TILE_BUILD``
+     - ``build/bary_tile``
+     - the tile's ``6_final.def``, ``6_final.gds`` and ``views/``
+   * - ``HANDOFF_TOP_BUILD``
+     - ``build/bary_top``
+     - the top's ``6_final.def`` and ``6_final.gds``
+   * - ``HANDOFF_TILE_REPORT``
+     - ``build/signoff/bary_tile/report.json``
+     - the tile's sign-off report, as ``make signoff`` writes it
+   * - ``HANDOFF_TOP_REPORT``
+     - ``build/signoff/bary_top/report.json``
+     - the top's sign-off report
+   * - ``HANDOFF``, ``HANDOFF_WORK``
+     - ``build/handoff``, ``build/handoff_work``
+     - the views, and the sessions' logs and check results
+
+It fails before it writes anything when a report's verdict is not PASS or a file
+that it hands over differs from the one its sign-off read. On the old databases
+it took 17 minutes on four threads, most of it in the 24 timer sessions
+that write and compare the standalone SDCs.
 
 Limits you must respect
 -----------------------
