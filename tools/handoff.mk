@@ -73,6 +73,12 @@ handoff-gate:
 
 handoff-views: $(foreach level,bary_tile bary_top,$(HANDOFF_WORK)/$(level)/sdc.done) views-top
 
+# Netlist and parasitics of a level from its DEF: $(1) level, $(2) DEF, $(3) output stem
+handoff_export_command = HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(2) HANDOFF_DESIGN=$(1) \
+    HANDOFF_NETLIST=$(3).v HANDOFF_SPEF=$(3).spef HANDOFF_RC_SETTINGS=$(HANDOFF_PLATFORM)/setRC.tcl \
+    HANDOFF_RC_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules $(HANDOFF_OPENROAD) handoff/export.tcl > $(3)_export.log 2>&1 \
+    || { grep -E '^(FAIL|\[ERROR)' $(3)_export.log; exit 1; }
+
 # Netlist and parasitics of a level, written from the DEF that sign-off read
 define handoff_export
 $(HANDOFF_WORK)/$(1)/export.inputs: FORCE
@@ -81,13 +87,8 @@ $(HANDOFF_WORK)/$(1)/export.inputs: FORCE
 
 $(HANDOFF_WORK)/$(1)/$(1).spef: $(HANDOFF_WORK)/$(1)/export.inputs
 	@echo "handoff: netlist and parasitics of $(1)"
-	@HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(HANDOFF_BUILD_$(1))/6_final.def HANDOFF_DESIGN=$(1) \
-	    HANDOFF_NETLIST=$(HANDOFF_WORK)/$(1)/$(1).v HANDOFF_SPEF=$$@.new \
-	    HANDOFF_RC_SETTINGS=$(HANDOFF_PLATFORM)/setRC.tcl HANDOFF_RC_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules \
-	    $(HANDOFF_OPENROAD) handoff/export.tcl > $(HANDOFF_WORK)/$(1)/export.log 2>&1 \
-	    || { grep -E '^(FAIL|\[ERROR)' $(HANDOFF_WORK)/$(1)/export.log; exit 1; }
-	@grep '^export:' $(HANDOFF_WORK)/$(1)/export.log | tail -2
-	mv $$@.new $$@
+	@$(call handoff_export_command,$(1),$(HANDOFF_BUILD_$(1))/6_final.def,$(HANDOFF_WORK)/$(1)/$(1))
+	@grep '^export:' $(HANDOFF_WORK)/$(1)/$(1)_export.log | tail -2
 
 # Standalone constraints of a level in each mode and corner
 $(HANDOFF_WORK)/$(1)/sdc.inputs: $(HANDOFF_WORK)/$(1)/$(1).spef FORCE
