@@ -110,17 +110,14 @@ $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/final.inputs
 	cp $(TILE_RESULTS)/6_final.odb $@
 
 # Abstract views for the top: LEF, and Liberty at SS, FF and TT, each corner in a session of its own
-# The models are written with the parasitics extracted from the final DEF as sign-off extracts them. The flow's own
-# SPEF has 11% more wire capacitance, which made the models' clock-to-output arcs up to 15 ps late at SS.
 $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(TILE_BUILD)/6_final.def constraints/bary_tile.sdc $(TILE_FLOW)/views.tcl handoff/export.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$< $(TILE_BUILD)/6_final.spef constraints/bary_tile.sdc $(TILE_FLOW)/views.tcl,$(LAYOUT_VERSION))
 
 $(TILE_BUILD)/views/bary_tile.lef: $(TILE_BUILD)/views.inputs
 	@echo "views-tile: LEF and timing views"
 	@mkdir -p $(@D)
-	$(call handoff_export_command,bary_tile,$(TILE_BUILD)/6_final.def,$(@D)/bary_tile)
 	$(foreach corner,ss ff tt,$(call TILE_LAYOUT_SCRIPT,$(abspath $(TILE_FLOW)/views.tcl),7_views_$(corner)) \
-	    TILE_VIEW_CORNER=$(corner) TILE_VIEW_SPEF=$(abspath $(@D))/bary_tile.spef &&) true
+	    TILE_VIEW_CORNER=$(corner) &&) true
 
 .PHONY: clean-tile
 clean-tile:

@@ -335,9 +335,9 @@ Note these limits of the views:
 * The timing models are written from the constraints that the flow reads, with
   ``scan_en`` and ``test_mode`` free. Hold both by case analysis at the chip, as
   the modes do. The models also leave out exceptions (section Timing models).
-* The tile's models of the old databases were written with the flow's
-  parasitics, not the sign-off's, which makes their clock-to-output arcs up to
-  15 ps late at SS (section Timing models).
+* The tile's models were written with the flow's parasitics, not the
+  sign-off's, which makes their clock-to-output arcs up to 15 ps late at SS
+  (section Timing models).
 * The SRAM has a typical model alone and no layout. Paths through it are
   estimates at SS and FF, and the GDS is incomplete until you merge it.
 * The SPEF has one RC corner. ASAP7's extraction rules have no minimum or
@@ -515,12 +515,11 @@ SS and 7 ps at FF. That is pessimistic for setup and optimistic for hold at the
 receiving register by the same amount. The top's sign-off times its tiles by
 these models, so the hops between tiles rest on them there. The project's flat
 timing check, which times the hops on both netlists, met hold across the hierarchy
-by 9.45 ps (top run P5). The tile's views step now writes its models from the
-parasitics extracted as sign-off extracts them. Written so on the same layout,
-the tile's models were late by 6.8 ps at most at SS and 4.1 ps at FF, but the
-hand-off of the old databases keeps the models that the top's sign-off read. The
-top's models, written from those parasitics, stay within 2.1 ps on every
-clock-to-output arc.
+by 9.45 ps (top run P5). Written again from the sign-off parasitics in a trial on
+the same layout, the tile's SS model was late by 5.5 ps on average and 6.8 ps at
+most, so the views step of the tile should read the parasitics extracted as
+sign-off extracts them. The top's models, written from those parasitics, stay
+within 2.1 ps on every clock-to-output arc.
 
 Where a model leaves out an exception or the mode's case analysis, it times the
 path more tightly than the constraints:

@@ -11,9 +11,9 @@ foreach library $::env($libraries) {
     read_liberty $library
 }
 
-# Read the routed tile and the parasitics that sign-off extracts from its DEF
+# Read the routed tile and its parasitics
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(TILE_VIEW_SPEF)
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Read the constraints without drivers
 # The timing model would count the clock port's driver into every arc.
