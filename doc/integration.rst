@@ -232,7 +232,7 @@ track can cross the block.
 Supplies
 --------
 
-The ``VDD`` and ``VSS`` pins of the top's LEF are its M9 straps, 1.6 µm wide at an
+The ``VDD`` and ``VSS`` pins of the top's LEF are its M9 straps, 3.0 µm wide at an
 8 µm pitch over the whole block. Land your bumps on them. The block was analysed
 with a checkerboard of VDD and VSS bumps whose bumps of each rail stand 50 µm
 apart, each a 16 µm pad fed along the M9 straps beneath it, so your bump array

@@ -518,7 +518,7 @@ itself under the mirror, so the top's M8 straps run straight over the tiles' M6
 straps in both rows. The tile's M5 strap pairs start at x = 2.64 + 5.4k µm, and
 the top's M5 straps in the margins and the channel follow the same pattern. The
 top's own grid has VDD and VSS pairs of 0.288 µm straps every 2.7 µm on M6 and
-M8, and M9 straps 1.6 µm wide at an 8 µm pitch over the whole die. Single-track
+M8, and M9 straps 3.0 µm wide at an 8 µm pitch over the whole die. Single-track
 M7 segments on every 12th M7 track, none of them reserved, join M6 to M8,
 because the reserved tracks leave M7 no room for wide straps. Over the SRAM
 column, M5 strap pairs every 1.44 µm reach the SRAMs' M4 supply pins and meet

@@ -30,7 +30,7 @@ add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -
     -offset [expr {$strap_offset - $core_y}]
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset [expr {$strap_offset - $core_y}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {2.0 - $core_x}]
+add_pdn_stripe -grid top -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset [expr {2.0 - $core_x}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
