@@ -101,7 +101,8 @@ if {[info exists ::env(TOP_TILE_SLOW_LIB)] && $::env(TOP_TILE_SLOW_LIB) ne ""} {
     estimate_parasitics -placement
 
     # Read the constraints again, since the port budgets follow the moved arrivals
-    read_sdc $::env(TOP_SDC)
+    source $::env(TOP_FLOW_DIR)/tile_margins.tcl
+    read_constraints $::env(TOP_CTS_TILE_SETUP_CREDIT)
 } else {
     puts "clock balance: no timing view of the tile, so the top's trees stay as built"
 }

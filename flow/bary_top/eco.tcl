@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(TOP_FLOW_DIR)/clock_arrival.tcl
+source $::env(TOP_FLOW_DIR)/tile_margins.tcl
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_eco.spef
 
@@ -17,22 +18,6 @@ proc extract {spef} {
     write_spef $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef
-}
-
-# Read the constraints, moved where sign-off sees the tiles' clock pins later
-# Sign-off's extraction makes the clock trunk in the channel slower than this repair's does. It puts the tiles' clock
-# pins up to 7 ps later at the fast corner and the port budgets 3 ps earlier (run P9). The paths that a tile captures
-# from the top's registers and ports then have up to 10 ps less hold and 7 ps more setup there, and the result
-# outputs that the tiles launch 7 ps more hold. The uncertainty at the tiles' clock pins and the outputs' hold
-# requirement follow that, so that the repair spends no buffers where sign-off has the slack and finds the setup
-# room that sign-off gives.
-proc read_constraints {} {
-    read_sdc $::env(TOP_SDC)
-    set pins [get_pins {gen_tile*/clk gen_tile*/ring_clk}]
-    set_clock_uncertainty -hold [expr {8 + $::env(TOP_ECO_TILE_HOLD_MARGIN)}] $pins
-    set_clock_uncertainty -setup [expr {21 - $::env(TOP_ECO_TILE_SETUP_CREDIT)}] $pins
-    set results [get_ports {res_valid[*] res_last[*] res_data[*]}]
-    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_ECO_TILE_OUTPUT_CREDIT)}] $results
 }
 
 # Report the worst slacks
@@ -170,7 +155,7 @@ proc route_changes {cells_before nets_before} {
 # Extract the routed design, then read the constraints, whose port budgets count from the extracted tree
 set ::clock_tree_built 1
 extract $spef
-read_constraints
+read_constraints $::env(TOP_ECO_TILE_SETUP_CREDIT)
 report_checks -path_delay max -group_path_count 3 -format end -scenes slow
 report_checks -path_delay min -group_path_count 3 -format end -scenes fast
 report_eco routed
@@ -244,7 +229,7 @@ dict for {clock scene} $balance_scenes {
 }
 
 # Read the constraints again, since the port budgets follow the moved arrivals
-read_constraints
+read_constraints $::env(TOP_ECO_TILE_SETUP_CREDIT)
 report_eco balanced
 
 # Repair on the extracted wires and route the changes, round by round until both corners meet
@@ -258,7 +243,7 @@ for {set round 1} {1} {incr round} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     extract $spef
-    read_constraints
+    read_constraints $::env(TOP_ECO_TILE_SETUP_CREDIT)
     report_eco "round $round routed"
     if {([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0) || $round >= $::env(TOP_ECO_ROUNDS)} {
         break
