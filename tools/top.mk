@@ -91,7 +91,8 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/place.inputs
 # Clock trees, balance and repair
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.def FORCE
 	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.sdc constraints/bary_top.sdc $(TOP_SETTINGS) \
-	    $(TOP_FLOW)/cts.mk $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_arrival.tcl \
+	    $(TOP_FLOW)/cts.mk $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/tile_margins.tcl $(TOP_FLOW)/eco.mk \
+	    $(TOP_FLOW)/clock_arrival.tcl \
 	    $(TOP_TILE_FAST_LIB),$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
@@ -117,7 +118,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 # Clock balance and timing repair on the extracted routed design
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(TOP_BUILD)/5_route.sdc constraints/bary_top.sdc $(TOP_SETTINGS) $(TOP_FLOW)/eco.mk \
-	    $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB),$(LAYOUT_VERSION))
+	    $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/tile_margins.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB),$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.inputs
 	@echo "eco-top: clock balance and timing repair on the extracted routed design"
