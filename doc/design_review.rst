@@ -238,7 +238,8 @@ delay and resistor-mesh models of its own.
      - sign-off ``slack`` of the top (estimate on the SRAM's typical view)
 
 The reviewer found sound the tile's utilization (67.94%) and area (8,188 µm²),
-its pin counts on their tracks, the die area (156,133 µm² against 159,000 µm²
-in the first layout), the top region at 61.9%, the origin and channel rules,
-the strap pattern under the mirror, the address path of pair 0 (347 ps of
+its pin counts on their tracks, the die area (156,133 µm² in the reviewed
+outline, and 156,585 µm² once the SRAMs stood three tracks apart, against
+159,000 µm²), the top region at 61.9%, the origin and channel rules, the strap
+pattern under the mirror, the address path of pair 0 (347 ps of
 slack), the clock pins of both rows facing the channel, and the hop budget.

@@ -340,20 +340,20 @@ logic between that column and the tile array.
        below).
      - 5.400 µm
    * - die height
-     - The SRAM column sets it: eight SRAMs of 42 µm, abutted, from the first
-       row above the die's lower edge with every SRAM pin on an M4 track, and
-       one row above the column, rounded up to a whole row. The two tile rows
-       and the channel need 329.4 µm of it, and the rest goes to the outer
-       margins.
-     - 336.690 µm
+     - The SRAM column sets it: eight SRAMs of 42 µm, three M4 tracks apart,
+       from the first row above the die's lower edge with every SRAM pin on an
+       M4 track, and one row above the column, rounded up to a whole row. The
+       two tile rows and the channel need 329.4 µm of it, and the rest goes to
+       the outer margins.
+     - 337.770 µm
    * - top region
      - The SRAMs (5,618 µm²) and 1.3 times the top's synthesized cell area
-       (766 µm²) over 62% of the die height give 31.7 µm, on the 48 nm grid.
-     - 31.728 µm wide, full height
+       (766 µm²) over 62% of the die height give 31.6 µm, on the 48 nm grid.
+     - 31.584 µm wide, full height
    * - die width
      - top region, 8 tiles at a pitch of 54.0 µm less one gap, and one gap east
        of the array for the ring turn and the scan outputs
-     - 463.728 µm (156,133 µm²)
+     - 463.584 µm (156,585 µm²)
 
 The tile with two lanes was estimated at 17,000 cells, and its first synthesis
 at SS gave 28,000. The table below shows its largest parts. ``LANES`` = 2 stays,
@@ -448,7 +448,7 @@ at 12 + 48n nm in y, M5 at 12 + 48n nm in x), the origins follow three rules:
 * The north row's y origin plus the tile height is 24 nm modulo 48 nm, because
   a mirrored pin at height y lands at the origin plus the height less y.
 
-The south row is placed at y = 3.648 µm and the north row at y = 171.048 µm.
+The south row is placed at y = 4.176 µm and the north row at y = 171.576 µm.
 Tiles route on M1 to M6 and the top on M1 to M7. One M7 track in three over the
 whole die, starting with the track at x = 16 nm (2,415 tracks), is reserved for
 the chip's texture-return bus and blocked for the router, and no wire of the top
@@ -471,8 +471,8 @@ neighbouring tiles' clock pins, and at the top's launch and credit registers
 against the first tile of their row, must differ by under 20 ps. The ECO
 stage balances the roots of the top's own registers against the extracted tile
 clock pins, with the tiles' internal insertion delay taken from their timing
-views. Across both levels the flat skew is 31.3 ps at SS and neighbouring tiles'
-registers are within 0.9 ps of each other (top run P12).
+views. Across both levels the flat skew is 19.6 ps at SS and 24.4 ps at FF, and
+neighbouring tiles' registers are within 0.5 ps of each other (top run P14).
 
 A hop is the hop register's output, the east pin, the 3.456 µm wire and the next
 tile's input. At FF it is estimated to have about 25 ps of hold margin over the
@@ -567,41 +567,42 @@ the testbenches.
      - 67.9% (tile run T8)
    * - top region utilization
      - 62%
-     - 62.7% (top run P12)
+     - 62.7% (top run P14)
    * - die area, tile and top
      - 8,200 µm² and 159,000 µm²
-     - 8,188 µm² (tile run T8), 156,598 µm² (top run P12)
+     - 8,188 µm² (tile run T8), 156,585 µm² (top run P14)
    * - channel widths
      - 10 µm
-     - 3.456 µm between tiles, 5.400 µm between the rows (top run P12)
+     - 3.456 µm between tiles, 5.400 µm between the rows (top run P14)
    * - tile setup slack at SS, hold slack at SS and FF, both modes
      - 0 ps
      - setup +21.6 ps at SS, hold +10.0 ps at FF (tile run T8, extracted)
    * - top setup and hold slack, both modes
      - 0 ps
-     - setup +9.1 ps at SS, hold +5.3 ps at FF (top run P12, extracted)
+     - setup +2.9 ps at SS, hold +2.9 ps at FF (top run P14, extracted)
    * - flat setup and hold slack across both levels
      - 0 ps
-     - setup +14.09 ps at SS, hold +7.25 ps at FF, both modes (top run P12)
+     - setup +14.09 ps at SS, hold +5.74 ps at FF, both modes (top run P14)
    * - flat clock skew
      - 120 ps
-     - 31.3 ps at SS (top run P12)
+     - 19.6 ps at SS and 24.4 ps at FF (top run P14)
    * - neighbour skew at the tiles' clock pins
      - 20 ps
-     - within 0.9 ps (top run P12)
+     - within 0.5 ps (top run P14)
    * - SRAM read path to the farther launch register
      - about 400 ps (estimate)
-     - within the top's setup slack of +9.1 ps (top run P12, on the SRAM's
+     - within the top's setup slack of +2.9 ps (top run P14, on the SRAM's
        typical-only view)
    * - static IR drop, tile and top
      - 0.6% and 1.9%
-     - IRDROP_PLACEHOLDER
+     - tile 0.47% on VSS (tile run T8), top 1.71% on VSS and 1.07% on VDD (top
+       run P14), estimates on the SRAM's and the tile's power figures
    * - SLVT share of cells
      - 35%
-     - tile 12.6% (tile run T8), top 7.1% (top run P12)
+     - tile 12.6% (tile run T8), top 9.5% (top run P14)
    * - hold buffers, share of cell area
      - 7%
-     - tile 4.79% (tile run T8), top 5.20% (top run P12)
+     - tile 4.79% (tile run T8), top 4.24% (top run P14)
    * - beat 3 in the last tile's hop register
      - end of cycle 15
      - end of cycle 14 (latency run)
@@ -612,27 +613,29 @@ the testbenches.
      -
      - tile 827 to 828 flops on each of its 8 ``clk`` chains and 116 on its
        ``ring_clk`` chain (tile run T8); the top's 18 chains hold 969 to 6,715
-       flops each, its own 1,546 flops at their heads (top run P12)
+       flops each, its own 1,546 flops at their heads (top run P14)
 
 Tile runs T4 to T8 are the tile's sign-off runs, on extracted parasitics in both
 modes at every corner. Runs T6 and T8 gave SIGNOFF PASS, T8 in the outline of
 50.544 by 162.0 µm. Sign-off's DRC samples 36 of the tile's windows and a fifth
 of the top's, so the other windows are not checked for DRC.
 
-The top's runs P7 to P12 laid out the single SRAM column. The SRAMs stand three
+The top's runs P7 to P14 laid out the single SRAM column. The SRAMs stand three
 M4 tracks apart, because the router could not reach the lowest pin of an SRAM
 that abuts the one below (run P7), and the west pins keep clear of the M6 strap
 pairs (run P9). Sign-off puts the tiles' clock pins about 7 ps later at FF than
 the flow's own extraction does, so the post-route ECO gives the paths into the
-tiles 10 ps more hold margin and 7 ps less setup uncertainty, and the result
-outputs 7 ps less hold margin (runs P10 to P12). The top's hold buffers then
-fall from 10.1% to 5.2% of its cell area.
+tiles 10 ps more hold margin and a few picoseconds less setup uncertainty,
+and the result outputs 7 ps less hold margin, in the repair after the clock
+tree as well (runs P10 to P14). The top's hold buffers then fall from 10.1% to
+4.2% of its cell area. The static drop at the tiles' ground pins needed M9
+straps 3.0 µm wide (run P13).
 
 RTL status
 ----------
 
 The RTL is frozen at commit 8c62545, the last commit that changed ``rtl/``. The
-layout closure of both levels (tile runs T4 to T8, top runs P4 to P12) asked for
+layout closure of both levels (tile runs T4 to T8, top runs P4 to P14) asked for
 no RTL change: every fix was in the constraints, the layout scripts or the
 testbench. From here on the RTL changes only for a reason from a sign-off
 report, a review finding or a failing test, named in the commit. Coverage runs

@@ -183,14 +183,32 @@ the figures of the last recorded sign-off run, which the sign-off command compar
      - 6,575 region
      - 27 ECO hold buffers, 5.20%
    * - P12
-     - sign-off
+     - sign-off, stopped
      - +9.1
      - 0
      - +5.3
      - 3 tracks
      - 0
      - 6,575 region
-     - RESULT_P12
+     - VSS drop 2.13% against 1.9%
+   * - P13
+     - sign-off, stopped
+     - +6.8
+     - 0
+     - +3.3
+     - 3 tracks
+     - 0
+     - n/a
+     - M9 at 3.0 um; hold buffers 12.0%
+   * - P14
+     - sign-off
+     - +2.9
+     - 0
+     - +2.9
+     - 3 tracks
+     - 0
+     - 6,688 region
+     - SIGNOFF PASS for ``bary_top``, recorded
 
 Tile
 ----
@@ -458,3 +476,72 @@ setup uncertainty in the ECO. The ECO then met its hold margin on them with the 
    * - sign-off setup at SS, hold at FF (ps)
      - +11.2, +2.6
      - +9.1, +5.3
+
+**P12**'s whole sign-off failed the static drop, with the tiles' power now counted (383 mW in all):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.1261 % (at most 1.9), 14.9 mV at gen_tile[1].u_tile (110.856, 85.176)
+
+The analysis feeds each tile's current in at its supply pin. The VSS bumps stand 25 um off the VDD lattice, so on
+the narrower die the south row's tile pins lie about 21 um from the nearest VSS bump, while the nearest VDD bump is
+4 um away (VDD read 1.30%). The current spreads to them over the M9 straps, 1.6 um wide every 8 um. **P13** widened
+the M9 straps to 3.0 um with the 1.0 um spacing that the technology asks of wide M9, and the drop fell to 1.71% on
+VSS and 1.07% on VDD. The move changed the placement slightly, and the repairs after the clock tree and after global
+routing then strung about 1,300 hold buffers onto the ``res_ready`` ports, which had no setup left to trade for hold
+on estimated wires. The top's hold buffers came to 12.0% of its cell area, so the run was stopped:
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           7 |       0 |      27 |            0 |    +0.0% |  -6.729 | -99.488 | gen_tile\[0\].u_tile/res_ready
+          16 |       4 |    1279 |            0 |    +0.1% |  -6.729 | -99.488 | gen_tile\[0\].u_tile/res_ready
+
+**P14** moves the tile boundary margins into one file that the repair after the clock tree reads as well. That
+repair gives the ``res_ready`` ports 7 ps of setup credit, and the ECO 3 ps, the figure that sign-off's slack set:
+with 7 ps in the ECO the ports missed setup by 1.6 ps at sign-off, and with 3 ps in both repairs the repair after
+global routing strung the 1,300 buffers again. A hold margin of -10 ps after global routing only moved those
+buffers into the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P12
+     - P13
+     - P14
+   * - M9 straps
+     - 1.6 um
+     - 3.0 um
+     - 3.0 um
+   * - static drop, VDD and VSS
+     - 1.30%, 2.13%
+     - 1.07%, 1.71%
+     - 1.07%, 1.71%
+   * - hold buffers, share of the top's cell area
+     - 5.20%
+     - 12.03%
+     - 4.24%
+   * - sign-off setup at SS, hold at FF (ps)
+     - +9.1, +5.3
+     - +6.8, +3.3
+     - +2.9, +2.9
+   * - flat setup at SS, hold at FF (ps)
+     - +14.09, +7.25
+     - +14.09, +10.24
+     - +14.09, +5.74
+
+P14's whole sign-off gave SIGNOFF PASS with both outline goals met, and its figures are recorded in
+``runs/signoff.csv`` (``runs/bary_top_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2770 s
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS bary_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off's DRC ran on 320 of the die's windows, as it does for a die of this size, so the other windows were not
+checked for DRC. Every project check passed on the same layouts, with flat setup of +14.09 ps at SS, flat hold of
++5.74 ps at FF and a flat skew of 24.4 ps.

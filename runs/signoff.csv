@@ -20,16 +20,16 @@ bary_top,bench_header_latency_tile0,14
 bary_top,bench_header_latency_tile15,21
 bary_top,bench_header_latency_tile7,21
 bary_top,bench_header_latency_tile8,14
-bary_top,cell_area_um2,1230.39
-bary_top,core_area_um2,159691
-bary_top,die_area_um2,160657
-bary_top,excepted_endpoints,164
+bary_top,cell_area_um2,1181.08
+bary_top,core_area_um2,148925
+bary_top,die_area_um2,156585
+bary_top,excepted_endpoints,160
 bary_top,exceptions,15
-bary_top,hold_slack_ns,0.003992
+bary_top,hold_slack_ns,0.002855
 bary_top,max_delays_ns,0.694
 bary_top,period_ns,0.694
-bary_top,power_mw,381.802
-bary_top,setup_slack_ns,0.026831
-bary_top,synth_cells,4567
-bary_top,timed_endpoints,19614
-bary_top,wire_length_um,176462
+bary_top,power_mw,383.3
+bary_top,setup_slack_ns,0.002945
+bary_top,synth_cells,4547
+bary_top,timed_endpoints,19612
+bary_top,wire_length_um,154994

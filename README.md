@@ -8,41 +8,47 @@ each sample with one fused multiply-add and a single rounding, applies the persp
 records on its own port. The specification is in [doc/plan.rst](doc/plan.rst) and the ports, formats and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![The top level after routing: SRAM columns and the top's logic at the west end, two rows of eight tiles, the north
-row mirrored](doc/images/bary_top.png)
+![The routed top: the SRAM column (grey) and the top's logic strip at the west end, and two rows of eight tiles with
+their cells (logic blue, flops orange), the north row mirrored](doc/images/bary_top.png)
 
-The picture is written by `make picture-top` from the routed top (run P5).
+The picture is written by `make picture-top` from the final DEFs of the top and the tile (runs P14 and T8).
 
 ## Targets and results
 
+The figures come from the layouts of commit 3df8047: the tile of run T8 and the top of run P14 (the table of runs is
+in [runs/README.rst](runs/README.rst)). The project's own checks ran on the same layouts in `make check-all`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 694 ps | setup +19.4 ps (tile), +26.8 ps (top), SS with 5% OCV | T6, P5 |
-| hold at SS and FF | met | +10.6 ps (tile), +4.0 ps (top) at FF | T6, P5 |
-| flat timing across the hierarchy | met at SS and FF | setup +15.1 ps, hold +9.45 ps, both modes | P5 |
-| flat clock skew | 120 ps | 32.5 ps; neighbour tiles within 1.0 ps | P5 |
+| core clock | 694 ps | setup +21.6 ps (tile), +2.9 ps (top), SS with 5% OCV | T8, P14 |
+| hold at SS and FF | met | +10.0 ps (tile), +2.9 ps (top) at FF | T8, P14 |
+| flat timing across the hierarchy | met at SS and FF | setup +14.09 ps, hold +5.74 ps, both modes | P14 |
+| flat clock skew | 120 ps | 19.6 ps at SS, 24.4 ps at FF; neighbour tiles within 0.5 ps | P14 |
 | sustained workload | one quad every 4 cycles | 3.75 cycles per quad | bench run `workload` |
 | last beat at the last tile | within 16 cycles | cycle 14 | bench run `latency` |
-| SLVT share | at most 35% of cells | 14.4% (tile), 19.3% (top) | T5, P5 |
-| hold buffers | under 7% of cell area | 4.98% (tile), 4.28% (top) | T5, P5 |
-| utilization | tile 68%, top 62% | tile 66.2%, top region 41.7% (open) | T5, P5 |
-| channels between tiles | at most 10 um | 2.16 um, central 5.40 um | P5 |
-| tile pins on neighbour's track | every pin | 3,458 hops on their twin's track | P5 |
-| M7 reservation | every third track free | 2,498 of 2,498 blocked, no wire on them | P5 |
-| static IR drop | 0.6% tile, 1.9% top | 0.55% tile, 1.65% top | T6, P5 |
-| power at the workload | | 381.8 mW (16 tiles at 20.6 mW, 8 SRAMs counted at 2 mW) | P5 |
-| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized (16,912 with one lane), top 4,567; 451,158 over both levels | T6, P5 |
+| tile outline | at most 8,200 um2 | 50.544 by 162.0 um, 8,188 um2 | T8 |
+| die | at most 159,000 um2 | 463.584 by 337.770 um, 156,585 um2 | P14 |
+| utilization | tile 68%, top 62% | tile 67.9%, top region 62.7% | T8, P14 |
+| SLVT share | at most 35% of cells | 12.6% (tile), 9.5% (top) | T8, P14 |
+| hold buffers | under 7% of cell area | 4.79% (tile), 4.24% (top) | T8, P14 |
+| channels between tiles | at most 10 um | 3.456 um, central 5.400 um | P14 |
+| tile pins on neighbour's track | every pin | 3,458 hops on their twin's track | P14 |
+| M7 reservation | every third track free | 2,415 of 2,415 blocked, no wire on them | P14 |
+| static IR drop | 0.6% tile, 1.9% top | tile 0.47% (VSS) and 0.36% (VDD); top 1.71% (VSS) and 1.07% (VDD) | T8, P14 |
+| power at the workload | | 383 mW (16 tiles at 20.6 mW, 8 SRAMs counted at 2 mW) | P14 |
+| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized (16,912 with one lane), top 4,547 | T8, P14 |
 
-Both levels gave SIGNOFF PASS from the whole sign-off command: `bary_tile` in run T6 and `bary_top` in run P6
-(excerpts in [runs/bary_tile_signoff.txt](runs/bary_tile_signoff.txt) and
-[runs/bary_top_signoff.txt](runs/bary_top_signoff.txt), figures in [runs/signoff.csv](runs/signoff.csv)). The
-design is **not fully signed off**, because one of the project's own checks still fails: the top region's
-utilization is 41.7% against the specification's 62%. That miss stands in [signoff/pending](signoff/pending) with
-its cause, and the table of runs with their causes and fixes is in [runs/README.rst](runs/README.rst). The RTL is
-frozen at commit 8c62545. `make handoff` collects the GDS, DEF, LEF, Liberty (SS, FF, TT), netlist, SPEF and
-standalone SDCs of both levels into `build/handoff/`, only from the databases whose sign-off report says SIGNOFF
-PASS, with a manifest of checksums, the commit and the sign-off runs, and checks each view against the layout that
-sign-off read. [doc/integration.rst](doc/integration.rst) describes the views, their checks and their limits.
+Both levels gave SIGNOFF PASS from the whole sign-off command within the specification's outline goals: `bary_tile`
+in run T8 and `bary_top` in run P14 (excerpts in [runs/bary_tile_signoff.txt](runs/bary_tile_signoff.txt) and
+[runs/bary_top_signoff.txt](runs/bary_top_signoff.txt), figures in [runs/signoff.csv](runs/signoff.csv)), and every
+project check of `make check-all` passed on the same layouts. The open items are in
+[signoff/pending](signoff/pending): both concern the standalone hand-off SDCs in shift mode, not the design. Timing
+at the top is thin, with +2.9 ps of setup and of hold on the `res_ready` ports, and figures on the SRAM paths rest
+on its typical-only timing view. The RTL is frozen at commit 8c62545. `make handoff` collects the GDS, DEF, LEF,
+Liberty (SS, FF, TT), netlist, SPEF and standalone SDCs of both levels into `build/handoff/`, only from the
+databases whose sign-off report says SIGNOFF PASS, with a manifest of checksums, the commit and the sign-off runs,
+and checks each view against the layout that sign-off read. [doc/integration.rst](doc/integration.rst) describes
+the views, their checks and their limits.
 
 ## Building and testing
 
