@@ -185,6 +185,11 @@ ci-layout-top:
 	signoff run signoff/bary_top.toml --only placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions \
 	    -j $(CI_JOBS) --out $(CI_BUILD)/layout_top
 
+# Proofs that the mutant survivors change no output, outside CI
+.PHONY: proof-survivors
+proof-survivors:
+	python3 tests/formal/prove.py --build build/formal
+
 # Sign-off of every level from its sources, then the project's own checks
 .PHONY: signoff
 signoff:
