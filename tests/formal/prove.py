@@ -23,6 +23,10 @@ PROOFS = {
     'plane_eval_count_bit0_high': {
         'script': 'plane_eval_count.ys', 'patch': 'plane_eval_count_bit0_high.patch', 'expect': 'differ',
         'files': ['bary_plane_eval.sv'], 'limit': 1800},
+    'launcher_dest': {
+        'script': 'launcher_dest.sby', 'patch': 'launcher_dest.patch', 'expect': 'equal', 'limit': 1800},
+    'packet_hop_dest': {
+        'script': 'packet_hop_dest.sby', 'patch': None, 'expect': 'equal', 'limit': 600},
 }
 
 print_lock = threading.Lock()
