@@ -2,6 +2,7 @@
 # Proofs of the mutant survivors
 
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -17,6 +18,8 @@ RTL = ROOT / 'rtl'
 # Each proof names its script, the patch that makes its mutant and the outcome that it must reach. A negative case
 # uses a mutant that does change the result, so its proof must find a difference.
 PROOFS = {
+    'packet_hop_count': {
+        'script': 'packet_hop_count.sby', 'patch': 'packet_hop_count.patch', 'expect': 'equal', 'limit': 1800},
     'plane_eval_count_bit1_low': {
         'script': 'plane_eval_count.ys', 'patch': 'plane_eval_count_bit1_low.patch', 'expect': 'equal',
         'files': ['bary_plane_eval.sv'], 'limit': 1800},
@@ -27,6 +30,10 @@ PROOFS = {
         'script': 'launcher_dest.sby', 'patch': 'launcher_dest.patch', 'expect': 'equal', 'limit': 1800},
     'packet_hop_dest': {
         'script': 'packet_hop_dest.sby', 'patch': None, 'expect': 'equal', 'limit': 600},
+    'hop_beat_gap': {
+        'testbench': 'hop_beat_check_tb.sv', 'expect': 'differ', 'limit': 600},
+    'hop_beat_order': {
+        'testbench': 'bary_top_tb', 'expect': 'pass', 'limit': 600},
 }
 
 print_lock = threading.Lock()
@@ -154,6 +161,63 @@ def prove(name, spec, build):
     return outcome, detail, seconds
 
 
+def checker_runs(work, command, runs, limit):
+    # Build a testbench with the hop beat checker, run it once per entry and collect the checker's reports
+    with open(work / 'build.log', 'w') as out:
+        code = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
+    if code != 0:
+        raise RuntimeError(f'testbench build failed, see {work / "build.log"}')
+    results = []
+    for index, plusargs in enumerate(runs):
+        log = work / f'run{index}.log'
+        code, _ = run_logged([str(work / 'obj/bench'), *plusargs], ROOT, log, limit)
+        lines = [line.strip() for line in log.read_text(errors='replace').splitlines() if not line.startswith('- ')]
+        reports = [line for line in lines if 'hop beat check:' in line]
+        passed = code == 0 and bool(lines) and lines[-1] == 'BENCH PASS'
+        passed = passed and not any('BENCH FAIL' in line for line in lines)
+        results.append((' '.join(plusargs), passed, reports))
+    return results
+
+
+def bench(name, spec, build):
+    work = build / name
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    start = time.time()
+    verilator = ['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-Wno-fatal', '-Wno-lint',
+                 '-Wno-style', '-Wno-UNOPTFLAT', '-Wno-MODDUP', '-Wno-TIMESCALEMOD', '-Wno-ZERODLY', '-j', '4',
+                 '--Mdir', str(work / 'obj'), '--prefix', 'Vbench', '-o', 'bench',
+                 '--x-initial', 'unique', '--x-assign', 'unique']
+    checker = str(HERE / 'hop_beat_check.sv')
+
+    # Gap case: one hop and a packet with a missing cycle, which the checker must report
+    if spec['testbench'] != 'bary_top_tb':
+        command = verilator + ['--top-module', Path(spec['testbench']).stem, 'rtl/bary_pkg.sv',
+                               'rtl/bary_packet_hop.sv', checker, str(HERE / spec['testbench'])]
+        (_, _, reports), = checker_runs(work, command, [[]], spec['limit'])
+        if reports:
+            return 'differ', f'checker reports: {reports[0]}', time.time() - start
+        return 'pass', 'the checker reported nothing', time.time() - start
+
+    # Top testbench: every run of the sign-off bench, with the checker bound into all sixteen hops
+    design = json.loads((ROOT / 'designs/bary_top.json').read_text())
+    period = design['clocks'][0]['period_ns']
+    command = verilator + ['--top-module', design['bench']['top'], '-Itb', str(HERE / 'clock_gate_cell.v'),
+                           'tb/models/fakeram_256x64.sv', *design['files'], checker, *design['bench']['files']]
+    runs = [['+verilator+seed+1', *plusargs.split(), f'+period_ns={period}']
+            for plusargs in design['bench']['plusargs']]
+    failed = []
+    for plusargs, passed, reports in checker_runs(work, command, runs, spec['limit']):
+        report = f', {reports[0]}' if reports else ''
+        say(f'  {name}: {plusargs}: ' + ('BENCH PASS' if passed else 'failed') + report)
+        if reports or not passed:
+            failed.append(plusargs)
+    if failed:
+        return 'differ', f'{len(failed)} of {len(runs)} runs failed', time.time() - start
+    return 'pass', f'{len(runs)} runs passed with no report from the checker', time.time() - start
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('names', nargs='*', help='proofs to run (default: all)')
@@ -176,7 +240,10 @@ def main():
         spec = PROOFS[name]
         say(f'{name}: started')
         try:
-            results[name] = prove(name, spec, build)
+            if 'testbench' in spec:
+                results[name] = bench(name, spec, build)
+            else:
+                results[name] = prove(name, spec, build)
         except Exception as error:
             results[name] = ('undecided', f'could not run: {error}', 0.0)
         running.pop(name, None)
@@ -190,18 +257,25 @@ def main():
         else:
             say(f'FAIL {name}: {outcome}, {detail} ({seconds:.0f} s), see {build / name}')
 
-    # Run the proofs a few at a time, one thread each, and report the ones still running every minute
-    queue = list(names)
+    # Run the proofs a few at a time, one thread each, the testbenches last, and report the ones still running every
+    # minute
+    queue = [name for name in names if 'testbench' not in PROOFS[name]]
+    queue += [name for name in names if 'testbench' in PROOFS[name]]
     threads = []
     last_report = time.time()
     while queue or any(thread.is_alive() for thread in threads):
         threads = [thread for thread in threads if thread.is_alive()]
         while queue and len(threads) < args.jobs:
+            # Start a testbench only on its own, since its build takes four threads
+            if 'testbench' in PROOFS[queue[0]] and threads:
+                break
             name = queue.pop(0)
             running[name] = time.time()
             thread = threading.Thread(target=worker, args=(name,))
             thread.start()
             threads.append(thread)
+            if 'testbench' in PROOFS[name]:
+                break
         time.sleep(1)
         if time.time() - last_report >= 60 and running:
             last_report = time.time()
