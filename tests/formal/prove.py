@@ -30,6 +30,8 @@ PROOFS = {
         'script': 'launcher_dest.sby', 'patch': 'launcher_dest.patch', 'expect': 'equal', 'limit': 1800},
     'packet_hop_dest': {
         'script': 'packet_hop_dest.sby', 'patch': None, 'expect': 'equal', 'limit': 600},
+    'point_walker_cursor': {
+        'script': 'point_walker_cursor.sby', 'patch': 'point_walker_cursor.patch', 'expect': 'equal', 'limit': 1800},
     'hop_beat_gap': {
         'testbench': 'hop_beat_check_tb.sv', 'expect': 'differ', 'limit': 600},
     'hop_beat_order': {
