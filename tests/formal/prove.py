@@ -18,6 +18,11 @@ RTL = ROOT / 'rtl'
 # Each proof names its script, the patch that makes its mutant and the outcome that it must reach. A negative case
 # uses a mutant that does change the result, so its proof must find a difference.
 PROOFS = {
+    'sample_table_read': {
+        'script': 'sample_table_read.sby', 'patch': 'sample_table_read.patch', 'expect': 'equal', 'limit': 3600},
+    'sample_table_read_scan': {
+        'script': 'sample_table_read.sby', 'patch': 'sample_table_read.patch', 'expect': 'differ', 'limit': 3600,
+        'tasks': ['scan']},
     'packet_hop_count': {
         'script': 'packet_hop_count.sby', 'patch': 'packet_hop_count.patch', 'expect': 'equal', 'limit': 1800},
     'plane_eval_count_bit1_low': {
