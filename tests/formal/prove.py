@@ -237,7 +237,7 @@ def main():
     if unknown:
         say(f'FAIL proof-survivors: unknown proof {" ".join(unknown)}')
         return 1
-    build = Path(args.build)
+    build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
     results = {}
