@@ -70,7 +70,7 @@ module launcher_dest (
     started <= 1'b1;
   end
 
-  // Dispatch only to a free row, as the scheduler does
+  // Start in reset, and dispatch only to a free row as the scheduler does
   always @* begin
     if (!started) begin
       assume (reset);
