@@ -52,12 +52,15 @@ It runs the reference model's tests, the arithmetic unit tests, the benches and 
 sign-off command, the whole flow of both levels, the early sign-off of each placed level, the project's floorplan,
 pin, reservation and scan checks, the sign-off layout and timing checks of each routed level, and the equivalence
 proof of each level's last netlist. `make signoff` rebuilds every level to GDS and runs the whole sign-off and the
-project's checks. `make` alone builds both levels to GDS and the picture.
+project's checks. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
+outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
+every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
+section Mutant survivors).
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its
-ASAP7 platform, OpenROAD, Verilator, KLayout and Python 3 with pytest, plus the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool runs
-each step.
+ASAP7 platform, OpenROAD, Verilator, KLayout and Python 3 with pytest, Yosys with its slang frontend and SymbiYosys
+with ABC for the survivor proofs, plus the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also lists their versions and which tool runs each step.
 
 ## Layout of the repository
 
