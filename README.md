@@ -60,7 +60,8 @@ It runs the reference model's tests, the arithmetic unit tests, the benches and 
 sign-off command, the whole flow of both levels, the early sign-off of each placed level, the project's floorplan,
 pin, reservation and scan checks, the sign-off layout and timing checks of each routed level, and the equivalence
 proof of each level's last netlist. `make signoff` rebuilds every level to GDS and runs the whole sign-off and the
-project's checks. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
+project's checks. `make handoff` then writes and checks the hand-off views of both levels from the signed-off
+databases. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
 outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
 every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
 section Mutant survivors).
@@ -76,10 +77,11 @@ with ABC for the survivor proofs, plus the synthesis, layout, simulation and equ
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | the Python reference model, which defines the numerics |
-| `tb/`, `tests/` | testbenches, generated test cases with their generator, unit tests |
+| `tb/`, `tests/` | testbenches, generated test cases with their generator, unit tests, survivor proofs |
 | `constraints/` | SDC of each level: the flow's and one for each sign-off mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and ECO scripts of each level |
 | `checks/` | the project's own checks of the targets that the sign-off command doesn't measure |
+| `handoff/` | scripts that write the hand-off views and check them against the signed-off layouts |
 | `signoff/` | sign-off configurations, the locked limits and the open list |
 | `runs/` | the table of runs and the sign-off record |
 | `doc/` | specification, interface, review table and integration notes |
