@@ -2,12 +2,13 @@ Vitoria-BARY integration notes
 ==============================
 
 Vitoria-BARY is delivered as one hard block, ``bary_top``, with 16 placed copies
-of the tile ``bary_tile`` and eight 256x64 SRAMs inside. The GPU places one block
-in each of its 12 clusters. The block is a long rectangle of 479.472 by
-335.070 µm. It takes quads from the rasterizer and plane coefficients from
-triangle setup on its west edge and returns results on 16 ports along its north
-and south edges. Its ports and their behaviour are specified in Ports and
-registers, and its design in the plan.
+of the tile ``bary_tile`` and eight 256x64 SRAMs inside. The GPU places one
+block in each of its 12 clusters. The block is a long rectangle of 463.584 by
+337.770 µm (top run P14), with the SRAMs in one column at its west edge and the
+tiles in two rows of eight east of them. It takes quads from the rasterizer and
+plane coefficients from triangle setup on its west edge and returns results on
+16 ports along its north and south edges. Its ports and their behaviour are
+specified in Ports and registers, and its design in the plan.
 
 You place ``bary_top`` alone. The tile's views come with it because the top's
 netlist instantiates ``bary_tile`` and the top's GDS holds the tile's layout, so
@@ -21,7 +22,7 @@ LEF blocks M1 to M6 and M8 over the whole outline and M7 between the reserved
 tracks (section Reserved tracks). M9 holds nothing but the supply straps, which
 are the supply pins.
 
-.. list-table:: Pins of bary_top
+.. list-table:: Pins of bary_top (LEF of top run P14)
    :header-rows: 1
    :widths: 14 10 10 66
 
@@ -49,19 +50,21 @@ are the supply pins.
      - ``scan_out[17:0]``
    * - whole outline
      - M9
-     - 59 and 60 straps
+     - 57 and 58 straps
      - ``VDD`` and ``VSS`` (section Supplies)
 
-Result port t belongs to tile t and lies within the width of its own tile. Tile
-column t spans x = 47.472 + 54 t µm to x = 99.312 + 54 t µm from the block's
-origin. Place each consumer across the edge from its tile, so that its 278 ps
-budget is spent on its own logic rather than on wire along the edge.
+Result port t belongs to tile t and lies within the width of its own tile. Tiles
+0 to 7 form the south row and tiles 8 to 15 the north row, west to east, and the
+column of tiles t and t + 8 spans x = 31.584 + 54 t µm to x = 82.128 + 54 t µm
+from the block's origin (top run P14). Place each consumer across the edge from
+its tile, so that its 278 ps budget is spent on its own logic rather than on
+wire along the edge.
 
-The tile's LEF has 248 pins on M4 on its west edge, 247 on M4 on its east edge,
-131 result pins on M5 on its south edge and 6 clock, reset and test pins on M5 on
-its north edge. Its ``VDD`` and ``VSS`` pins are its 30 and 29 M6 straps,
-0.288 µm wide at a 5.4 µm pitch across its core, which the top's grid joins from
-M8.
+The tile's LEF (tile run T8) has 248 pins on M4 on its west edge, 247 on M4 on
+its east edge, 131 result pins on M5 on its south edge and 6 clock, reset and
+test pins on M5 on its north edge. Its ``VDD`` and ``VSS`` pins are its 30 and
+29 M6 straps, 0.288 µm wide at a 5.4 µm pitch across its core, which the top's
+grid joins from M8.
 
 Clocks
 ------
@@ -88,7 +91,7 @@ registers at the block's ports see the clock at the same time as the block's
 registers, that is earlier at the block's clock pin by the figures below. The
 timing models give each clock's insertion delay as its clock tree path.
 
-.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of top run P6 and tile run T6)
+.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of top run P14 and tile run T8)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -99,24 +102,24 @@ timing models give each clock's insertion delay as its clock tree path.
      - FF
    * - ``bary_top``
      - ``clk``
-     - 512.3 ps
-     - 380.0 ps
-     - 304.8 ps
+     - 511.2 ps
+     - 377.3 ps
+     - 299.8 ps
    * - ``bary_top``
      - ``ring_clk``
-     - 356.1 ps
-     - 266.9 ps
-     - 216.9 ps
+     - 341.9 ps
+     - 259.1 ps
+     - 212.6 ps
    * - ``bary_tile``
      - ``clk``
-     - 268.3 ps
-     - 191.7 ps
-     - 148.2 ps
+     - 275.4 ps
+     - 197.8 ps
+     - 153.5 ps
    * - ``bary_tile``
      - ``ring_clk``
-     - 117.1 ps
-     - 83.8 ps
-     - 64.6 ps
+     - 111.1 ps
+     - 80.0 ps
+     - 61.9 ps
 
 Timing at the ports
 -------------------
@@ -156,9 +159,12 @@ carry 5 fF.
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF,
 with 21 ps of setup and 8 ps of hold uncertainty. The specification limits the
-flat clock skew inside the block to 120 ps. Both levels meet these at sign-off
-(tile run T6, top run P6), and the project's flat timing check meets setup and
-hold across the hierarchy with 32.5 ps of flat clock skew (top run P5).
+flat clock skew inside the block to 120 ps. Both levels meet these at sign-off.
+The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +2.9 ps at
+the top (top run P14), and the worst hold slack at FF is +10.0 ps in the tile
+and +2.9 ps at the top. The project's flat timing check, which times both
+levels' netlists together, meets setup by 14.09 ps at SS and hold by 5.74 ps at
+FF, with 19.6 ps of flat clock skew at SS and 24.4 ps at FF (top run P14).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each path from them is bounded
 to one core period. ``scan_en`` and ``test_mode`` are static in each mode. The
@@ -196,9 +202,9 @@ The block has 18 chains from ``scan_in[17:0]`` on the west edge to
 9 to 17 through the north row. Chain 9r+c passes the top's own flops of its
 clock that feed row r and then chain c of the row's eight tiles, west to east.
 Chains 8 and 17 are clocked by ``ring_clk`` and the others by ``clk``. Each tile
-chain holds 827 or 828 flops, or 116 on chains 8 and 17, and the block's chains
-hold 969 to 6,721 flops each (top run P5). ASAP7's scan flop has only an
-inverted output, so every flop inverts the bit it passes on.
+chain holds 827 or 828 flops, or 116 on chains 8 and 17 (tile run T8), and the
+block's chains hold 969 to 6,717 flops each (top run P14). ASAP7's scan flop has
+only an inverted output, so every flop inverts the bit it passes on.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -222,7 +228,7 @@ Reserved tracks
 
 M7 is vertical, with a pitch of 64 nm and tracks at x = 16 + 64n nm from the
 block's origin. The block draws nothing on the tracks with n a multiple of 3
-(x = 16 + 192m nm, 2,498 tracks) over the whole outline, and the chip's
+(x = 16 + 192m nm, 2,415 tracks) over the whole outline, and the chip's
 texture-return bus may use them (proposed track phase). The block's power straps
 join M8 to M6 with single-track M7 segments on every 12th track (n = 1 + 12m),
 which is never a reserved one. The LEF blocks M7 only between the reserved
@@ -232,19 +238,19 @@ track can cross the block.
 Supplies
 --------
 
-The ``VDD`` and ``VSS`` pins of the top's LEF are its M9 straps, 3.0 µm wide at an
-8 µm pitch over the whole block. Land your bumps on them. The block was analysed
-with a checkerboard of VDD and VSS bumps whose bumps of each rail stand 50 µm
-apart, each a 16 µm pad fed along the M9 straps beneath it, so your bump array
-must be as dense as that for the drop figures below to hold. In the GDS the
-supply pin shapes and labels stay on the strap ends at the west edge, which are
-no pins of the LEF, and the M9 straps are drawn on the metal layer alone. The
-drop was analysed only with the block fed on M9.
+The ``VDD`` and ``VSS`` pins of the top's LEF are its M9 straps, 3.0 µm wide at
+an 8 µm pitch over the whole block (top run P14). Land your bumps on them. The
+block was analysed with a checkerboard of VDD and VSS bumps whose bumps of each
+rail stand 50 µm apart, each a 16 µm pad fed along the M9 straps beneath it, so
+your bump array must be as dense as that for the drop figures below to hold. In
+the GDS the supply pin shapes and labels stay on the strap ends at the west
+edge, which are no pins of the LEF, and the M9 straps are drawn on the metal
+layer alone. The drop was analysed only with the block fed on M9.
 
 The specification allows a static drop of 2.5% per rail from the bumps, which
 the levels share because their drops add.
 
-.. list-table:: Static drop per rail (sign-off of tile run T6 and top run P6)
+.. list-table:: Static drop per rail (sign-off of tile run T8 and top run P14)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -253,12 +259,12 @@ the levels share because their drops add.
      - measured
    * - ``bary_tile``, M6 straps to its cells
      - 0.6%
-     - 0.38% on VDD, 0.55% on VSS
+     - 0.36% on VDD, 0.47% on VSS
    * - ``bary_top``, bumps to the tile pins and its own cells
      - 1.9%
-     - 1.65% on VDD, 1.31% on VSS
+     - 1.07% on VDD, 1.71% on VSS
 
-The block takes 381.8 mW at the workload at TT (top run P6). Each SRAM is counted
+The block takes 383.3 mW at the workload at TT (top run P14). Each SRAM is counted
 at 2 mW from its abstract power model, so the drop and power figures are
 estimates.
 
@@ -315,7 +321,7 @@ sign-off read. The tile's Liberty and LEF are those views themselves.
        with the platform's rules and via resistances, as sign-off extracts
        them. The platform has one RC corner, so this file serves every corner.
        The flow's own ``6_final.spef`` has 11% more wire capacitance in the
-       tile (28.58 against 25.72 pF) and is not handed over.
+       tile (28.60 against 25.74 pF in tile run T8) and is not handed over.
    * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
      - timing models, each written in a session with its corner alone. The
        top's models time each tile with the tile's model of the same corner,
@@ -336,7 +342,7 @@ Note these limits of the views:
   ``scan_en`` and ``test_mode`` free. Hold both by case analysis at the chip, as
   the modes do. The models also leave out exceptions (section Timing models).
 * The tile's models were written with the flow's parasitics, not the
-  sign-off's, which makes their clock-to-output arcs up to 15 ps late at SS
+  sign-off's, which makes their clock-to-output arcs up to 11.5 ps late at SS
   (section Timing models).
 * The SRAM has a typical model alone and no layout. Paths through it are
   estimates at SS and FF, and the GDS is incomplete until you merge it.
@@ -360,10 +366,10 @@ and hold checks, as at sign-off.
 hand-off netlist, SPEF and the corner's libraries, and compares the worst setup
 and hold slack, at internal endpoints and at output ports apart, with the slack
 items of the sign-off report. It fails on a difference over 1 ps. The table gives
-the worst of each for the old databases (tile run T6, top run P6). TT was
+the worst of each from the hand-off of tile run T8 and top run P14. TT was
 compared as well and agrees in the same way.
 
-.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T6, top run P6)
+.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T8, top run P14)
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -377,70 +383,72 @@ compared as well and agrees in the same way.
    * - ``bary_tile``
      - func
      - SS
-     - 19.38
-     - 19.38
-     - 29.49
-     - 29.49
+     - 21.59
+     - 21.59
+     - 25.38
+     - 25.38
    * - ``bary_tile``
      - func
      - FF
-     - 176.39
-     - 176.39
-     - 10.61
-     - 10.61
+     - 173.10
+     - 173.10
+     - 10.00
+     - 10.00
    * - ``bary_tile``
      - shift
      - SS
-     - 49.38
-     - 114.49
-     - 29.49
-     - 29.49
+     - 49.83
+     - 130.86
+     - 25.38
+     - 25.38
    * - ``bary_tile``
      - shift
      - FF
-     - 331.94
-     - 394.72
-     - 10.61
-     - 10.61
+     - 340.46
+     - 405.85
+     - 10.00
+     - 10.00
    * - ``bary_top``
      - func
      - SS
-     - 26.83
-     - 26.83
-     - 24.64
-     - 24.64
+     - 2.95
+     - 2.94
+     - 19.34
+     - 19.34
    * - ``bary_top``
      - func
      - FF
-     - 179.02
-     - 179.02
-     - 3.99
-     - 3.99
+     - 179.94
+     - 179.95
+     - 2.85
+     - 2.85
    * - ``bary_top``
      - shift
      - SS
-     - 782.35
-     - 782.35
-     - 24.64
-     - 24.64
+     - 805.44
+     - 805.44
+     - 19.34
+     - 19.34
    * - ``bary_top``
      - shift
      - FF
-     - 884.26
-     - 884.26
-     - 3.99
-     - 6.30
+     - 888.05
+     - 888.05
+     - 2.85
+     - 5.04
 
 In ``func`` every slack agrees within 0.01 ps. In ``shift`` the check fails, and
 the miss stands open in the project's list of open items. Sign-off's worst setup
 path in the tile's shift mode is the bounded crossing from
-``u_ring_node.hold_address[0]`` to the D pin of the scan flop
-``u_table.gen_pixel[1].order[13]`` (49.38 ps at SS). With ``scan_en`` and
+``u_ring_node.hold_address[3]`` to the D pin of the scan flop
+``u_table.gen_pixel[3].order[26]`` (49.83 ps at SS). With ``scan_en`` and
 ``test_mode`` held at 1 by case analysis, a plain timer session has no setup
-check at that pin, so your timer sees up to 65 ps more setup slack there than
-sign-off. The same session also picks another reference register for ``clk``
-than sign-off did in ``shift``, which moves the top's hold and output hold slack
-by up to 2.3 ps and the tile's output hold slack by up to 2.2 ps. The
+check at that pin, so the worst setup slack that your timer reports in
+``shift`` is up to 81 ps above sign-off's (130.86 against 49.83 ps at SS). At
+every corner of ``shift`` the same session also picks another reference
+register for ``clk`` than sign-off did. That moves the top's setup slack from
+``rst_n`` by up to 2.5 ps and its hold slack from the ``res_ready`` ports by up
+to 2.2 ps, and the tile's output hold slack by up to 1.4 ps. The
 ``asap7`` notes of ``signoff help closing`` say that the timer passes no rising
 edge through a clock gate whose SE is held at 1 and that sign-off times the
 registers behind it, which fits both differences. The cause inside the timer was
@@ -454,15 +462,15 @@ in a wrapper of its own ports, and once as its netlist with its SPEF. Both get
 the clocks, drivers, loads, derates and ``func`` case analysis of the standalone
 SDC, a zero delay at every port and no exception, so each port's slack gives its
 input setup, input hold or clock-to-output arc. The table gives the model's arc
-less the netlist's, as mean and largest, for the old databases (tile run T6, top
-run P6). A positive setup, hold or late clock-to-output difference is
+less the netlist's, as mean and range, from the hand-off of tile run T8 and top
+run P14. A positive setup, hold or late clock-to-output difference is
 pessimistic, and a positive early clock-to-output difference is optimistic for
 hold at your receiving register. The tile has 248 timed inputs and 378 outputs,
 and the top 268 timed inputs and 2,133 outputs. ``rst_n`` and ``ring_rst_n`` are
 left out of the table and discussed below. The 25 reserved quad bits have no arc
 in the top's model and reach no cell in its netlist.
 
-.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T6, top run P6)
+.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, top run P14)
    :header-rows: 1
    :widths: 14 8 20 20 19 19
 
@@ -474,52 +482,54 @@ in the top's model and reach no cell in its netlist.
      - clock to output, early
    * - ``bary_tile``
      - SS
-     - -2.5 (-6.7 to 19.0)
-     - 5.5 (-0.9 to 17.8)
-     - 8.6 (1.5 to 14.7)
-     - 7.0 (1.0 to 12.9)
+     - -1.4 (-4.7 to 14.3)
+     - 3.9 (-0.4 to 16.6)
+     - 6.9 (0.2 to 11.5)
+     - 5.5 (-0.2 to 9.4)
    * - ``bary_tile``
      - FF
-     - -1.4 (-3.4 to 9.3)
-     - 2.9 (-0.5 to 8.5)
-     - 4.2 (0.7 to 7.4)
-     - 3.6 (0.5 to 6.5)
+     - 0.1 (-1.3 to 6.8)
+     - 1.2 (-0.4 to 8.6)
+     - 2.4 (0.2 to 4.5)
+     - 1.7 (-0.2 to 3.3)
    * - ``bary_tile``
      - TT
-     - -1.8 (-4.4 to 12.9)
-     - 3.9 (-0.7 to 11.9)
-     - 6.1 (1.0 to 10.6)
-     - 4.8 (0.7 to 8.9)
+     - -0.6 (-2.6 to 9.6)
+     - 2.3 (-0.5 to 11.6)
+     - 4.0 (0.3 to 6.7)
+     - 3.2 (0.1 to 5.6)
    * - ``bary_top``
      - SS
-     - -0.6 (-0.9 to 1.1)
-     - 0.7 (-0.8 to 9.5)
-     - 1.8 (1.0 to 2.1)
-     - 0.3 (0.0 to 0.9)
+     - 0.1 (-0.6 to 6.3)
+     - 0.1 (-2.9 to 0.8)
+     - 1.5 (0.9 to 6.5)
+     - 0.0 (-0.4 to 0.7)
    * - ``bary_top``
      - FF
-     - -0.4 (-0.7 to 0.9)
-     - 0.6 (-0.8 to 1.3)
-     - 1.3 (0.9 to 1.4)
-     - 0.4 (0.1 to 0.7)
+     - 0.0 (-0.5 to 2.7)
+     - 0.1 (-2.3 to 0.6)
+     - 1.0 (0.6 to 6.1)
+     - 0.3 (-0.8 to 0.6)
    * - ``bary_top``
      - TT
-     - -0.6 (-0.9 to 1.1)
-     - 0.8 (-0.7 to 5.8)
-     - 1.6 (1.0 to 1.8)
-     - 0.6 (0.4 to 0.9)
+     - 0.1 (-0.5 to 4.1)
+     - 0.1 (-2.7 to 0.6)
+     - 1.2 (0.6 to 5.5)
+     - 0.4 (0.0 to 0.6)
 
 The tile's models were written from the flow's own SPEF, whose wire capacitance
-is 11% above sign-off's, so their clock-to-output arcs are late by up to 15 ps at
-SS and 7 ps at FF. That is pessimistic for setup and optimistic for hold at the
-receiving register by the same amount. The top's sign-off times its tiles by
+is 11% above sign-off's, so their clock-to-output arcs are late by up to 11.5 ps
+at SS and 4.5 ps at FF. That is pessimistic for setup and optimistic for hold at
+the receiving register by the same amount. The top's sign-off times its tiles by
 these models, so the hops between tiles rest on them there. The project's flat
 timing check, which times the hops on both netlists, met hold across the hierarchy
-by 9.45 ps (top run P5). Written again from the sign-off parasitics in a trial on
-the same layout, the tile's SS model was late by 5.5 ps on average and 6.8 ps at
-most, so the views step of the tile should read the parasitics extracted as
-sign-off extracts them. The top's models, written from those parasitics, stay
-within 2.1 ps on every clock-to-output arc.
+by 5.74 ps (top run P14). In a trial on the layout of tile run T6, a tile SS model
+written again from the sign-off parasitics was late by 5.5 ps on average
+and 6.8 ps at most, so the views step of the tile should read the parasitics
+extracted as sign-off extracts them. That trial was not repeated on tile run T8.
+The top's models, written from those parasitics, stay within 1.8 ps of the
+netlist on every clock-to-output arc except those of ``quad_ready`` and
+``coef_ready``, which are up to 6.5 ps late at SS.
 
 Where a model leaves out an exception or the mode's case analysis, it times the
 path more tightly than the constraints:
@@ -528,10 +538,10 @@ path more tightly than the constraints:
   a path from ``rst_n`` or ``ring_rst_n`` to one core period with
   ``set_max_delay -ignore_clock_latency`` and, in ``func``, check no hold from
   them. The models were written with ``test_mode`` free, so their ``rst_n``
-  setup arc also covers the synchronizer bypass to every register: 347 ps above
-  the functional paths in the tile at SS and 201 ps at the top. For
-  ``ring_rst_n`` the excess is 79 ps in the tile and 78 ps at the top, and the
-  top's ``ring_rst_n`` hold arc is 7.8 ps above the netlist's at SS.
+  setup arc also covers the synchronizer bypass to every register: 358.5 ps
+  above the functional paths in the tile at SS and 300.3 ps at the top. For
+  ``ring_rst_n`` the excess is 83.4 ps in the tile and 116.2 ps at the top. The
+  hold arcs of both reset pins stay within 2.4 ps of the netlist's.
 * The tile's model has arcs from ``rst_n`` and ``test_mode`` to ``res_valid``
   through the reset bypass, which the top's constraints cut with
   ``set_false_path -through`` the tile reset pins ``-to res_valid[*]``.
@@ -588,11 +598,40 @@ the failure that the damage causes.
      - the comparison of section Timing models runs; it judges no figure
      -
 
-Sign-off's LVS on ASAP7 traces the GDS's metal and vias to the cells' pins and
-extracts no device, and it takes the SRAMs as their LEF pins and the tiles as
-traced to their pins (notes of the top's report), so the netlist check inherits
-those limits. The LEF check reads rectangles only and the pin shapes of the
-level's own cell.
+On the hand-off of tile run T8 and top run P14 every check passed but the SDC
+check in ``shift`` at both levels, whose misses are listed as open (section
+Standalone constraints).
+
+.. list-table:: View checks on the hand-off of tile run T8 and top run P14
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - target
+     - ``bary_tile``
+     - ``bary_top``
+   * - ``check-handoff-gate``
+     - SIGNOFF PASS, DEF and GDS as sign-off read them
+     - SIGNOFF PASS, DEF, GDS and the tile's LEF, GDS and three models as
+       sign-off read them
+   * - ``check-handoff-lef``
+     - 691 shapes of 634 pins
+     - 2,547 shapes of 2,434 pins, 115 of them M9 supply shapes
+   * - ``check-handoff-netlist``
+     - 33,270 instances, 34,508 nets, 138,335 pins
+     - 9,013 instances, 15,864 nets, 43,610 pins
+   * - ``check-handoff-spef``
+     - 34,472 nets with parasitics, 36 single-pin nets without
+     - 15,494 nets with parasitics, 370 single-pin nets without
+   * - ``check-handoff-sdc``
+     - ``func`` within 0.01 ps, ``shift`` differs by up to 81.03 ps (open)
+     - ``func`` within 0.01 ps, ``shift`` differs by up to 2.45 ps (open)
+
+The netlist counts leave out the 29,161 fill, decap and tap instances of the
+tile and the 34,530 of the top, which have no signal pins. Sign-off's LVS on
+ASAP7 traces the GDS's metal and vias to the cells' pins and extracts no device,
+and it takes the SRAMs as their LEF pins and the tiles as traced to their pins
+(notes of the top's report), so the netlist check inherits those limits. The LEF
+check reads rectangles only and the pin shapes of the level's own cell.
 
 Hand-off
 --------
@@ -624,8 +663,8 @@ the report of the sign-off run that read it, from these make variables:
      - the views, and the sessions' logs and check results
 
 It fails before it writes anything when a report's verdict is not PASS or a file
-that it hands over differs from the one its sign-off read. On the old databases
-it took 17 minutes on four threads, most of it in the 24 timer sessions
+that it hands over differs from the one its sign-off read. On tile run T8 and top
+run P14 it took 16 minutes on four threads, most of it in the 24 timer sessions
 that write and compare the standalone SDCs.
 
 Limits you must respect

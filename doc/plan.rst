@@ -612,7 +612,7 @@ the testbenches.
    * - scan chain lengths, ``clk`` and ``ring_clk`` chains
      -
      - tile 827 to 828 flops on each of its 8 ``clk`` chains and 116 on its
-       ``ring_clk`` chain (tile run T8); the top's 18 chains hold 969 to 6,715
+       ``ring_clk`` chain (tile run T8); the top's 18 chains hold 969 to 6,717
        flops each, its own 1,546 flops at their heads (top run P14)
 
 Tile runs T4 to T8 are the tile's sign-off runs, on extracted parasitics in both

@@ -83,6 +83,15 @@ the figures of the last recorded sign-off run, which the sign-off command compar
      - 0
      - 5,365
      - tile at 50.544 um, 67.9%; every check but the record passed
+   * - T8
+     - sign-off
+     - +21.6
+     - 0
+     - +10.0
+     - 3 tracks
+     - 0
+     - 5,365
+     - SIGNOFF PASS, recorded
    * - P1
      - placement (stand-in tile views)
      - +68.8
@@ -282,6 +291,10 @@ outline:
    * - setup at SS, hold at FF (ps)
      - +19.4, +10.6
      - +21.6, +10.0
+
+**T8** repeated the whole sign-off of T7's layout with ``--record``. The shared scan stitching procedures came in
+between, and the tile rebuilt to the same DEF and GDS (checksums as in T7's report). It gave SIGNOFF PASS with the
+same figures, now in ``runs/signoff.csv`` (``runs/bary_tile_signoff.txt``).
 
 Top
 ---
