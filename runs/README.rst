@@ -558,3 +558,12 @@ P14's whole sign-off gave SIGNOFF PASS with both outline goals met, and its figu
 Sign-off's DRC ran on 320 of the die's windows, as it does for a die of this size, so the other windows were not
 checked for DRC. Every project check passed on the same layouts, with flat setup of +14.09 ps at SS, flat hold of
 +5.74 ps at FF and a flat skew of 24.4 ps.
+
+Release
+-------
+
+Release 1.0 was run on commit 0a75a6c. ``signoff run --release`` gave SIGNOFF PASS for ``bary_tile`` (28 checks,
+the record included) and for ``bary_top`` (30 checks). From a clean checkout with an empty build folder,
+``make signoff`` rebuilt both levels to the DEFs of runs T8 and P14, gave SIGNOFF PASS at both levels and passed
+every project check, and ``make handoff`` passed every view check, with the two shift-mode SDC rows open
+(``runs/release_1.0.txt``).

@@ -50,6 +50,28 @@ databases whose sign-off report says SIGNOFF PASS, with a manifest of checksums,
 and checks each view against the layout that sign-off read. [doc/integration.rst](doc/integration.rst) describes
 the views, their checks and their limits.
 
+## Release 1.0
+
+Release 1.0 is commit 0a75a6c, whose layouts are those of the table above (the same DEFs as commit 3df8047). From a
+clean checkout of it with an empty build folder, `make signoff` rebuilt both levels to the same DEFs and gave SIGNOFF
+PASS at both levels with every project check passing, and `make handoff` then wrote the views and passed every view
+check. `signoff run --release` gave SIGNOFF PASS at both levels, with the record and the outline goals met. The
+excerpts are in [runs/release_1.0.txt](runs/release_1.0.txt).
+
+It contains the RTL frozen at commit 8c62545 with its benches, model and survivor proofs, the constraints of both
+modes, the layout scripts of both levels, and, from `make handoff`, the GDS, DEF, LEF, Liberty at SS, FF and TT,
+netlist, SPEF and standalone SDCs of the tile and the top, with a manifest that ties them to the commit and the
+sign-off reports. What is open:
+
+- The standalone SDCs in shift mode do not give sign-off's slack in a plain timer session (listed in
+  [signoff/pending](signoff/pending) with the figures): the tile's setup reads up to 81 ps better, because that
+  session leaves some table registers behind clock gates held open untimed, and the top's hold up to 2.2 ps
+  different, because the session picks another reference register. The functional mode agrees within 0.01 ps.
+- The top meets timing by 2.9 ps of setup and 2.9 ps of hold at the `res_ready` ports.
+- The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
+  SRAMs are empty cells in the GDS.
+- Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
+
 ## Building and testing
 
 The test command is
