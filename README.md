@@ -65,7 +65,7 @@ sign-off reports. What is open:
 
 - The standalone SDCs in shift mode do not give sign-off's slack in a plain timer session (listed in
   [signoff/pending](signoff/pending) with the figures): the tile's setup reads up to 81 ps better, because that
-  session leaves some table registers behind clock gates held open untimed, and the top's hold up to 2.2 ps
+  session has no setup check at some sample-table registers that sign-off times, and the top's hold up to 2.2 ps
   different, because the session picks another reference register. The functional mode agrees within 0.01 ps.
 - The top meets timing by 2.9 ps of setup and 2.9 ps of hold at the `res_ready` ports.
 - The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
