@@ -123,6 +123,27 @@ $(TILE_BUILD)/views/bary_tile.lef: $(TILE_BUILD)/views.inputs
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
+# Release 1.1 sources
+# The ECO's changes stand as patches in eco/, which apply to a copy of the released RTL and bench, so rtl/ and tb/
+# stay as released.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_BUILD)/src.inputs: FORCE
+	$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_PATCHES),eco sources)
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs
+	@echo "eco-src: applying $(ECO_PATCHES)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
+	touch $@
+
 # Continuous integration
 # Each step runs even when an earlier one fails, and the target fails at the end. A project check passes when every
 # item that it fails stands open in signoff/pending.
