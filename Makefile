@@ -2,11 +2,14 @@
 
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
 
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/equiv.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
@@ -126,8 +129,6 @@ clean-tile:
 # Release 1.1 sources
 # The ECO's changes stand as patches in eco/, which apply to a copy of the released RTL and bench, so rtl/ and tb/
 # stay as released.
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-src
