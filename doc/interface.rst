@@ -505,6 +505,10 @@ The top's node answers at once in the ring domain.
      - read
      - [15:8] is the number of tiles (16) and [7:0] the number of point lanes
        per tile, ``LANES`` (0x1002 with two lanes)
+   * - 0x01
+     - read, write
+     - tile enable, bit t enables tile t, 0xFFFF after either reset (section
+       Tile enable register)
 
 A tile's node holds the sample-position table, which lives in the core domain.
 Address a (0x00 to 0x0F) holds two entries of pixel p = a[3:2].
@@ -540,6 +544,15 @@ of the table, and the first that matches decides.
    * - top
      - read of 0x00
      - done, data as above
+   * - top
+     - read of 0x01, node settled
+     - done, data = the ring copy of the tile enable register
+   * - top
+     - write of 0x01, crossing idle and no core reset seen
+     - done, the node sets the ring copy to the data and sends it across
+   * - top
+     - any other read or write of 0x01
+     - busy, nothing changes
    * - top
      - any other request
      - error
@@ -578,6 +591,127 @@ current, so writes are never starved. The core side acts on a request only while
 it sees the request high, and drops a request that falls before it has acted
 (proposed rule, for a ring reset in mid-transfer).
 
+Tile enable register
+--------------------
+
+Register 0x01 of the top's node says which tiles the scheduler may use. Bit t
+enables tile t (0 to 15). The register has two copies. The ring copy, in the
+``ring_clk`` domain, is what a read returns and what a write sets. The core copy,
+in the ``clk`` domain, is what the scheduler reads. The node carries each new
+value across with the same kind of four-phase handshake as a tile's table
+crossing: it raises a request with the value in a holding register, and the core
+side loads the core copy from that register and acknowledges once it sees the
+request through its two-flop synchronizer. The crossing carries one value at a
+time.
+
+At the top's node the terms of the status table mean the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - term
+     - meaning
+   * - crossing idle
+     - the node left ring reset at least one ``ring_clk`` cycle ago, it has no
+       request open, and its synchronized acknowledge is low
+   * - core reset seen
+     - the node's synchronized copy of the core side's reload flag is high. The
+       core side raises the flag at a core reset and holds it until it next
+       loads the core copy.
+   * - node settled
+     - crossing idle, no core reset seen and no refresh pending after a ring
+       reset
+
+A read of 0x01 that returns done therefore means that the core copy holds the
+value read, and every dispatch decision after it uses that value until the
+next write or reset. Only count 0 reaches the register. A frame with count 31
+passes the top's node unchanged as before, so a broadcast write to address 0x01
+writes table register 0x01 in every tile and leaves the tile enable register as
+it is.
+
+.. list-table:: When a written value takes effect
+   :header-rows: 1
+   :widths: 48 52
+
+   * - event
+     - when
+   * - write of 0x01 answered done by the node in ring cycle k
+     - the ring copy holds the data from cycle k + 1, and the request rises at
+       the ``ring_clk`` edge that ends cycle k
+   * - core copy loads the data
+     - at the third or fourth rising edge of ``clk`` after the request rises
+       (two synchronizer flops and the load), with the top's core logic out of
+       reset. A core side in reset loads it at the first edge after it leaves
+       reset.
+   * - first dispatch decision with the new value
+     - the one in the ``clk`` cycle that follows the edge at which the core copy
+       loads it
+   * - reads and writes of 0x01 busy
+     - from cycle k + 1 until the handshake is complete, which is cycle k + 5 at
+       the specification's clock periods, so a frame that enters ``ring_in`` 6
+       or more cycles after the write is served
+   * - quad accepted after a read of 0x01 has returned done on ``ring_out``
+     - scheduled with the value read, unless a later write or a core reset has
+       changed the register
+
+The scheduler applies the mask when it dispatches a quad, not when the quad is
+accepted, so a quad that waits in the queue across a write is sent under the new
+value. For quads dispatched while a write is crossing, and not bound by the rows
+above, which value they see is free. A packet already sent to a tile that is then
+disabled is delivered and evaluated as usual, its results return on the tile's
+port, and its credit returns and is counted, so the tile has its full credit when
+it is enabled again. The top never launches a packet to a disabled tile.
+
+.. list-table:: Tile enable register after each reset
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - event
+     - ring copy (read value)
+     - core copy (scheduler)
+   * - power-up, both resets for their minimum lengths, in any order
+     - 0xFFFF
+     - 0xFFFF, so every tile is enabled as in release 1.0
+   * - ring reset alone
+     - 0xFFFF from the second cycle of the reset at the top's node. After the
+       reset the node sends it across as a refresh.
+     - keeps its value during the reset and takes 0xFFFF when the refresh
+       arrives (section Resets)
+   * - core reset alone
+     - 0xFFFF once the node has seen the core reset, which it then sends across
+       as a reload
+     - 0xFFFF from the second cycle in which the top's core logic is in
+       reset, before any quad can be dispatched after it
+   * - core reset while a write of 0x01 is crossing
+     - the written value if the core copy had not loaded it when the core reset
+       began, since the core side then loads it after the reset, and 0xFFFF if
+       it had
+     - the same value as the ring copy
+   * - ring reset while a write of 0x01 is crossing
+     - 0xFFFF
+     - may load the written value for a short time, then 0xFFFF from the
+       refresh
+   * - write of 0x01 that reaches the node in the first idle cycle of the
+       crossing after a ring reset
+     - the written value, which is sent instead of the refresh
+     - the written value
+
+Note that either reset enables every tile. After a core reset the scheduler
+uses all 16 tiles from the first quad, so you must write the register again
+before any tile that has to stay idle is sent a quad, and you cannot do that
+before the tiles' first credits arrive. The node sees a core reset through a
+synchronizer, so a read of 0x01 answered within 3 ``ring_clk`` cycles after the
+top's core logic enters reset can still return the old value done while the core
+copy is already 0xFFFF. A write accepted in that window takes effect after the
+reset as usual, and the node sends no reload.
+
+With no tile enabled the scheduler sends nothing. Quads wait in the top's queue
+in acceptance order, none is lost or reordered, and ``quad_ready`` falls once the
+queue and its input register are full. A setup write to the slot of a waiting
+quad waits behind it (section Where requests meet), so ``coef_ready`` can fall
+too. Writing a nonzero value resumes dispatch with the oldest quad.
+
 Latency and throughput
 ----------------------
 
@@ -610,9 +744,10 @@ Within one tile, quads return in the order in which they were launched to it.
 Records of different tiles come out on different ports, and their order against
 each other is free.
 
-The top launches quads in acceptance order. For the oldest quad it picks a row
-whose launcher is free and, in those rows, the tile with the most credits, with
-ties going to the lower tile number.
+The top launches quads in acceptance order. For the oldest quad it picks, among
+the enabled tiles (section Tile enable register) in rows whose launcher is free,
+the tile with the most credits, with ties going to the lower tile number. A quad
+waits while no such tile has a credit.
 
 Where requests meet
 -------------------
@@ -665,6 +800,25 @@ Where requests meet
    * - read, write, read of one register
      - The accepted write discards the fetched value, so the second read starts
        a new fetch and a later read returns the written value.
+   * - read or write of 0x01 at the top while a value is crossing, or
+       before a refresh or reload has crossed
+     - Busy, nothing changes. You repeat the frame.
+   * - write of 0x01 with quads waiting or being dispatched
+     - Dispatches from the ``clk`` cycle after the core copy loads the value
+       use it, and earlier ones the old value. A quad accepted after a read of
+       0x01 has returned done is scheduled with the value read.
+   * - tile disabled while its packets are in flight or in its buffer
+     - They complete, their records return on the tile's port and their
+       credits are counted. The tile gets no new packet.
+   * - tile enable register 0
+     - No quad is dispatched. Quads wait in order and ``quad_ready`` falls
+       once the queue is full. A nonzero write resumes dispatch.
+   * - broadcast frame (count 31) to address 0x01
+     - Passed unchanged by the top's node and handled by the tiles as a table
+       access, so it never reaches the tile enable register.
+   * - core reset or ring reset while a write of 0x01 is crossing
+     - As the table Tile enable register after each reset gives. The ring copy
+       and the core copy end equal, and a read of 0x01 returns done only then.
    * - frame that enters or is in the ring during a ring reset
      - Dropped, with ``ring_out_valid`` low for it (section Resets).
    * - result port held not ready
@@ -702,13 +856,19 @@ reason in the plan (section Resets).
      - ring reset (``ring_rst_n``)
    * - cleared
      - all valid bits, queues, credit counters, schedulers, sequencers and
-       result queues in the top and the tiles, and the setup beat count
+       result queues in the top and the tiles, and the setup beat count. The
+       core copy of the tile enable register is set to 0xFFFF, and the top's
+       node then sets its ring copy to 0xFFFF too.
      - all ring registers and nodes in the top and the tiles, each node's
-       fetched data and the ring side of each crossing
+       fetched data and the ring side of each crossing. The ring copy of the
+       tile enable register is set to 0xFFFF, and the node sends it across
+       after the reset, so the core copy follows.
    * - kept
      - SRAM contents (but see cut slots above), sample tables and the core
        side's acknowledge in each crossing. The ring runs on.
-     - SRAM contents, sample tables and all core state. Quads keep flowing.
+     - SRAM contents, sample tables and all core state. Quads keep flowing,
+       under the old core copy of the tile enable register until the refresh
+       arrives.
    * - lost
      - quads whose last record has not left, and a setup write under way
      - frames in the ring
@@ -722,7 +882,9 @@ reason in the plan (section Resets).
      - Table requests get busy while the node sees the core side in reset. A
        transfer that the core side served before the reset is not repeated, and
        a request still high when the core side leaves reset is served then, so a
-       write marked done always takes effect.
+       write marked done always takes effect. The same holds for the tile
+       enable register, whose reads and writes get busy from the time the
+       top's node sees the core reset until its reload has crossed.
      - A table write that its tile had not applied when the reset began may or
        may not take effect, even if its frame was marked done. Each entry then
        holds its old or its new value. A write that a read has confirmed stays.
@@ -760,7 +922,36 @@ synchronizers are bypassed and these counts do not apply.
    * - table requests no longer busy for the core reset
      - within 3 ``ring_clk`` cycles and one ``clk`` cycle after the tile's core
        logic leaves reset
+   * - tile enable refresh after a ring reset: request raised, with the core
+       side out of reset
+     - at the ``ring_clk`` edge that ends cycle 3, and the core copy is 0xFFFF
+       from the fourth rising edge of ``clk`` after it at the latest
+   * - reads and writes of 0x01 no longer busy after a ring reset
+     - ``ring_clk`` cycle 9 at the top's node, so for frames that enter
+       ``ring_in`` in cycle 8 or later. Frames of cycles 3 to 7 get busy.
+   * - tile enable reload after a core reset: node sees the reset and raises
+       the request
+     - within 3 ``ring_clk`` cycles after the top's core logic enters reset
+   * - reads and writes of 0x01 no longer busy after a core reset
+     - within 6 ``ring_clk`` cycles after the later of the reload's request
+       and the top's core logic leaving reset
 
 A reset takes effect with the same counts, edge 1 then being the first edge
 that samples the pin low. The top's logic is in reset from cycle 2 and the tiles
 from cycle 5.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the tile enable register (address 0x01 of the top's node, with
+the scheduler's use of it) to the signed-off release 1.0 as an engineering
+change order. The change stands as a patch on the released RTL, so the frozen
+design rebuilds as it was. Release 1.0 has no such register, and there a read or
+write of 0x01 at the top returns error. With the register never written, or
+written with 0xFFFF, the scheduler of release 1.1 makes the same choices as that
+of release 1.0 in every cycle, because its mask is then all ones. Nothing else
+at the ports changes.
+
+No testbench run of either level exercises the register yet. Its rules above are
+read from the patched RTL, and its cycle counts are derived from it at the
+specification's clock periods, not measured.
