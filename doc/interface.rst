@@ -358,7 +358,8 @@ header for a quad that requests no point.
        [96+8p+7:96+8p+4], signed, in 1/16 pixel
 
 The offsets are those of the centroid that the tile selects for each pixel,
-whether or not the quad requests the centroid (proposed rule).
+whether or not the quad requests the centroid. The ``ordering`` run checks every
+header field for all eight request combinations with partial coverage.
 
 .. list-table:: Point record
    :header-rows: 1
@@ -479,7 +480,7 @@ its status and, for a read that it answers, its data. The node changes no other
 field.
 
 A frame with count 31 is passed unchanged by the top's node and acted on by each
-tile as follows (proposed rule).
+tile as follows.
 
 * A write to a table register is acted on by each tile unless its status is
   error. A tile that can start the write (as for count 0) starts it and sets the
@@ -488,6 +489,11 @@ tile as follows (proposed rule).
   busy if one or more could not.
 * A read, a reserved operation or an address outside the table is marked error
   by tile 0, and later tiles pass it unchanged.
+
+The ``tile_ring`` run checks these rules at one tile, with broadcast writes that
+arrive as requests or already marked done, busy or error, and the ``ring`` run
+checks the error cases and the broadcast writes through all 16 tiles. No run
+sends a broadcast write to a tile that cannot start it (section Open rules).
 
 Registers
 ---------
@@ -576,7 +582,8 @@ Reads are posted, because a frame passes a node in one ring cycle and the table
 sits across a clock crossing. You read an address twice. The first read starts
 the fetch and returns busy, and a later read returns the value. A node holds one
 fetched value at a time. It keeps that value while a fetch of another address
-runs, and the new value replaces it when that fetch completes (proposed rule). A
+runs, and the new value replaces it when that fetch completes (open, see
+section Open rules). A
 write that the node accepts, to any address and with count 0 or 31, discards the
 fetched value, so a read that follows it fetches afresh.
 
@@ -586,10 +593,15 @@ and acknowledge through two-flop synchronizers, and the address, data and read
 value stay in registers that hold still while the handshake needs them. The core
 side applies a write when no quad is current in the tile, and it acknowledges a
 write only after applying it, so a fetch that follows a write returns the
-written value (proposed rule). A pending write holds the next quad from becoming
-current, so writes are never starved. The core side acts on a request only while
-it sees the request high, and drops a request that falls before it has acted
-(proposed rule, for a ring reset in mid-transfer).
+written value. A pending write holds the next quad from becoming current, so
+writes are never starved. The core side acts on a request only while it sees the
+request high, and drops a request that falls before it has acted, which matters
+for a ring reset in mid-transfer. The ``tile_ring`` and ``ring`` runs read
+registers back after writes, ``tile_ring`` and ``table_traffic`` check that each
+quad sees one table while writes land among quads, and the ``reset_ring`` and
+``tile_reset`` runs place ring resets in each ring cycle of a write and check
+that the entry then holds its old or its new value and that the next access
+works.
 
 Tile enable register
 --------------------
@@ -830,11 +842,15 @@ Where requests meet
      - The quad is lost. All tiles enter reset in the same cycle, three cycles
        after the top, so a packet cut at the top never becomes current in a
        tile, and no packet is launched after the reset until the tiles' credits
-       return (proposed rule).
+       return. The ``reset_core`` and ``reset_both`` runs reset the block in
+       each cycle around a quad handshake and fail on any record of a quad
+       accepted before the tiles entered reset.
    * - core reset while a quad's records are being returned
      - Records that leave a tile before the tile enters reset are valid records
        of their quad. A cut quad has no record with ``res_last``. No record of a
-       quad accepted before the reset appears after it (proposed rule).
+       quad accepted before the reset appears after it. The ``reset_core`` run
+       checks each record up to the tiles' reset, holds a record on every port
+       into the reset, and fails on any record of an earlier quad after it.
 
 Resets
 ------
@@ -910,7 +926,7 @@ synchronizers are bypassed and these counts do not apply.
    * - tile j of a row raises its credits, which reach the top
      - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
    * - first packet launched, first record on a result port
-     - to be measured (reset_core run)
+     - not measured yet (section Open rules)
    * - top's ring node out of reset
      - ``ring_clk`` cycle 2
    * - top's ring input out of reset, first frame taken by ``ring_in``
@@ -939,6 +955,25 @@ synchronizers are bypassed and these counts do not apply.
 A reset takes effect with the same counts, edge 1 then being the first edge
 that samples the pin low. The top's logic is in reset from cycle 2 and the tiles
 from cycle 5.
+
+Open rules
+----------
+
+The rules below are stated as the RTL behaves, but no testbench run checks them
+yet, so a change of the RTL could break them unseen.
+
+* A tile's node keeps its fetched value while a fetch of another address runs.
+  The ``tile_ring`` step that is meant to show it reads the kept value before it
+  starts the other fetch, and that read consumes the value, so no run reads a
+  value kept across another fetch.
+* A broadcast write that meets a tile whose crossing is busy or whose core side
+  is in reset is marked busy there and applied by the other tiles. No run sends
+  a broadcast write at such a time.
+* The first packet launched and the first record after a core reset are not
+  reported by any run, so the table First cycles after a reset ends gives no
+  count for them.
+* The tile enable register of release 1.1 (section Release 1.1) has no testbench
+  run. Its cycle counts are derived from the RTL.
 
 Release 1.1
 -----------
