@@ -628,6 +628,201 @@ def top_identity_register(lanes=2):
     return 16 << 8 | (lanes & 0xFF)
 
 
+
+# Top node and tile enable register
+
+TILE_COUNT = 16
+ROW_TILES = 8
+ALL_TILES = (1 << TILE_COUNT) - 1
+TOP_IDENTITY_ADDRESS = 0x00
+TILE_ENABLE_ADDRESS = 0x01
+
+
+class TopNode:
+    """The top's ring node with its tile enable register, at the level of whole handshakes.
+
+    ring_enable is what a read returns and core_enable is what the scheduler uses. A value in
+    crossing is open from the node's start until the handshake completes; served tells whether the
+    core copy has loaded it. The caller advances the crossing with the step methods, in the order in
+    which the two clock domains would act, or with settle().
+    """
+
+    def __init__(self, lanes=2):
+        self.lanes = lanes
+        self.ring_enable = ALL_TILES
+        self.core_enable = ALL_TILES
+        self.crossing = None
+        self.served = False
+        self.refresh = False
+        self.reload = False
+        self.reload_seen = False
+        self.core_in_reset = False
+
+    # node state as the status table names it
+
+    @property
+    def crossing_idle(self):
+        return self.crossing is None
+
+    @property
+    def settled(self):
+        return self.crossing_idle and not self.reload_seen and not self.refresh
+
+    # ring frames
+
+    def take(self, frame):
+        """Return the frame as the node passes it on, acting on a request with count 0."""
+        if frame.status != RING_REQUEST:
+            return frame
+        if frame.count == RING_BROADCAST:
+            return frame
+        if frame.count != 0:
+            return Frame(frame.operation, frame.status, frame.count - 1, frame.address, frame.data)
+        return self.answer(frame)
+
+    def answer(self, frame):
+        status, data = RING_ERROR, frame.data
+        if frame.operation == RING_READ and frame.address == TOP_IDENTITY_ADDRESS:
+            status, data = RING_DONE, top_identity_register(self.lanes)
+        elif frame.address == TILE_ENABLE_ADDRESS and frame.operation == RING_READ:
+            if self.settled:
+                status, data = RING_DONE, self.ring_enable
+            else:
+                status = RING_BUSY
+        elif frame.address == TILE_ENABLE_ADDRESS and frame.operation == RING_WRITE:
+            if self.crossing_idle and not self.reload_seen:
+                status = RING_DONE
+                self.ring_enable = frame.data & ALL_TILES
+                self.send(self.ring_enable)
+            else:
+                status = RING_BUSY
+        return Frame(frame.operation, status, frame.count, frame.address, data)
+
+    # crossing steps
+
+    def send(self, value):
+        self.crossing = value
+        self.served = False
+        self.refresh = False
+
+    def start(self):
+        """Start a reload or a refresh if the crossing is idle. Returns True if one started."""
+        if not self.crossing_idle:
+            return False
+        if self.reload_seen:
+            self.ring_enable = ALL_TILES
+            self.send(ALL_TILES)
+            return True
+        if self.refresh:
+            self.send(self.ring_enable)
+            return True
+        return False
+
+    def serve(self):
+        """Core side loads the value crossing. Returns True if it did."""
+        if self.crossing is None or self.served or self.core_in_reset:
+            return False
+        self.core_enable = self.crossing
+        self.served = True
+        self.reload = False
+        return True
+
+    def complete(self):
+        """Handshake ends after a served value. Returns True if it did."""
+        if self.crossing is None or not self.served:
+            return False
+        self.crossing = None
+        self.served = False
+        return True
+
+    def see_reload(self):
+        """Ring side samples the core side's reload flag through its synchronizer."""
+        self.reload_seen = self.reload
+
+    def settle(self, limit=8):
+        """Run the crossing until nothing more can happen. Returns the number of values that crossed."""
+        crossed = 0
+        for _ in range(limit):
+            self.see_reload()
+            self.start()
+            self.serve()
+            if self.complete():
+                crossed += 1
+                continue
+            if self.crossing_idle and not self.reload and not self.refresh:
+                return crossed
+            if self.core_in_reset:
+                return crossed
+        raise RuntimeError("tile enable crossing did not settle")
+
+    # resets
+
+    def ring_reset(self, core_took=False):
+        """Ring reset: the ring copy becomes all tiles and an open value is dropped.
+
+        core_took says whether the core side loaded the dropped value before it saw the request fall.
+        """
+        if self.crossing is not None and not self.served and core_took and not self.core_in_reset:
+            self.core_enable = self.crossing
+            self.reload = False
+        self.crossing = None
+        self.served = False
+        self.ring_enable = ALL_TILES
+        self.refresh = True
+        self.reload_seen = False
+
+    def core_reset(self):
+        """Start of a core reset: every tile enabled at once, and the ring side asked to reload."""
+        self.core_in_reset = True
+        self.core_enable = ALL_TILES
+        self.reload = True
+
+    def core_reset_end(self):
+        self.core_in_reset = False
+
+    def power_up(self):
+        """Both resets, in any order, each for its minimum length."""
+        self.core_reset()
+        self.ring_reset()
+        self.core_reset_end()
+        self.settle()
+
+
+# Scheduler
+
+def pick_tile(credits, row_free, tile_enable=ALL_TILES):
+    """Tile that gets the oldest quad, or None if it must wait.
+
+    credits holds the top's count (0 to 2) for each of the 16 tiles and row_free the state of the
+    south (0) and north (1) launchers. Among enabled tiles with a credit in free rows the tile with
+    two credits wins over one with one, and the lower index wins among equals.
+    """
+    has_two = 0
+    has_one = 0
+    for tile in range(TILE_COUNT):
+        if not (tile_enable >> tile & 1) or not row_free[tile // ROW_TILES]:
+            continue
+        if credits[tile] >= 2:
+            has_two |= 1 << tile
+        if credits[tile] >= 1:
+            has_one |= 1 << tile
+    candidate = has_two or has_one
+    if not candidate:
+        return None
+    return (candidate & -candidate).bit_length() - 1
+
+
+def dispatch(queue, credits, row_free, tile_enable=ALL_TILES):
+    """Dispatch the oldest quad of the queue. Returns (tile or None, quads left, credits left)."""
+    if not queue:
+        return None, list(queue), list(credits)
+    tile = pick_tile(credits, row_free, tile_enable)
+    if tile is None:
+        return None, list(queue), list(credits)
+    left = list(credits)
+    left[tile] -= 1
+    return tile, list(queue[1:]), left
+
 # Seed table output for the RTL
 
 if __name__ == "__main__":

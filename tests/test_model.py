@@ -512,3 +512,230 @@ def test_ring_frames_and_table_registers():
     changed = model.write_table_register(table, 0x0F, 0x8778)
     assert changed[3][6] == (-8, 7) and changed[3][7] == (7, -8)
     assert changed[:3] == table[:3] and changed[3][:6] == table[3][:6]
+
+
+# Top node and tile enable register
+
+def request(operation, address, data=0, count=0):
+    return model.Frame(operation=operation, status=model.RING_REQUEST, count=count, address=address, data=data)
+
+
+def read_enable(node):
+    return node.take(request(model.RING_READ, model.TILE_ENABLE_ADDRESS))
+
+
+def write_enable(node, data):
+    return node.take(request(model.RING_WRITE, model.TILE_ENABLE_ADDRESS, data))
+
+
+def powered_node():
+    node = model.TopNode()
+    node.power_up()
+    return node
+
+
+def test_top_node_statuses():
+    node = powered_node()
+    identity = node.take(request(model.RING_READ, 0x00, 0x5555))
+    assert (identity.status, identity.data) == (model.RING_DONE, 0x1002)
+    assert node.take(request(model.RING_WRITE, 0x00, 0x0001)).status == model.RING_ERROR
+    assert node.take(request(model.RING_READ, 0x02)).status == model.RING_ERROR
+    assert node.take(request(model.RING_WRITE, 0x7F, 0x0001)).status == model.RING_ERROR
+    for operation in (2, 3):
+        assert node.take(request(operation, model.TILE_ENABLE_ADDRESS, 0x00FF)).status == model.RING_ERROR
+    assert node.ring_enable == node.core_enable == model.ALL_TILES
+
+    # a broadcast is passed unchanged and other counts are counted down
+    broadcast = request(model.RING_WRITE, model.TILE_ENABLE_ADDRESS, 0x0000, count=model.RING_BROADCAST)
+    assert node.take(broadcast) == broadcast
+    assert node.take(request(model.RING_READ, model.TILE_ENABLE_ADDRESS, count=5)).count == 4
+    done = model.Frame(model.RING_WRITE, model.RING_DONE, 0, model.TILE_ENABLE_ADDRESS, 0x0000)
+    assert node.take(done) == done
+    assert node.ring_enable == node.core_enable == model.ALL_TILES
+
+
+def test_tile_enable_write_crosses_then_reads_back():
+    node = powered_node()
+    assert read_enable(node).data == model.ALL_TILES
+
+    # the write is done at once, and the crossing is busy until its handshake completes
+    assert write_enable(node, 0x0F0F).status == model.RING_DONE
+    assert node.ring_enable == 0x0F0F and node.core_enable == model.ALL_TILES
+    assert read_enable(node).status == model.RING_BUSY
+    assert write_enable(node, 0x1234).status == model.RING_BUSY
+    assert node.serve()
+    assert node.core_enable == 0x0F0F
+    assert read_enable(node).status == model.RING_BUSY
+    assert node.complete()
+
+    answer = read_enable(node)
+    assert (answer.status, answer.data) == (model.RING_DONE, 0x0F0F)
+    assert node.ring_enable == node.core_enable == 0x0F0F
+
+
+def test_tile_enable_after_each_reset():
+    node = powered_node()
+    write_enable(node, 0x00F0)
+    node.settle()
+
+    print("ring reset alone: ring copy at once, core copy after the refresh")
+    node.ring_reset()
+    assert node.ring_enable == model.ALL_TILES and node.core_enable == 0x00F0
+    assert read_enable(node).status == model.RING_BUSY
+    assert node.settle() == 1
+    assert node.core_enable == model.ALL_TILES
+    assert read_enable(node).data == model.ALL_TILES
+
+    print("core reset alone: core copy at once, ring copy after the reload")
+    write_enable(node, 0x0003)
+    node.settle()
+    node.core_reset()
+    assert node.core_enable == model.ALL_TILES and node.ring_enable == 0x0003
+    node.see_reload()
+    assert read_enable(node).status == model.RING_BUSY
+    assert write_enable(node, 0x0001).status == model.RING_BUSY
+    node.settle()
+    assert read_enable(node).status == model.RING_BUSY
+    node.core_reset_end()
+    assert node.settle() == 1
+    assert node.ring_enable == node.core_enable == model.ALL_TILES
+    assert read_enable(node).status == model.RING_DONE
+
+    print("a write in the first idle cycle after a ring reset is sent instead of the refresh")
+    write_enable(node, 0x0300)
+    node.settle()
+    node.ring_reset()
+    assert write_enable(node, 0x0500).status == model.RING_DONE
+    assert node.settle() == 1
+    assert node.ring_enable == node.core_enable == 0x0500
+
+
+def test_core_reset_while_a_write_crosses():
+    print("core reset before the core side loads the write: the write takes effect after it")
+    node = powered_node()
+    assert write_enable(node, 0x0C00).status == model.RING_DONE
+    node.core_reset()
+    assert not node.serve()
+    node.core_reset_end()
+    node.settle()
+    assert node.ring_enable == node.core_enable == 0x0C00
+    assert not node.reload
+
+    print("core reset after the core side loaded it: both copies end at every tile")
+    node = powered_node()
+    write_enable(node, 0x0C00)
+    node.serve()
+    node.core_reset()
+    node.core_reset_end()
+    assert node.settle() == 2
+    assert node.ring_enable == node.core_enable == model.ALL_TILES
+
+
+def test_ring_reset_while_a_write_crosses():
+    for core_took in (False, True):
+        node = powered_node()
+        write_enable(node, 0x0001)
+        node.ring_reset(core_took=core_took)
+        assert node.core_enable == (0x0001 if core_took else model.ALL_TILES)
+        node.settle()
+        assert node.ring_enable == node.core_enable == model.ALL_TILES
+
+
+def test_read_just_after_a_core_reset_can_be_stale():
+    node = powered_node()
+    write_enable(node, 0x00FF)
+    node.settle()
+    node.core_reset()
+    node.core_reset_end()
+
+    # before the node has seen the reload a read still returns the old value done
+    answer = read_enable(node)
+    assert (answer.status, answer.data) == (model.RING_DONE, 0x00FF)
+    assert node.core_enable == model.ALL_TILES
+
+    # a write in that window takes effect, and no reload follows
+    assert write_enable(node, 0x0011).status == model.RING_DONE
+    assert node.settle() == 1
+    assert node.ring_enable == node.core_enable == 0x0011
+
+
+# Scheduler
+
+def reference_pick(credits, row_free, tile_enable):
+    """Sort the eligible tiles by credits, most first, then by index."""
+    eligible = [t for t in range(16) if tile_enable >> t & 1 and row_free[t // 8] and credits[t] > 0]
+    if not eligible:
+        return None
+    return sorted(eligible, key=lambda t: (-credits[t], t))[0]
+
+
+def pick_cases(count, seed=13):
+    generator = random.Random(seed)
+    cases = []
+    for _ in range(count):
+        credits = [generator.choice((0, 0, 1, 2)) for _ in range(16)]
+        row_free = (generator.random() < 0.8, generator.random() < 0.8)
+        tile_enable = generator.choice((0xFFFF, 0, generator.getrandbits(16), generator.getrandbits(16)))
+        cases.append((credits, row_free, tile_enable))
+    return cases
+
+
+def pick_mismatches(pick, cases):
+    return [case for case in cases if pick(*case) != reference_pick(*case)]
+
+
+def test_pick_with_mask():
+    credits = [1] * 16
+    credits[3] = 2
+    credits[12] = 2
+    both = (True, True)
+    assert model.pick_tile(credits, both) == 3
+    assert model.pick_tile(credits, both, 0xFFFF & ~(1 << 3)) == 12
+    assert model.pick_tile(credits, both, 0xFFFF & ~(1 << 3 | 1 << 12)) == 0
+
+    # a disabled tile with two credits loses to an enabled one with one
+    assert model.pick_tile(credits, both, 1 << 7 | 1 << 12 | 1 << 15) == 12
+    assert model.pick_tile(credits, both, 1 << 7 | 1 << 15) == 7
+    assert model.pick_tile(credits, (False, True), 1 << 7 | 1 << 15) == 15
+    assert model.pick_tile(credits, (True, False), 1 << 15) is None
+    assert model.pick_tile(credits, both, 0) is None
+    assert model.pick_tile([0] * 16, both) is None
+
+
+def test_pick_matches_reference():
+    cases = pick_cases(4000)
+    mismatches = pick_mismatches(model.pick_tile, cases)
+    print(f"scheduler pick: {len(cases)} random cases, {len(mismatches)} mismatches")
+    assert not mismatches
+
+
+def test_pick_reference_catches_ignored_mask(monkeypatch):
+    """A planted pick that ignores the mask must be caught by the same comparison."""
+    correct = model.pick_tile
+
+    def ignore_mask(credits, row_free, tile_enable=model.ALL_TILES):
+        return correct(credits, row_free)
+
+    monkeypatch.setattr(model, "pick_tile", ignore_mask)
+    mismatches = pick_mismatches(model.pick_tile, pick_cases(400))
+    print(f"planted pick without the mask: {len(mismatches)} mismatches")
+    assert mismatches
+
+
+def test_no_tile_enabled_holds_quads_in_order():
+    queue = [10, 11, 12, 13]
+    credits = [2] * 16
+    both = (True, True)
+    for _ in range(5):
+        tile, queue, credits = model.dispatch(queue, credits, both, 0)
+        assert tile is None
+    assert queue == [10, 11, 12, 13] and credits == [2] * 16
+
+    # enabling tiles 5 and 9 resumes with the oldest quad, two credits each
+    order = []
+    while queue:
+        tile, rest, credits = model.dispatch(queue, credits, both, 1 << 5 | 1 << 9)
+        assert tile is not None
+        order.append((queue[0], tile))
+        queue = rest
+    assert order == [(10, 5), (11, 9), (12, 5), (13, 9)]
