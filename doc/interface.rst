@@ -637,7 +637,8 @@ At the top's node the terms of the status table mean the following.
 
 A read of 0x01 that returns done therefore means that the core copy holds the
 value read, and every dispatch decision after it uses that value until the
-next write or reset. Only count 0 reaches the register. A frame with count 31
+next write or reset. The one exception is a read just after a core reset
+begins, described below. Only count 0 reaches the register. A frame with count 31
 passes the top's node unchanged as before, so a broadcast write to address 0x01
 writes table register 0x01 in every tile and leaves the tile enable register as
 it is.
@@ -709,11 +710,12 @@ it is enabled again. The top never launches a packet to a disabled tile.
      - the written value, which is sent instead of the refresh
      - the written value
 
-Note that either reset enables every tile. After a core reset the scheduler
-uses all 16 tiles from the first quad, so you must write the register again
-before any tile that has to stay idle is sent a quad, and you cannot do that
-before the tiles' first credits arrive. The node sees a core reset through a
-synchronizer, so a read of 0x01 answered within 3 ``ring_clk`` cycles after the
+Note that either reset enables every tile, so a tile that you had disabled can
+be sent quads after it. The tiles' credits reach the scheduler 6 to 14 ``clk``
+cycles after a core reset ends, long before a ring write can cross. To keep a
+tile idle across a core reset, hold ``quad_valid`` low after the reset until a
+read of 0x01 has returned done with the value that you wrote after it. The node
+sees a core reset through a synchronizer, so a read of 0x01 answered within 3 ``ring_clk`` cycles after the
 top's core logic enters reset can still return the old value done while the core
 copy is already 0xFFFF. A write accepted in that window takes effect after the
 reset as usual, and the node sends no reload.
@@ -812,12 +814,14 @@ Where requests meet
    * - read, write, read of one register
      - The accepted write discards the fetched value, so the second read starts
        a new fetch and a later read returns the written value.
-   * - read or write of 0x01 at the top while a value is crossing, or
-       before a refresh or reload has crossed
-     - Busy, nothing changes. You repeat the frame.
+   * - read or write of 0x01 at the top while a written value, a refresh or a
+       reload is crossing, or while a core reset is seen
+     - Busy, nothing changes. You repeat the frame. A read also gets busy while
+       a refresh is pending, but a write is then taken and sent instead.
    * - write of 0x01 with quads waiting or being dispatched
-     - Dispatches from the ``clk`` cycle after the core copy loads the value
-       use it, and earlier ones the old value. A quad accepted after a read of
+     - Dispatch decisions from the ``clk`` cycle that follows the edge at
+       which the core copy loads the value use it, and earlier ones the old
+       value. A quad accepted after a read of
        0x01 has returned done is scheduled with the value read.
    * - tile disabled while its packets are in flight or in its buffer
      - They complete, their records return on the tile's port and their
