@@ -942,16 +942,17 @@ synchronizers are bypassed and these counts do not apply.
    * - table requests no longer busy for the core reset
      - within 3 ``ring_clk`` cycles and one ``clk`` cycle after the tile's core
        logic leaves reset
-   * - tile enable refresh after a ring reset: request raised, with the core
-       side out of reset
-     - at the ``ring_clk`` edge that ends cycle 3, and the core copy is 0xFFFF
-       from the fourth rising edge of ``clk`` after it at the latest
+   * - tile enable refresh after a ring reset: request raised
+     - at the ``ring_clk`` edge that ends cycle 3. With the core side out of
+       reset, the core copy is 0xFFFF from the fourth rising edge of ``clk``
+       after it at the latest.
    * - reads and writes of 0x01 no longer busy after a ring reset
      - ``ring_clk`` cycle 9 at the top's node, so for frames that enter
        ``ring_in`` in cycle 8 or later. Frames of cycles 3 to 7 get busy.
-   * - tile enable reload after a core reset: node sees the reset and raises
-       the request
-     - within 3 ``ring_clk`` cycles after the top's core logic enters reset
+   * - tile enable reload after a core reset: node sees the reset
+     - within 3 ``ring_clk`` cycles after the top's core logic enters reset,
+       and it raises the request at the end of that cycle if its crossing is
+       idle
    * - reads and writes of 0x01 no longer busy after a core reset
      - within 6 ``ring_clk`` cycles after the later of the reload's request
        and the top's core logic leaving reset
