@@ -964,8 +964,8 @@ from cycle 5.
 Open rules
 ----------
 
-The rules below are stated as the RTL behaves, but no testbench run checks them
-yet, so a change of the RTL could break them unseen.
+No testbench run settles the items below yet. The rules among them are stated
+as the RTL behaves, so a change of the RTL could break them unseen.
 
 * A tile's node keeps its fetched value while a fetch of another address runs.
   The ``tile_ring`` step that is meant to show it reads the kept value before it
