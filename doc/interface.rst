@@ -358,7 +358,8 @@ header for a quad that requests no point.
        [96+8p+7:96+8p+4], signed, in 1/16 pixel
 
 The offsets are those of the centroid that the tile selects for each pixel,
-whether or not the quad requests the centroid (proposed rule).
+whether or not the quad requests the centroid. The ``ordering`` run checks every
+header field for all eight request combinations with partial coverage.
 
 .. list-table:: Point record
    :header-rows: 1
@@ -479,7 +480,7 @@ its status and, for a read that it answers, its data. The node changes no other
 field.
 
 A frame with count 31 is passed unchanged by the top's node and acted on by each
-tile as follows (proposed rule).
+tile as follows.
 
 * A write to a table register is acted on by each tile unless its status is
   error. A tile that can start the write (as for count 0) starts it and sets the
@@ -488,6 +489,11 @@ tile as follows (proposed rule).
   busy if one or more could not.
 * A read, a reserved operation or an address outside the table is marked error
   by tile 0, and later tiles pass it unchanged.
+
+The ``tile_ring`` run checks these rules at one tile, with broadcast writes that
+arrive as requests or already marked done, busy or error, and the ``ring`` run
+checks the error cases and the broadcast writes through all 16 tiles. No run
+sends a broadcast write to a tile that cannot start it (section Open rules).
 
 Registers
 ---------
@@ -505,6 +511,10 @@ The top's node answers at once in the ring domain.
      - read
      - [15:8] is the number of tiles (16) and [7:0] the number of point lanes
        per tile, ``LANES`` (0x1002 with two lanes)
+   * - 0x01
+     - read, write
+     - tile enable, bit t enables tile t, 0xFFFF after either reset (section
+       Tile enable register)
 
 A tile's node holds the sample-position table, which lives in the core domain.
 Address a (0x00 to 0x0F) holds two entries of pixel p = a[3:2].
@@ -541,6 +551,15 @@ of the table, and the first that matches decides.
      - read of 0x00
      - done, data as above
    * - top
+     - read of 0x01, node settled
+     - done, data = the ring copy of the tile enable register
+   * - top
+     - write of 0x01, crossing idle and no core reset seen
+     - done, the node sets the ring copy to the data and sends it across
+   * - top
+     - any other read or write of 0x01
+     - busy, nothing changes
+   * - top
      - any other request
      - error
    * - tile
@@ -563,7 +582,8 @@ Reads are posted, because a frame passes a node in one ring cycle and the table
 sits across a clock crossing. You read an address twice. The first read starts
 the fetch and returns busy, and a later read returns the value. A node holds one
 fetched value at a time. It keeps that value while a fetch of another address
-runs, and the new value replaces it when that fetch completes (proposed rule). A
+runs, and the new value replaces it when that fetch completes (open, see
+section Open rules). A
 write that the node accepts, to any address and with count 0 or 31, discards the
 fetched value, so a read that follows it fetches afresh.
 
@@ -573,10 +593,138 @@ and acknowledge through two-flop synchronizers, and the address, data and read
 value stay in registers that hold still while the handshake needs them. The core
 side applies a write when no quad is current in the tile, and it acknowledges a
 write only after applying it, so a fetch that follows a write returns the
-written value (proposed rule). A pending write holds the next quad from becoming
-current, so writes are never starved. The core side acts on a request only while
-it sees the request high, and drops a request that falls before it has acted
-(proposed rule, for a ring reset in mid-transfer).
+written value. A pending write holds the next quad from becoming current, so
+writes are never starved. The core side acts on a request only while it sees the
+request high, and drops a request that falls before it has acted, which matters
+for a ring reset in mid-transfer. The ``tile_ring`` and ``ring`` runs read
+registers back after writes, ``tile_ring`` and ``table_traffic`` check that each
+quad sees one table while writes land among quads, and the ``reset_ring`` and
+``tile_reset`` runs place ring resets in each ring cycle of a write and check
+that the entry then holds its old or its new value and that the next access
+works.
+
+Tile enable register
+--------------------
+
+Register 0x01 of the top's node says which tiles the scheduler may use. Bit t
+enables tile t (0 to 15). The register has two copies. The ring copy, in the
+``ring_clk`` domain, is what a read returns and what a write sets. The core copy,
+in the ``clk`` domain, is what the scheduler reads. The node carries each new
+value across with the same kind of four-phase handshake as a tile's table
+crossing: it raises a request with the value in a holding register, and the core
+side loads the core copy from that register and acknowledges once it sees the
+request through its two-flop synchronizer. The crossing carries one value at a
+time.
+
+At the top's node the terms of the status table mean the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - term
+     - meaning
+   * - crossing idle
+     - the node left ring reset at least one ``ring_clk`` cycle ago, it has no
+       request open, and its synchronized acknowledge is low
+   * - core reset seen
+     - the node's synchronized copy of the core side's reload flag is high. The
+       core side raises the flag at a core reset and holds it until it next
+       loads the core copy.
+   * - node settled
+     - crossing idle, no core reset seen and no refresh pending after a ring
+       reset
+
+A read of 0x01 that returns done therefore means that the core copy holds the
+value read, and every dispatch decision after it uses that value until the
+next write or reset. The one exception is a read just after a core reset
+begins, described below. Only count 0 reaches the register. A frame with count 31
+passes the top's node unchanged as before, so a broadcast write to address 0x01
+writes table register 0x01 in every tile and leaves the tile enable register as
+it is.
+
+.. list-table:: When a written value takes effect
+   :header-rows: 1
+   :widths: 48 52
+
+   * - event
+     - when
+   * - write of 0x01 answered done by the node in ring cycle k
+     - the ring copy holds the data from cycle k + 1, and the request rises at
+       the ``ring_clk`` edge that ends cycle k
+   * - core copy loads the data
+     - at the third or fourth rising edge of ``clk`` after the request rises
+       (two synchronizer flops and the load), with the top's core logic out of
+       reset. A core side in reset loads it at the first edge after it leaves
+       reset.
+   * - first dispatch decision with the new value
+     - the one in the ``clk`` cycle that follows the edge at which the core copy
+       loads it
+   * - reads and writes of 0x01 busy
+     - from cycle k + 1 until the handshake is complete, which is cycle k + 5 at
+       the specification's clock periods, so a frame that enters ``ring_in`` 6
+       or more cycles after the write is served
+   * - quad accepted after a read of 0x01 has returned done on ``ring_out``
+     - scheduled with the value read, unless a later write or a core reset has
+       changed the register
+
+The scheduler applies the mask when it dispatches a quad, not when the quad is
+accepted, so a quad that waits in the queue across a write is sent under the new
+value. For quads dispatched while a write is crossing, and not bound by the rows
+above, which value they see is free. A packet already sent to a tile that is then
+disabled is delivered and evaluated as usual, its results return on the tile's
+port, and its credit returns and is counted, so the tile has its full credit when
+it is enabled again. The top never launches a packet to a disabled tile.
+
+.. list-table:: Tile enable register after each reset
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - event
+     - ring copy (read value)
+     - core copy (scheduler)
+   * - power-up, both resets for their minimum lengths, in any order
+     - 0xFFFF
+     - 0xFFFF, so every tile is enabled as in release 1.0
+   * - ring reset alone
+     - 0xFFFF from the second cycle of the reset at the top's node. After the
+       reset the node sends it across as a refresh.
+     - keeps its value during the reset and takes 0xFFFF when the refresh
+       arrives (section Resets)
+   * - core reset alone
+     - 0xFFFF once the node has seen the core reset, which it then sends across
+       as a reload
+     - 0xFFFF from the second cycle in which the top's core logic is in
+       reset, before any quad can be dispatched after it
+   * - core reset while a write of 0x01 is crossing
+     - the written value if the core copy had not loaded it when the core reset
+       began, since the core side then loads it after the reset, and 0xFFFF if
+       it had
+     - the same value as the ring copy
+   * - ring reset while a write of 0x01 is crossing
+     - 0xFFFF
+     - may load the written value for a short time, then 0xFFFF from the
+       refresh
+   * - write of 0x01 that reaches the node in the first idle cycle of the
+       crossing after a ring reset
+     - the written value, which is sent instead of the refresh
+     - the written value
+
+Note that either reset enables every tile, so a tile that you had disabled can
+be sent quads after it. The tiles' credits reach the scheduler 6 to 14 ``clk``
+cycles after a core reset ends, long before a ring write can cross. To keep a
+tile idle across a core reset, hold ``quad_valid`` low after the reset until a
+read of 0x01 has returned done with the value that you wrote after it. The node
+sees a core reset through a synchronizer, so a read of 0x01 answered within 3 ``ring_clk`` cycles after the
+top's core logic enters reset can still return the old value done while the core
+copy is already 0xFFFF. A write accepted in that window takes effect after the
+reset as usual, and the node sends no reload.
+
+With no tile enabled the scheduler sends nothing. Quads wait in the top's queue
+in acceptance order, none is lost or reordered, and ``quad_ready`` falls once the
+queue and its input register are full. A setup write to the slot of a waiting
+quad waits behind it (section Where requests meet), so ``coef_ready`` can fall
+too. Writing a nonzero value resumes dispatch with the oldest quad.
 
 Latency and throughput
 ----------------------
@@ -610,9 +758,10 @@ Within one tile, quads return in the order in which they were launched to it.
 Records of different tiles come out on different ports, and their order against
 each other is free.
 
-The top launches quads in acceptance order. For the oldest quad it picks a row
-whose launcher is free and, in those rows, the tile with the most credits, with
-ties going to the lower tile number.
+The top launches quads in acceptance order. For the oldest quad it picks, among
+the enabled tiles (section Tile enable register) in rows whose launcher is free,
+the tile with the most credits, with ties going to the lower tile number. A quad
+waits while no such tile has a credit.
 
 Where requests meet
 -------------------
@@ -665,6 +814,27 @@ Where requests meet
    * - read, write, read of one register
      - The accepted write discards the fetched value, so the second read starts
        a new fetch and a later read returns the written value.
+   * - read or write of 0x01 at the top while a written value, a refresh or a
+       reload is crossing, or while a core reset is seen
+     - Busy, nothing changes. You repeat the frame. A read also gets busy while
+       a refresh is pending, but a write is then taken and sent instead.
+   * - write of 0x01 with quads waiting or being dispatched
+     - Dispatch decisions from the ``clk`` cycle that follows the edge at
+       which the core copy loads the value use it, and earlier ones the old
+       value. A quad accepted after a read of
+       0x01 has returned done is scheduled with the value read.
+   * - tile disabled while its packets are in flight or in its buffer
+     - They complete, their records return on the tile's port and their
+       credits are counted. The tile gets no new packet.
+   * - tile enable register 0
+     - No quad is dispatched. Quads wait in order and ``quad_ready`` falls
+       once the queue is full. A nonzero write resumes dispatch.
+   * - broadcast frame (count 31) to address 0x01
+     - Passed unchanged by the top's node and handled by the tiles as a table
+       access, so it never reaches the tile enable register.
+   * - core reset or ring reset while a write of 0x01 is crossing
+     - As the table Tile enable register after each reset gives. The ring copy
+       and the core copy end equal, and a read of 0x01 returns done only then.
    * - frame that enters or is in the ring during a ring reset
      - Dropped, with ``ring_out_valid`` low for it (section Resets).
    * - result port held not ready
@@ -676,11 +846,15 @@ Where requests meet
      - The quad is lost. All tiles enter reset in the same cycle, three cycles
        after the top, so a packet cut at the top never becomes current in a
        tile, and no packet is launched after the reset until the tiles' credits
-       return (proposed rule).
+       return. The ``reset_core`` and ``reset_both`` runs reset the block in
+       each cycle around a quad handshake and fail on any record of a quad
+       accepted before the tiles entered reset.
    * - core reset while a quad's records are being returned
      - Records that leave a tile before the tile enters reset are valid records
        of their quad. A cut quad has no record with ``res_last``. No record of a
-       quad accepted before the reset appears after it (proposed rule).
+       quad accepted before the reset appears after it. The ``reset_core`` run
+       checks each record up to the tiles' reset, holds a record on every port
+       into the reset, and fails on any record of an earlier quad after it.
 
 Resets
 ------
@@ -702,13 +876,19 @@ reason in the plan (section Resets).
      - ring reset (``ring_rst_n``)
    * - cleared
      - all valid bits, queues, credit counters, schedulers, sequencers and
-       result queues in the top and the tiles, and the setup beat count
+       result queues in the top and the tiles, and the setup beat count. The
+       core copy of the tile enable register is set to 0xFFFF, and the top's
+       node then sets its ring copy to 0xFFFF too.
      - all ring registers and nodes in the top and the tiles, each node's
-       fetched data and the ring side of each crossing
+       fetched data and the ring side of each crossing. The ring copy of the
+       tile enable register is set to 0xFFFF, and the node sends it across
+       after the reset, so the core copy follows.
    * - kept
      - SRAM contents (but see cut slots above), sample tables and the core
        side's acknowledge in each crossing. The ring runs on.
-     - SRAM contents, sample tables and all core state. Quads keep flowing.
+     - SRAM contents, sample tables and all core state. Quads keep flowing,
+       under the old core copy of the tile enable register until the refresh
+       arrives.
    * - lost
      - quads whose last record has not left, and a setup write under way
      - frames in the ring
@@ -722,7 +902,9 @@ reason in the plan (section Resets).
      - Table requests get busy while the node sees the core side in reset. A
        transfer that the core side served before the reset is not repeated, and
        a request still high when the core side leaves reset is served then, so a
-       write marked done always takes effect.
+       write marked done always takes effect. The same holds for the tile
+       enable register, whose reads and writes get busy from the time the
+       top's node sees the core reset until its reload has crossed.
      - A table write that its tile had not applied when the reset began may or
        may not take effect, even if its frame was marked done. Each entry then
        holds its old or its new value. A write that a read has confirmed stays.
@@ -748,7 +930,7 @@ synchronizers are bypassed and these counts do not apply.
    * - tile j of a row raises its credits, which reach the top
      - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
    * - first packet launched, first record on a result port
-     - to be measured (reset_core run)
+     - not measured yet (section Open rules)
    * - top's ring node out of reset
      - ``ring_clk`` cycle 2
    * - top's ring input out of reset, first frame taken by ``ring_in``
@@ -760,7 +942,56 @@ synchronizers are bypassed and these counts do not apply.
    * - table requests no longer busy for the core reset
      - within 3 ``ring_clk`` cycles and one ``clk`` cycle after the tile's core
        logic leaves reset
+   * - tile enable refresh after a ring reset: request raised
+     - at the ``ring_clk`` edge that ends cycle 3. With the core side out of
+       reset, the core copy is 0xFFFF from the fourth rising edge of ``clk``
+       after it at the latest.
+   * - reads and writes of 0x01 no longer busy after a ring reset
+     - ``ring_clk`` cycle 9 at the top's node, so for frames that enter
+       ``ring_in`` in cycle 8 or later. Frames of cycles 3 to 7 get busy.
+   * - tile enable reload after a core reset: node sees the reset
+     - within 3 ``ring_clk`` cycles after the top's core logic enters reset,
+       and it raises the request at the end of that cycle if its crossing is
+       idle
+   * - reads and writes of 0x01 no longer busy after a core reset
+     - within 6 ``ring_clk`` cycles after the later of the reload's request
+       and the top's core logic leaving reset
 
 A reset takes effect with the same counts, edge 1 then being the first edge
 that samples the pin low. The top's logic is in reset from cycle 2 and the tiles
 from cycle 5.
+
+Open rules
+----------
+
+No testbench run settles the items below yet. The rules among them are stated
+as the RTL behaves, so a change of the RTL could break them unseen.
+
+* A tile's node keeps its fetched value while a fetch of another address runs.
+  The ``tile_ring`` step that is meant to show it reads the kept value before it
+  starts the other fetch, and that read consumes the value, so no run reads a
+  value kept across another fetch.
+* A broadcast write that meets a tile whose crossing is busy or whose core side
+  is in reset is marked busy there and applied by the other tiles. No run sends
+  a broadcast write at such a time.
+* The first packet launched and the first record after a core reset are not
+  reported by any run, so the table First cycles after a reset ends gives no
+  count for them.
+* The tile enable register of release 1.1 (section Release 1.1) has no testbench
+  run. Its cycle counts are derived from the RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the tile enable register (address 0x01 of the top's node, with
+the scheduler's use of it) to the signed-off release 1.0 as an engineering
+change order. The change stands as a patch on the released RTL, so the frozen
+design rebuilds as it was. Release 1.0 has no such register, and there a read or
+write of 0x01 at the top returns error. With the register never written, or
+written with 0xFFFF, the scheduler of release 1.1 makes the same choices as that
+of release 1.0 in every cycle, because its mask is then all ones. Nothing else
+at the ports changes.
+
+No testbench run of either level exercises the register yet. Its rules above are
+read from the patched RTL, and its cycle counts are derived from it at the
+specification's clock periods, not measured.
