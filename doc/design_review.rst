@@ -243,3 +243,211 @@ outline, and 156,585 µm² once the SRAMs stood three tracks apart, against
 159,000 µm²), the top region at 61.9%, the origin and channel rules, the strap
 pattern under the mirror, the address path of pair 0 (347 ps of
 slack), the clock pins of both rows facing the channel, and the hop budget.
+
+Tile enable register review
+---------------------------
+
+Release 1.1 adds the tile enable register at address 0x01 of the top's node.
+Its ring copy is written over the ring, its core copy masks the scheduler's
+pick, and the change is built as a functional ECO on the signed-off layout of
+the top (Ports and registers, sections Tile enable register and Release 1.1).
+The review used the requirements, the plan and Ports and registers alone, and
+worked writes, read-back, both resets at their minimum lengths, mask changes in
+mid-traffic and the budgets of the pick path, the crossing and the top region
+through them by hand. Cell areas are those of the kit's scan flop (0.3645 µm²)
+and small gates, and gate delays at SS are estimates. Cycle counts take
+``clk`` at 694 ps and ``ring_clk`` at 10 ns, with the write answered at the node
+in ring cycle k and its request rising at time T, the edge that ends cycle k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write of 0x7FFF is answered in cycle k. A core reset of 15 ``clk``
+       cycles reaches the top's core logic at T + 1.0 ns, before the load at the
+       third edge (T + 1.39 ns at the earliest). The core copy goes to 0xFFFF
+       and the reload flag rises. The core side leaves reset at about
+       T + 11.4 ns, loads 0x7FFF at the next edge and clears the flag. The
+       node's synchronizer samples the flag high at T + 10 ns and low at
+       T + 20 ns, so the node sees a core reset in cycle k + 3 alone, while its
+       own request is still open. The documents say the ring copy becomes
+       0xFFFF once the node has seen a core reset, and that a write accepted
+       before that takes effect with no reload. Taken together, the ring copy
+       reads 0xFFFF done while the scheduler keeps 0x7FFF, against the rule
+       that both copies end equal and hold the written value. A minimum core
+       reset (5 cycles, flag high for about 4.2 ns) meets the same case when it
+       begins in the 4 ns before T, because its flag is then high at the edge
+       T and the node sees it in cycle k + 1.
+     - major
+     - State and build the rule that the node judges the reload flag only
+       while its crossing is idle, sets the ring copy to 0xFFFF only when it
+       raises the reload, and leaves the ring copy as written when the flag
+       has fallen by the end of its own handshake. The ack and the flag cross
+       in separate synchronizers and change on the same ``clk`` edge, so the
+       node can see them a ring cycle apart, and the crossing check needs a
+       written reason for that reconvergence.
+     - ``enable_reset_core`` and ``enable_reset_min`` with core resets of 5
+       and of 15 to 30 ``clk`` cycles started in each ``clk`` cycle from 6
+       cycles before T to the end of cycle k + 5,
+       ending with a read of 0x01 compared with the tiles that receive quads,
+       and sign-off ``crossings``
+   * - E2
+     - Tile 5 is disabled (0xFFDF) under sustained traffic and a ring reset
+       alone of 3 ``ring_clk`` cycles arrives. The refresh rises at the end of
+       ring cycle 3 and the core copy is 0xFFFF about 2.8 ns later. Tile 5 then
+       holds 2 credits while the busy tiles hold at most 1, so the next quad
+       goes to it. A rewrite of 0xFFDF can reach the node in ring cycle 9 at the
+       earliest, so tile 5 stays enabled for at least 6 ring cycles (about 86
+       ``clk`` cycles, or 23 quads at 3.75 cycles a quad) and takes 2 or more
+       of them. No frame can prevent it, and a ring reset alone, which release
+       1.0 kept away from all core state, now changes which tiles get quads.
+     - major
+     - Give the ring copy no reset, so that a ring reset keeps the last written
+       value and the refresh resends it. The core copy then keeps its value
+       through a ring reset, including one that cuts a write, because the
+       refresh carries the same value. Power-up still gives 0xFFFF in both
+       copies, because the core reset's reload sets them.
+     - ``enable_reset_ring`` (ring resets at 3 cycles with one tile disabled
+       under traffic, and in each ring cycle of a write), ``enable_reset_min``
+   * - E3
+     - The mask adds one AND level per tile to the scheduler's pick, which
+       decides in the cycle of the pair 0 read and drives pair 0's enable, the
+       16 credit counters and the launch register's ``dest``. An AND2 is about
+       20 ps at SS, and the new core copy flops can land some micrometres from
+       the scheduler. The documents give the top's worst setup slack
+       (+2.9 ps, at the ``res_ready`` ports) and the slack of pair 0's address
+       path (347 ps), but not the slack of the pick path, so no one can show
+       that 694 ps still holds.
+     - major
+     - Read the pick path's setup slack at SS from top run P14 into the plan
+       before the ECO. If it is under about 40 ps, apply the mask to a
+       registered per-tile flag (credit count not 0 and tile enabled) that is
+       formed a cycle early from the counters' next state, so the pick path
+       keeps its present depth.
+     - sign-off ``slack`` of the ECO run at SS, with the pick endpoints
+       compared against P14
+   * - E4
+     - The plan has no section on the release 1.1 ECO. About 58 new flops
+       (16 ring copy, 16 holding, 16 core copy, 6 synchronizer and about 4
+       control flops) and about 60 gates land in the strip at mid-height, where
+       about 390 signals already cross and the strip's M7 is 91% used. About 40
+       new sinks join ``clk`` and 20 join ``ring_clk``. The top meets timing by
+       +2.9 ps of setup at SS and +2.9 ps of hold at FF at the ``res_ready``
+       ports, and a later clock at a tile takes hold margin one for one, so a
+       few picoseconds of extra insertion delay on the trunk, a rebalance of
+       the tile taps by the ECO stage, or legalization that moves existing
+       cells can break sign-off on paths that the change does not touch.
+     - major
+     - Add an ECO section to the plan. It places the new cells in a window of
+       the strip by the scheduler and the ring node and moves no existing cell
+       outside it, hangs the new sinks on existing leaf clock buffers in the
+       strip without rebuilding or rebalancing the trees, routes only the new
+       and changed nets, and compares every endpoint's slack with P14.
+     - sign-off ``frozen`` and ``slack`` (setup at SS, hold at FF, the
+       ``res_ready`` ports among them), and the neighbour skew figure
+   * - E5
+     - The top region is 31.584 by 337.770 µm (10,668 µm²) and was at 62.7%
+       in P14 against the requirements' 62%. The new cells are about 21 µm² of
+       scan flops and 6 µm² of gates, or about 35 µm² with the plan's factor of
+       1.3 for buffers and repair, which gives about 63.0%. The plan neither
+       says whether 62% is a ceiling nor gives the figure after the ECO.
+     - minor
+     - State how the utilization limit is read, and give the ECO's cell count,
+       area and utilization with the run that measured them.
+     - the floorplan check on the ECO database, sign-off of the ECO
+       configuration
+   * - E6
+     - The documents do not say whether the new flops are scanned. Left out,
+       they break full scan. Stitched in, they lengthen a ``clk`` chain and
+       chain 8 or 17, whose lengths the scan simulation expects, and a
+       synchronizer's first stage must not end a chain. ASAP7's scan flops
+       have no reset pin, so the 0xFFFF values need the synchronous resets and
+       running clocks that the plan already requires.
+     - minor
+     - Name the chains that take the new flops (ring flops on chain 8 or 17,
+       ``clk`` flops on one ``clk`` chain) and their new lengths.
+     - the scan shift simulation through every chain, sign-off ``crossings``
+   * - E7
+     - The rule for a write that reaches the node in the first idle cycle of
+       the crossing after a ring reset cannot occur after a ring reset alone.
+       That first idle cycle is ring cycle 3, and the refresh rises at its end.
+       A frame presented in cycle 2 is dropped and a frame taken in cycle 3
+       reaches the node in cycle 4. With both resets, the first idle cycle
+       comes with the reload flag seen, which makes the write busy. No bench
+       run can then check the rule or the one that a write is sent in place of
+       a pending refresh.
+     - minor
+     - Say in which case a write can meet a pending refresh with the crossing
+       idle, or drop both rules.
+     - ``enable_reset_ring`` with frames of 0x01 entering ``ring_in`` in every
+       cycle from 2 to 9 after the reset ends (cycles 3 to 7 busy, 8 served)
+   * - E8
+     - With two lanes, 4 samples per pixel and all requests, k enabled tiles
+       sustain one quad every 60 / k cycles. At k = 15 that is 4.00, exactly the
+       requirements' rate with no margin, and at k = 14 it is 4.29. At k = 8 it
+       is 7.50, whether the tiles share both rows or fill one row (0x00FF),
+       where one launcher still gives a packet every 4 cycles. The interface
+       states no rate with tiles disabled.
+     - minor
+     - State the rate of 60 / k cycles per quad and that a block with more
+       than one tile disabled misses the rate of the requirements.
+     - the workload run at k = 15 (4.00) and at k = 8 (7.50, with 0x00FF and
+       with 0x5555)
+   * - E9
+     - To keep a tile idle across a core reset, quads must be held back until
+       a read returns the rewritten value. The reload can hold 0x01 busy for
+       up to 9 ring cycles after the reset, the write must then precede the
+       read by 6 cycles, and the read leaves ``ring_out`` 34 cycles after the
+       node. That is about 49 ring cycles (490 ns, about 700 ``clk`` cycles, or
+       190 quads at 3.75) of idle quad port, which the documents do not give.
+     - minor
+     - Give the figure in the section on the register.
+     - ``enable_reset_core`` (first quad after the reset sent only to enabled
+       tiles once the read has returned)
+   * - E10
+     - A tile disabled in mid-traffic still completes up to two quads, and
+       nothing on the ring shows when it has finished them. The consumer on its
+       result port cannot tell how many quads it was sent.
+     - note
+     - Say that the tile is drained when its port has returned its records,
+       or add a read-only register of per-tile idle bits in a later release.
+     - ``enable_mid``
+   * - E11
+     - No bench run exercises the register, every cycle count in its section is
+       derived from the RTL, and the claim that 0xFFFF gives the choices of
+       release 1.0 in every cycle rests on reading it.
+     - major
+     - Run the bench cases below before the ECO is signed off, and prove the
+       ECO netlist with the core copy held at 0xFFFF equal to the frozen
+       netlist.
+     - ``enable_one_off``, ``enable_mid``, ``enable_none``,
+       ``enable_readback``, ``enable_reset_ring``, ``enable_reset_core``,
+       ``enable_reset_min``, sign-off ``frozen``
+
+The review found sound the write's timing, with the load at the third or fourth
+``clk`` edge (at most T + 2.8 ns), the acknowledge seen in ring cycle k + 3, the
+request dropped at its end and the crossing idle in cycle k + 6, so frames that
+enter ``ring_in`` 6 or more cycles after the write are served. The refresh after
+a ring reset gives the same count, raised at the end of cycle 3 and idle in
+cycle 9. A core reset at its minimum of 5 cycles sets the core copy before any
+credit reaches the scheduler (cycles 6 + j), and the reload flag is a level, so
+the 10 ns ring sampling cannot miss a 3.5 ns reset. Both resets at their minimum
+lengths, in either order, end with 0xFFFF in both copies. The crossing's data
+path, bounded to 694 ps, settles well before the load, which comes at least two
+``clk`` periods (1,388 ps) after the request, and its hold needs no check because
+the holding register is still while the request is open. A packet already sent
+to a tile that is then disabled completes, its credit is counted and the tile
+returns with its full credit. Quads launch in acceptance order with the mask
+applied at dispatch, and order within each tile is kept. With every tile
+disabled the queue fills, ``quad_ready`` falls, a setup beat 0 that names a
+waiting quad's slot holds ``coef_ready`` low, and a nonzero write resumes with
+the oldest quad and no deadlock, because the ring does not depend on the core
+ports. A broadcast to 0x01 reaches the tiles' tables and leaves the register as
+it is. The credit loop of about 22 cycles against 60 cycles of evaluation keeps
+each enabled tile busy at k = 15 and at k = 8.
