@@ -219,3 +219,14 @@ signoff:
 	signoff run signoff/bary_tile.toml -j $(CI_JOBS)
 	signoff run signoff/bary_top.toml -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check-all
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/bary_top_eco.toml -j $(CI_JOBS)
+	$(MAKE) --no-print-directory check-all-eco
+
+# The project's checks on the ECO's layout of release 1.1, with its constraints and RTL
+.PHONY: check-all-eco
+check-all-eco: eco-src
+	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(ECO_BUILD)/bary_top CHECK_BUILD=build/checks_eco \
+	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_RTL="$(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))"

@@ -2,9 +2,13 @@
 include = "signoff/bary_top.limits.toml"
 design = "designs/bary_top_eco.json"
 
+# The ECO reads sign-off's parasitics of its routed stage (-D stage=5_eco) before its last repair
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/eco/bary_top/synth.v"
-def = "build/eco/bary_top/6_final.def"
+def = "build/eco/bary_top/$stage.def"
 gds = "build/eco/bary_top/6_final.gds"
 
 [[macro]]
@@ -66,8 +70,10 @@ reason = "held still by the ring node from before the request rises until the ac
 start = "build/bary_top/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["eco_*", "u_ring.enable_*", "u_ring.tile_enable*", "u_ring.refresh*", "u_ring.awake*", "u_ring.u_enable_*", "u_tile_enable.*"]
-reason = "the ECO adds the tile enable register's flops (u_ring.enable_*, tile_enable, refresh, awake and the synchronizers u_ring.u_enable_*, and u_tile_enable.*) and the rebuilt fan-in cones of the changed registers (eco_*), and removes the cells of the old cones that nothing reads any more"
+# except: written by flow/bary_top/frozen_except.py from the ECO's list of removed cells
+except = []
+# end of the written except list
+reason = "the ECO removes the cells of the changed registers' old fan-in cones that nothing reads any more, once their rebuilt cones (eco_*) and the tile enable register's flops are in"
 
 # Targets of the tile enable register's bench runs: one quad every 60/k cycles with k tiles enabled
 [[goal]]

@@ -151,12 +151,19 @@ proc eco_output_net {inst pin} {
     return $net
 }
 
+# An input port reaches logic through its input buffer
 proc eco_port_net {port} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL"} {
         error "functional eco: no port $port"
     }
-    return [$bterm getNet]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match input* [$inst getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    error "functional eco: no input buffer at $port"
 }
 
 proc eco_connect {inst pin net} {
@@ -187,6 +194,7 @@ proc eco_reconnect {inst pin net} {
 # Take the fillers out to make room, record the layout, and let global routing follow the changes
 remove_fillers
 lassign [layout_record] cells_before nets_before
+set released $cells_before
 global_route -start_incremental
 
 # Build the new cones and registers
@@ -198,6 +206,8 @@ puts "functional eco: [llength $eco_cells] cells added, [llength $eco_released] 
 
 # Sweep the logic that no longer drives anything, back from the inputs that left it
 set removed 0
+set swept {}
+set released_held {}
 set nets [lmap net $eco_released { $net getName }]
 while {[llength $nets]} {
     set next {}
@@ -239,6 +249,7 @@ while {[llength $nets]} {
                     lappend next [[$input getNet] getName]
                 }
             }
+            lappend swept [$inst getName]
             odb::dbInst_destroy $inst
             incr removed
         }
@@ -288,7 +299,16 @@ foreach inst $eco_cells {
 
 # Legalize the new logic alone, then buffer and repair it on wires estimated from placement
 # The cones reach from the SRAM column to the tiles' pins, and their nets come from synthesis unbuffered.
+# The cones gather next to the scheduler at the mouth of the central channel, where the first trials left the
+# router with shorts between packed cells, so each new cell keeps two sites free on either side.
+# The router also met obstructed tracks beside the scheduler at the channel's mouth, so the new cells keep out of
+# that box.
 proc legalize_new {cells_before} {
+    set_placement_padding -instances $::eco_cells -left 2 -right 2
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign $::env(TOP_ECO_KEEPOUT) x1 y1 x2 y2
+    set keepout [odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
@@ -300,6 +320,8 @@ proc legalize_new {cells_before} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+    set_placement_padding -instances $::eco_cells -left 0 -right 0
+    odb::dbBlockage_destroy $keepout
 }
 legalize_new $cells_before
 set ::clock_tree_built 1
@@ -307,7 +329,7 @@ read_eco_constraints $::env(TOP_ECO_TILE_SETUP_CREDIT)
 estimate_parasitics -placement
 report_eco placed
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(TOP_ECO_PLACED_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_PLACED_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -verbose
 report_eco "placed and repaired"
 
 # Route the new logic
@@ -328,7 +350,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     remove_fillers
     lassign [layout_record] cells_before nets_before
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
     report_eco "round $round repaired"
     route_changes $cells_before $nets_before
@@ -343,5 +365,17 @@ report_checks -path_delay min -group_path_count 3 -format end -scenes fast
 report_eco final
 
 # Write the database and its constraints
+# List the released cells that the ECO removed or moved, for the sign-off's frozen check
+set changed {}
+dict for {name record} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne [lindex $record 1]} {
+        lappend changed $name
+    }
+}
+set changed_file [open $::env(RESULTS_DIR)/5_eco_changed.txt w]
+puts $changed_file [join [lsort $changed] \n]
+close $changed_file
+puts "functional eco: [llength $changed] released cells removed or moved"
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
