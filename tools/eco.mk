@@ -46,19 +46,54 @@ $(ECO_TOP)/5_eco.odb: $(ECO_TOP)/layout.inputs
 	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.sdc $(ECO_RESULTS)/
 	$(ECO_LAYOUT) RUN_SCRIPT=$(abspath $(TOP_FLOW)/functional_eco.tcl) RUN_LOG_NAME_STEM=5_6_functional_eco run
 	cp $(ECO_RESULTS)/5_eco.sdc $(ECO_TOP)/5_eco.sdc
-	cp $(ECO_RESULTS)/5_eco.odb $@
+	cp $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_eco_changed.txt $(ECO_TOP)/
+
+# Sign-off's parasitics of the repaired ECO, and threshold swaps on them
+$(ECO_TOP)/5_eco.def: $(ECO_TOP)/5_eco.odb
+	$(ECO_LAYOUT) RUN_SCRIPT=$(abspath $(TOP_FLOW)/write_def.tcl) RUN_LOG_NAME_STEM=5_7_write_def run \
+	    TOP_DEF_IN=5_eco.odb TOP_DEF_OUT=$(abspath $@)
+
+$(ECO_TOP)/signoff_parasitics/report.json: $(ECO_TOP)/5_eco.def
+	signoff run signoff/bary_top_eco.toml --only parasitics -D stage=5_eco -j $(CI_JOBS) --out $(@D)
+
+$(ECO_TOP)/signoff_repair.inputs: $(ECO_TOP)/signoff_parasitics/report.json FORCE
+	$(call stamp,$(ECO_TOP)/5_eco.odb $(ECO_TOP)/signoff_parasitics/parasitics/SS.spef $(ECO_TOP)/signoff_parasitics/parasitics/FF.spef \
+	    $(TOP_FLOW)/signoff_repair.tcl $(TOP_FLOW)/functional_eco.mk constraints/bary_top_eco.sdc,$(LAYOUT_VERSION))
+
+$(ECO_TOP)/5_eco_signoff.odb: $(ECO_TOP)/signoff_repair.inputs
+	@echo "eco: threshold swaps on sign-off's parasitics"
+	$(ECO_LAYOUT) RUN_SCRIPT=$(abspath $(TOP_FLOW)/signoff_repair.tcl) RUN_LOG_NAME_STEM=5_8_signoff_repair run \
+	    TOP_ECO_SIGNOFF_PARASITICS=$(abspath $(ECO_TOP)/signoff_parasitics/parasitics)
+	cp $(ECO_RESULTS)/5_eco_signoff.sdc $(ECO_TOP)/5_eco_signoff.sdc
+	cp $(ECO_RESULTS)/5_eco_signoff.odb $@
 
 # Final database, DEF and GDS, as for the released top
-$(ECO_TOP)/final.inputs: $(ECO_TOP)/5_eco.odb FORCE
-	$(call stamp,$< $(ECO_TOP)/5_eco.sdc $(TOP_SETTINGS) $(TOP_FLOW)/write_def.tcl $(TOP_TILE_GDS),$(LAYOUT_VERSION))
+$(ECO_TOP)/final.inputs: $(ECO_TOP)/5_eco_signoff.odb FORCE
+	$(call stamp,$< $(ECO_TOP)/5_eco_signoff.sdc $(TOP_SETTINGS) $(TOP_FLOW)/write_def.tcl $(TOP_TILE_GDS),$(LAYOUT_VERSION))
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/final.inputs
 	@echo "eco: final database, DEF and GDS"
-	cp $(ECO_TOP)/5_eco.odb $(ECO_RESULTS)/5_route.odb
-	cp $(ECO_TOP)/5_eco.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_TOP)/5_eco_signoff.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_TOP)/5_eco_signoff.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_LAYOUT) do-finish do-gds
 	$(ECO_LAYOUT) RUN_SCRIPT=$(abspath $(TOP_FLOW)/write_def.tcl) RUN_LOG_NAME_STEM=6_2_write_def run \
 	    TOP_DEF_IN=6_final.odb TOP_DEF_OUT=$(abspath $(ECO_TOP)/6_final.def)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
 	    $(ECO_TOP)/
 	cp $(ECO_RESULTS)/6_final.odb $@
+
+# Equivalence of the ECO's final netlist with the patched RTL, as for the released top
+ECO_RTL = $(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+
+.PHONY: equiv-eco
+$(EQUIV_BUILD)/eco/synth.inputs: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(wildcard $(ECO_SRC)/rtl/*.sv) tools/synth_top.tcl $(TOP_TILE_SLOW_LIB),$(SYNTH_VERSION))
+
+$(EQUIV_BUILD)/eco/synth.v: $(EQUIV_BUILD)/eco/synth.inputs
+	@echo "equiv-eco: synthesizing the patched bary_top with its stages"
+	$(SYNTH_EXE) tools/synth_top.tcl $(@D) $(ECO_SRC)/rtl $(TOP_TILE_SLOW_LIB) > $(@D)/synth.log 2>&1 || \
+	    { tail -20 $(@D)/synth.log; exit 1; }
+
+equiv-eco: $(EQUIV_BUILD)/eco/synth.v
+	$(call equiv_check,eco,bary_top,$(ECO_TOP)/synth.v $(ECO_TOP)/6_final.v,$(ECO_TOP)/6_final.v,$(ECO_RTL), \
+	    --blackbox bary_tile,$(EQUIV_LIBS),bary_tile/scan_in)
