@@ -23,6 +23,43 @@ foreach lef $::env(HANDOFF_LEFS) {
 read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
+# Free the clock gates that case analysis holds open
+# OpenSTA turns off a gate's plain clock arc once an enable or test pin is held at 1, because a conditional arc then
+# holds, and that arc passes only the falling edge. The registers behind the gate would lose their rising clock, their
+# checks and their share of the mean clock arrival, which sign-off keeps. Each such pin is set to don't-care instead,
+# right after the case analysis that holds it and before the constraints measure the arrival.
+set freed {}
+proc free_clock_gates {args} {
+    global freed
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        if {![sta::is_clock $pin]} continue
+        set passing {}
+        set stopped {}
+        set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            set from [$edge from_pin]
+            if {[$edge role] ne "combinational" || ![sta::is_clock $from]} continue
+            if {![$edge is_disabled_constant]} {
+                dict set passing $from 1
+            } elseif {[$edge cond] eq ""} {
+                dict lappend stopped $from {*}[$edge disabled_constant_pins]
+            }
+        }
+        $edges finish
+        dict for {from held} $stopped {
+            if {![dict exists $passing $from]} continue
+            foreach enable $held {
+                if {[sta::pin_sim_logic_value $enable] eq "1"} {
+                    set_logic_dc $enable
+                    dict set freed [get_full_name $enable] 1
+                }
+            }
+        }
+    }
+}
+trace add execution set_case_analysis leave free_clock_gates
+
 # Read the mode's sign-off constraints
 # They measure the mean clock arrival at the registers of the built tree, so the parasitics come first and the
 # tree counts as built. Their file names are relative to the project's root.
@@ -33,6 +70,8 @@ foreach sdc $::env(HANDOFF_SDC) {
     source $sdc
 }
 cd $here
+trace remove execution set_case_analysis leave free_clock_gates
+puts "write_sdc: $name has [dict size $freed] clock gate pins held at 1 set to don't-care"
 
 # Read the parasitics again
 # The arrival measurement leaves each net's reduced model in place, which a later set_load would not reach.
@@ -59,6 +98,11 @@ puts $sink "# clock arrival at this corner. The reasons for each exception are i
 foreach pin $pins {
     regexp {\{([^\}]*)\}} $pin -> label
     puts $sink "#   $label"
+}
+if {[dict size $freed]} {
+    puts $sink "# The [dict size $freed] clock gate pins under set_logic_dc are held at 1 by the case analysis. OpenSTA would"
+    puts $sink "# then pass only the falling edge through each gate and leave the registers behind it untimed, which"
+    puts $sink "# sign-off times. Expect a warning that the propagated value 1 differs from X on each."
 }
 puts -nonewline $sink $body
 close $sink
