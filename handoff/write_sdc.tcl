@@ -27,7 +27,7 @@ read_spef $::env(HANDOFF_SPEF)
 # OpenSTA turns off a gate's plain clock arc once an enable or test pin is held at 1, because a conditional arc then
 # holds, and that arc passes only the falling edge. The registers behind the gate would lose their rising clock, their
 # checks and their share of the mean clock arrival, which sign-off keeps. Each such pin is set to don't-care instead,
-# right after the case analysis that holds it and before the constraints measure the arrival.
+# once both the clock and the case analysis that holds it are set, and before the constraints measure the arrival.
 set freed {}
 proc free_clock_gates {args} {
     global freed
@@ -58,7 +58,9 @@ proc free_clock_gates {args} {
         }
     }
 }
-trace add execution set_case_analysis leave free_clock_gates
+foreach command {create_clock set_case_analysis} {
+    trace add execution $command leave free_clock_gates
+}
 
 # Read the mode's sign-off constraints
 # They measure the mean clock arrival at the registers of the built tree, so the parasitics come first and the
@@ -70,7 +72,9 @@ foreach sdc $::env(HANDOFF_SDC) {
     source $sdc
 }
 cd $here
-trace remove execution set_case_analysis leave free_clock_gates
+foreach command {create_clock set_case_analysis} {
+    trace remove execution $command leave free_clock_gates
+}
 puts "write_sdc: $name has [dict size $freed] clock gate pins held at 1 set to don't-care"
 
 # Read the parasitics again
