@@ -362,12 +362,25 @@ corner. Read the file of the corner that you time, with the netlist, the SPEF an
 that corner's libraries. Gated-clock and recovery checks count among the setup
 and hold checks, as at sign-off.
 
+In ``shift``, case analysis holds ``scan_en`` and ``test_mode`` at 1, and with
+them the SE pin of every clock gate (42 in the tile, 2 in the top). The gate's
+Liberty model has a conditional clock arc, which passes only the falling edge,
+beside its plain arc. Once that condition is held true, OpenSTA turns the plain
+arc off, so the registers behind the gate get no rising clock. They lose their
+setup and hold checks and their share of the mean clock arrival, while sign-off
+times them. The shift SDCs therefore set each clock gate pin that the case
+analysis holds at 1 to don't-care with ``set_logic_dc``, and their header says
+how many. The timer then warns on each of these pins that the propagated value 1
+differs from X (STA-1521). That is expected, and the clock gates pass both edges
+as at sign-off. The ``func`` SDCs hold no clock gate pin at 1 and are unchanged.
+
 ``make check-handoff-sdc`` reads each file in a fresh timer session with the
 hand-off netlist, SPEF and the corner's libraries, and compares the worst setup
 and hold slack, at internal endpoints and at output ports apart, with the slack
 items of the sign-off report. It fails on a difference over 1 ps. The table gives
-the worst of each from the hand-off of tile run T8 and top run P14. TT was
-compared as well and agrees in the same way.
+the worst of each at internal endpoints, from the SDCs written again from tile run
+T8 and top run P14 after the clock gate fix. Output ports were compared in the
+same runs.
 
 .. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T8, top run P14)
    :header-rows: 1
@@ -395,19 +408,33 @@ compared as well and agrees in the same way.
      - 10.00
      - 10.00
    * - ``bary_tile``
+     - func
+     - TT
+     - 126.92
+     - 126.92
+     - 16.11
+     - 16.11
+   * - ``bary_tile``
      - shift
      - SS
      - 49.83
-     - 130.86
+     - 49.82
      - 25.38
      - 25.38
    * - ``bary_tile``
      - shift
      - FF
      - 340.46
-     - 405.85
+     - 340.46
      - 10.00
      - 10.00
+   * - ``bary_tile``
+     - shift
+     - TT
+     - 239.39
+     - 239.39
+     - 16.11
+     - 16.11
    * - ``bary_top``
      - func
      - SS
@@ -423,36 +450,45 @@ compared as well and agrees in the same way.
      - 2.85
      - 2.85
    * - ``bary_top``
+     - func
+     - TT
+     - 119.96
+     - 119.96
+     - 10.90
+     - 10.90
+   * - ``bary_top``
      - shift
      - SS
-     - 805.44
-     - 805.44
+     - 2435.00
+     - 2435.03
      - 19.34
      - 19.34
    * - ``bary_top``
      - shift
      - FF
-     - 888.05
-     - 888.05
+     - 2701.60
+     - 2701.59
      - 2.85
-     - 5.04
+     - 2.85
+   * - ``bary_top``
+     - shift
+     - TT
+     - 2610.40
+     - 2610.41
+     - 10.90
+     - 10.90
 
-In ``func`` every slack agrees within 0.01 ps. In ``shift`` the check fails, and
-the miss stands open in the project's list of open items. Sign-off's worst setup
-path in the tile's shift mode is the bounded crossing from
-``u_ring_node.hold_address[3]`` to the D pin of the scan flop
-``u_table.gen_pixel[3].order[26]`` (49.83 ps at SS). With ``scan_en`` and
-``test_mode`` held at 1 by case analysis, a plain timer session has no setup
-check at that pin, so the worst setup slack that your timer reports in
-``shift`` is up to 81 ps above sign-off's (130.86 against 49.83 ps at SS). At
-every corner of ``shift`` the same session also picks another reference
-register for ``clk`` than sign-off did. That moves the top's setup slack from
-``rst_n`` by up to 2.5 ps and its hold slack from the ``res_ready`` ports by up
-to 2.2 ps, and the tile's output hold slack by up to 1.4 ps. The
-``asap7`` notes of ``signoff help closing`` say that the timer passes no rising
-edge through a clock gate whose SE is held at 1 and that sign-off times the
-registers behind it, which fits both differences. The cause inside the timer was
-not traced further.
+Every slack, output ports included, now agrees within 0.03 ps in both modes at
+both levels. Before the fix the tile's worst setup in ``shift`` lacked the
+bounded crossing from ``u_ring_node.hold_address[3]`` to the D pin of
+``u_table.gen_pixel[3].order[26]``, a register behind a clock gate, and read
+130.86 ps against sign-off's 49.83 ps at SS (81.03 ps apart, 65.39 at FF and
+70.71 at TT). Each ``shift`` file also counted the port delays of ``clk`` from
+another reference register than sign-off did (at FF in the top
+``u_setup_queue.pending_slot[14]`` against ``u_setup_queue.in_data[126]``),
+which moved the tile's output hold by up to 1.36 ps and the top's setup and hold
+by up to 2.45 ps. The writer now picks sign-off's reference register for every
+clock at every corner of both modes.
 
 Timing models
 -------------
@@ -599,8 +635,11 @@ the failure that the damage causes.
      -
 
 On the hand-off of tile run T8 and top run P14 every check passed but the SDC
-check in ``shift`` at both levels, whose misses are listed as open (section
-Standalone constraints).
+check in ``shift`` at both levels. After the clock gate fix (section Standalone
+constraints) the SDCs of both levels were written again from the same layouts and
+``check-handoff-sdc`` passed on them. The other checks of the table were not run
+again, and the hand-off folder of that run still holds the earlier shift SDCs,
+so run ``make handoff`` again before you take the views.
 
 .. list-table:: View checks on the hand-off of tile run T8 and top run P14
    :header-rows: 1
@@ -623,8 +662,10 @@ Standalone constraints).
      - 34,472 nets with parasitics, 36 single-pin nets without
      - 15,494 nets with parasitics, 370 single-pin nets without
    * - ``check-handoff-sdc``
-     - ``func`` within 0.01 ps, ``shift`` differs by up to 81.03 ps (open)
-     - ``func`` within 0.01 ps, ``shift`` differs by up to 2.45 ps (open)
+     - within 0.01 ps in both modes (81.03 ps apart in ``shift`` before the
+       clock gate fix)
+     - within 0.03 ps in both modes (2.45 ps apart in ``shift`` before the
+       clock gate fix)
 
 The netlist counts leave out the 29,161 fill, decap and tap instances of the
 tile and the 34,530 of the top, which have no signal pins. Sign-off's LVS on
