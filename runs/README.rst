@@ -567,3 +567,62 @@ the record included) and for ``bary_top`` (30 checks). From a clean checkout wit
 ``make signoff`` rebuilt both levels to the DEFs of runs T8 and P14, gave SIGNOFF PASS at both levels and passed
 every project check, and ``make handoff`` passed every view check, with the two shift-mode SDC rows open
 (``runs/release_1.0.txt``).
+
+Standalone SDCs in shift
+------------------------
+
+After release 1.0 the shift-mode SDCs of ``make handoff`` were written again from the layouts of tile run T8 and
+top run P14 and compared with those runs' sign-off reports by the scripts of ``check-handoff-sdc``. Before, the
+tile's SDC had no setup check at ``u_table.gen_pixel[3].order[26]`` and both levels counted the ``clk`` port
+delays from another reference register than sign-off, at every corner.
+
+The cause is the clock gate model. In shift, case analysis holds SE of every clock gate at 1, which makes the
+condition of its falling-edge arc true, and OpenSTA then turns off the plain arc that passes the rising edge
+(``report_edges`` on the gate: "Disabled by constant" on ``CLK -> GCLK``, the conditional arc left on). The
+registers behind the 42 gates of the tile and the 2 of the top lost their rising clock and were left out of the
+mean clock arrival. Sign-off's own copy of the clock gate model has no condition on that arc, so it times them.
+The SDC writer now sets each clock gate pin that the case analysis holds at 1 to don't-care as soon as the clock
+and the case analysis are both set, before the constraints measure the arrival::
+
+    write_sdc: bary_tile_shift_ss has 42 clock gate pins held at 1 set to don't-care
+    write_sdc: bary_top_shift_ff has 2 clock gate pins held at 1 set to don't-care
+    PASS sdc-bary_tile: every worst slack of the standalone SDCs is within 1 ps of sign-off's
+    PASS sdc-bary_top: every worst slack of the standalone SDCs is within 1 ps of sign-off's
+
+.. list-table:: Largest difference from sign-off's worst slack in shift, ps (standalone less sign-off)
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - level
+     - corner
+     - before
+     - after
+   * - ``bary_tile``
+     - SS
+     - +81.03 setup, -1.07 output hold
+     - -0.00
+   * - ``bary_tile``
+     - FF
+     - +65.39 setup, -1.06 output hold
+     - -0.00
+   * - ``bary_tile``
+     - TT
+     - +70.71 setup, -1.36 output hold
+     - -0.00
+   * - ``bary_top``
+     - SS
+     - -0.28 setup
+     - +0.03 setup
+   * - ``bary_top``
+     - FF
+     - -2.45 setup, +2.18 hold
+     - -0.01 setup
+   * - ``bary_top``
+     - TT
+     - -2.24 setup
+     - +0.01 setup
+
+The functional SDCs hold no clock gate pin at 1, came out byte for byte as before and agree within 0.01 ps. The
+flow-read constraints did not change. Only the SDC writing and the slack comparison ran again: the other view
+checks and the top's views were not rerun, so the hand-off folder of release 1.0 still holds the earlier shift
+SDCs until ``make handoff`` runs again.
