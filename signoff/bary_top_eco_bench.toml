@@ -9,3 +9,4 @@ name = "bary_tile"
 lef = "build/bary_tile/views/bary_tile.lef"
 gds = "build/bary_tile/6_final.gds"
 lib = { slow = "build/bary_tile/views/bary_tile_ss.lib", typical = "build/bary_tile/views/bary_tile_tt.lib", fast = "build/bary_tile/views/bary_tile_ff.lib" }
+

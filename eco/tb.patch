@@ -1,0 +1,717 @@
+diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
+--- a/tb/bary_top_enable.svh
++++ b/tb/bary_top_enable.svh
+@@ -0,0 +1,439 @@
++// Tile enable runs
++
++    // Access the top's register 0x01
++
++    function automatic logic [31:0] enable_frame(int operation, int data);
++      return frame(operation, 0, 0, ENABLE_ADDRESS, data);
++    endfunction
++
++    // Read 0x01 until it is settled; busy is repeated, anything else fails
++    task automatic enable_read(output int value);
++      logic [31:0] got;
++      int state;
++      value = -1;
++      for (int attempt = 0; attempt < 12; attempt++) begin
++        ring_transact(enable_frame(RING_OP_READ, 0), got, state);
++        if (state != FRAME_RETURNED) continue;
++        case (frame_status(got))
++          RING_STATUS_DONE: begin
++            value = frame_data(got);
++            return;
++          end
++          RING_STATUS_BUSY: ring_idle(2);
++          default: begin
++            fail($sformatf("read of 0x01 returned status %0d", frame_status(got)));
++            return;
++          end
++        endcase
++      end
++      fail("reads of 0x01 stayed busy");
++    endtask
++
++    // Write 0x01 until it is taken, then read it back
++    task automatic enable_set(logic [15:0] mask);
++      logic [31:0] got;
++      int state;
++      int value;
++      bit taken = 0;
++      for (int attempt = 0; attempt < 12 && !taken; attempt++) begin
++        ring_transact(enable_frame(RING_OP_WRITE, mask), got, state);
++        if (state == FRAME_RETURNED && frame_status(got) == RING_STATUS_DONE)
++          taken = 1;
++        else if (state == FRAME_RETURNED && frame_status(got) != RING_STATUS_BUSY)
++          fail($sformatf("write of %h to 0x01 returned status %0d", mask, frame_status(got)));
++        else
++          ring_idle(2);
++      end
++      if (!taken)
++        fail($sformatf("writes of %h to 0x01 stayed busy", mask));
++      enable_read(value);
++      if (value >= 0 && value != mask)
++        fail($sformatf("0x01 read %h after a write of %h", value, mask));
++    endtask
++
++    // Write 0x01 until it is taken
++    task automatic enable_write(logic [15:0] mask);
++      logic [31:0] got;
++      int state;
++      for (int attempt = 0; attempt < 12; attempt++) begin
++        ring_transact(enable_frame(RING_OP_WRITE, mask), got, state);
++        if (state == FRAME_RETURNED && frame_status(got) == RING_STATUS_DONE)
++          return;
++        if (state == FRAME_RETURNED && frame_status(got) != RING_STATUS_BUSY) begin
++          fail($sformatf("write of %h to 0x01 returned status %0d", mask, frame_status(got)));
++          return;
++        end
++        ring_idle(2);
++      end
++      fail($sformatf("writes of %h to 0x01 stayed busy", mask));
++    endtask
++
++    // Read 0x01 after a reset: all tiles, or the write that the reset met while it crossed
++    task automatic enable_after_reset(int crossing, string what);
++      int value;
++      enable_read(value);
++      if (value < 0)
++        return;
++      if (value != ALL_TILES && value != crossing)
++        fail($sformatf("%s: 0x01 read %h, expected %h", what, value, ALL_TILES));
++      note($sformatf("%s: 0x01 reads %h", what, value));
++    endtask
++
++    function automatic int enabled_count(logic [15:0] mask);
++      return $countones(mask);
++    endfunction
++
++    // Sustained workload on k enabled tiles against one quad every 60 / k cycles
++    task automatic enable_workload(logic [15:0] mask, string name);
++      int records_before [TILE_COUNT];
++      real figure;
++      real target = 60.0 / real'(enabled_count(mask));
++      enable_set(mask);
++      foreach (records_before[p]) records_before[p] = port_records[p];
++      note($sformatf("%s: sustained workload of %0d quads on tiles %h", name, quad_count, mask));
++      send_quads(0, quad_count);
++      wait_quads_sent(40000);
++      // Measure over whole rounds of the enabled tiles, so that their phases cancel
++      figure = cycles_per_quad(64, 64 + (quad_count - 65) / enabled_count(mask) * enabled_count(mask));
++      $display("%s cycles_per_quad %0.3f target %0.3f", name, figure, target);
++      if (figure > target)
++        fail($sformatf("%s: %0.3f cycles per quad with %0d tiles, target %0.3f", name, figure,
++                       enabled_count(mask), target));
++      drain(20000);
++      foreach (records_before[p])
++        if (!mask[p] && port_records[p] != records_before[p])
++          fail($sformatf("%s: disabled tile %0d returned %0d records", name, p, port_records[p] - records_before[p]));
++    endtask
++
++    task automatic run_enable_one_off();
++      junk_when_idle = 0;
++      start_run(0);
++      set_ready('1, READY_HIGH, 100);
++      enable_workload(16'hFFFE, "workload_k15");
++      enable_workload(16'h5A5A, "workload_k8");
++      enable_set(16'hFFFF);
++    endtask
++
++    // Masks written while quads flow, some confirmed by a read and some not
++    task automatic run_enable_mid();
++      logic [15:0] masks [10] = '{16'h7FFF, 16'h00FF, 16'hF0F0, 16'h0001, 16'h8000, 16'hAAAA, 16'h0180, 16'h5555,
++                                  16'hFFFE, 16'hFFFF};
++      start_run(0);
++      set_ready('1, READY_RANDOM, 85);
++      quad_gap_percent = 30;
++      note($sformatf("%0d quads with %0d mask writes among them", quad_count, $size(masks)));
++      send_quads(0, quad_count);
++      foreach (masks[k]) begin
++        logic [31:0] got;
++        int state;
++        ring_idle(5 + $urandom_range(20));
++        if (k % 2 == 0) begin
++          enable_set(masks[k]);
++        end else begin
++          for (int attempt = 0; attempt < 12; attempt++) begin
++            ring_transact(enable_frame(RING_OP_WRITE, masks[k]), got, state);
++            if (state == FRAME_RETURNED && frame_status(got) == RING_STATUS_DONE) break;
++            ring_idle(1);
++          end
++        end
++        note($sformatf("mask %h written", masks[k]));
++      end
++      wait_quads_sent(40000);
++      drain(40000);
++    endtask
++
++    // With no tile enabled the quads wait; one tile then takes them in order, and every tile the rest
++    task automatic run_enable_none();
++      int taken;
++      int records_before = 0;
++      int records_after = 0;
++      longint previous_header = -1;
++      int previous_quad = -1;
++      int on_first = 0;
++      start_run(0);
++      set_ready('1, READY_HIGH, 100);
++      enable_set(16'h0000);
++      foreach (port_records[p]) records_before += port_records[p];
++      note("no tile enabled: 96 quads offered");
++      send_quads(0, 96);
++      wait_cycles(1000);
++      foreach (port_records[p]) records_after += port_records[p];
++      taken = accepted_quads;
++      note($sformatf("%0d quads accepted with no tile enabled", taken));
++      if (records_after != records_before)
++        fail($sformatf("%0d records returned with no tile enabled", records_after - records_before));
++      if (taken == 0 || taken >= 96)
++        fail($sformatf("%0d of 96 quads accepted with no tile enabled; the queue must fill and hold", taken));
++      if (quad_ready)
++        fail("quad_ready high with the quad queue full and no tile enabled");
++      if (outstanding() != taken || lost_quads != 0)
++        fail($sformatf("%0d quads outstanding of %0d accepted, %0d lost", outstanding(), taken, lost_quads));
++
++      note("tile 0 alone");
++      enable_set(16'h0001);
++      wait_cycles(500);
++      enable_set(16'h0000);
++      wait_cycles(200);
++      note("every tile");
++      enable_set(16'hFFFF);
++      wait_quads_sent(20000);
++      drain(20000);
++      if (done_quads != 96 || lost_quads != 0 || failed_quads != 0)
++        fail($sformatf("%0d of 96 quads completed, %0d lost, %0d wrong", done_quads, lost_quads, failed_quads));
++
++      // Quads launched to one tile come back in acceptance order
++      for (int q = 0; q < 96; q++) begin
++        if (header_port[q] != 0) continue;
++        on_first++;
++        if (previous_quad >= 0 && header_cycle[q] <= previous_header)
++          fail($sformatf("quad %0d returned on tile 0 in cycle %0d, before quad %0d in cycle %0d", q, header_cycle[q],
++                         previous_quad, previous_header));
++        previous_quad = q;
++        previous_header = header_cycle[q];
++      end
++      note($sformatf("%0d quads went to tile 0 in acceptance order", on_first));
++      if (on_first == 0)
++        fail("no quad went to tile 0 while it was the only enabled tile");
++    endtask
++
++    task automatic run_enable_readback();
++      int value;
++      int busy_reads = 0;
++      int ids [$];
++      logic [31:0] got;
++      int state;
++      logic [15:0] patterns [6] = '{16'h0000, 16'hA5A5, 16'h5A5A, 16'h8001, 16'h7FFE, 16'hFFFF};
++      start_run(0);
++      set_ready('1, READY_HIGH, 100);
++
++      note("0x01 after power-up");
++      enable_after_reset(ALL_TILES, "after power-up");
++
++      note("read-back of written patterns");
++      foreach (patterns[k]) enable_set(patterns[k]);
++
++      note("write, read and write in consecutive ring cycles");
++      for (int k = 0; k < 3; k++) begin
++        int id;
++        ring_send(enable_frame(k == 1 ? RING_OP_READ : RING_OP_WRITE, k == 2 ? 16'h1234 : 16'h0FF0), id);
++        ids.push_back(id);
++      end
++      foreach (ids[k]) ring_wait(ids[k]);
++      if (frame_status(frame_got[ids[0]]) != RING_STATUS_DONE)
++        fail($sformatf("write of 0x01 to an idle crossing returned status %0d", frame_status(frame_got[ids[0]])));
++      if (frame_status(frame_got[ids[1]]) != RING_STATUS_BUSY)
++        fail($sformatf("read of 0x01 one ring cycle after a write returned status %0d, expected busy",
++                       frame_status(frame_got[ids[1]])));
++      if (frame_status(frame_got[ids[2]]) != RING_STATUS_BUSY)
++        fail($sformatf("write of 0x01 two ring cycles after a write returned status %0d, expected busy",
++                       frame_status(frame_got[ids[2]])));
++      enable_read(value);
++      if (value >= 0 && value != 16'h0FF0)
++        fail($sformatf("0x01 read %h, expected the first write 0FF0", value));
++
++      note("busy while the write crosses, then done");
++      begin
++        int id;
++        int first_done = -1;
++        int read_ids [16];
++        ring_send(enable_frame(RING_OP_WRITE, 16'h3C3C), id);
++        for (int k = 0; k < 16; k++) ring_send(enable_frame(RING_OP_READ, 0), read_ids[k]);
++        ring_wait(read_ids[15]);
++        if (frame_status(frame_got[id]) != RING_STATUS_DONE)
++          fail($sformatf("write of 0x01 returned status %0d", frame_status(frame_got[id])));
++        for (int k = 0; k < 16; k++) begin
++          case (frame_status(frame_got[read_ids[k]]))
++            RING_STATUS_BUSY: begin
++              busy_reads++;
++              if (first_done >= 0)
++                fail($sformatf("read %0d after the write was busy again after read %0d was done", k, first_done));
++            end
++            RING_STATUS_DONE: begin
++              if (first_done < 0) first_done = k;
++              if (frame_data(frame_got[read_ids[k]]) != 16'h3C3C)
++                fail($sformatf("read %0d after the write returned %h, expected 3C3C", k,
++                               frame_data(frame_got[read_ids[k]])));
++            end
++            default: fail($sformatf("read %0d after the write returned status %0d", k,
++                                    frame_status(frame_got[read_ids[k]])));
++          endcase
++        end
++        note($sformatf("%0d reads busy while the write crossed", busy_reads));
++        if (busy_reads == 0 || first_done < 0)
++          fail($sformatf("reads after a write: %0d busy, first done %0d", busy_reads, first_done));
++      end
++
++      note("reserved operations, other top addresses and frames that are not requests");
++      ring_post(enable_frame(2, 16'h1111), RING_STATUS_ERROR, "operation 2 at 0x01");
++      ring_post(enable_frame(3, 16'h2222), RING_STATUS_ERROR, "operation 3 at 0x01");
++      ring_post(frame(RING_OP_WRITE, 0, 0, 0, 16'h0001), RING_STATUS_ERROR, "write of 0x00");
++      ring_post(frame(RING_OP_READ, 0, 0, 2, 0), RING_STATUS_ERROR, "read of 0x02");
++      ring_post(frame(RING_OP_WRITE, 0, 0, 2, 16'h0F0F), RING_STATUS_ERROR, "write of 0x02");
++      ring_post(frame(RING_OP_WRITE, 0, 0, 7'h41, 16'h0F0F), RING_STATUS_ERROR, "write of 0x41");
++      for (int k = 1; k < 4; k++)
++        ring_post(frame(RING_OP_WRITE, k, 0, ENABLE_ADDRESS, 16'h0000), k, "write of 0x01 that is not a request");
++      ring_post(enable_frame(2, 16'h0000), RING_STATUS_ERROR, "operation 2 at 0x01 while idle");
++      ring_check_posted();
++      ring_transact(frame(RING_OP_READ, 0, 0, 0, 0), got, state);
++      if (frame_status(got) != RING_STATUS_DONE || frame_data(got) != {8'd16, 8'(LANES)})
++        fail($sformatf("top register 0x00 read %h, expected done with %h", got, {8'd16, 8'(LANES)}));
++      enable_read(value);
++      if (value >= 0 && value != 16'h3C3C)
++        fail($sformatf("0x01 read %h after frames that must not change it, expected 3C3C", value));
++
++      // A broadcast to 0x01 is a table write in every tile and leaves the top's register alone
++      note("broadcast write of 0x01 goes to the tables");
++      broadcast_write(ENABLE_ADDRESS, 16'h0000);
++      enable_read(value);
++      if (value >= 0 && value != 16'h3C3C)
++        fail($sformatf("0x01 read %h after a broadcast write of 0x01, expected 3C3C", value));
++      begin
++        int expected [TILE_COUNT][16];
++        table_of(0, expected);
++        for (int t = 0; t < TILE_COUNT; t++) expected[t][ENABLE_ADDRESS] = 16'h0000;
++        read_back('1, 16'h0002, expected, 0, "table register 1 after a broadcast to 0x01");
++      end
++      broadcast_write(ENABLE_ADDRESS, table_register(0, ENABLE_ADDRESS));
++
++      note("quads on tiles 3C3C");
++      send_quads(0, 160);
++      wait_quads_sent(20000);
++      drain(20000);
++      enable_set(16'hFFFF);
++    endtask
++
++    // Ring resets at each ring cycle of a mask write, with an access to 0x01 in the first ring cycle after each
++    task automatic run_enable_reset_ring();
++      int chunk = quad_count / 10;
++      start_run(0);
++      set_ready('1, READY_RANDOM, 70);
++      quad_gap_percent = 40;
++      for (int offset = 0; offset < 10; offset++) begin
++        int id;
++        int first_id;
++        int crossing = -1;
++        logic [15:0] mask = 16'h0F0F ^ 16'(offset * 16'h1111);
++        logic [15:0] early = 16'hF00F ^ 16'(offset);
++        send_quads(chunk * offset, chunk);
++        enable_write(16'h00FF ^ 16'(offset << 8));
++        ring_send(enable_frame(RING_OP_WRITE, mask), id);
++        while (frame_send_cycle[id] < 0) ring_step();
++        ring_idle(offset);
++        ring_reset(RING_RESET_CYCLES);
++        wait_to_send_in(RING_FIRST_CYCLE);
++        ring_send(enable_frame(offset % 2 ? RING_OP_WRITE : RING_OP_READ, early), first_id);
++        ring_wait(first_id);
++        if (frame_state[first_id] != FRAME_RETURNED) begin
++          fail("access to 0x01 in the first ring cycle after a ring reset did not return");
++        end else if (offset % 2) begin
++          if (frame_status(frame_got[first_id]) == RING_STATUS_DONE) crossing = early;
++          else if (frame_status(frame_got[first_id]) != RING_STATUS_BUSY)
++            fail($sformatf("write of 0x01 in the first ring cycle after a ring reset returned status %0d",
++                           frame_status(frame_got[first_id])));
++        end else if (frame_status(frame_got[first_id]) == RING_STATUS_DONE) begin
++          if (frame_data(frame_got[first_id]) != ALL_TILES)
++            fail($sformatf("read of 0x01 in the first ring cycle after a ring reset returned %h",
++                           frame_data(frame_got[first_id])));
++        end else if (frame_status(frame_got[first_id]) != RING_STATUS_BUSY)
++          fail($sformatf("read of 0x01 in the first ring cycle after a ring reset returned status %0d",
++                         frame_status(frame_got[first_id])));
++        note($sformatf("ring reset %0d ring cycles after a write of %h: first access returned status %0d", offset,
++                       mask, frame_status(frame_got[first_id])));
++        enable_after_reset(crossing, $sformatf("ring reset %0d ring cycles after the write", offset));
++      end
++      wait_quads_sent(40000);
++      drain(40000);
++    endtask
++
++    // Core resets at each ring cycle of a mask write and at two phases within it, and twice after the crossing has
++    // settled, with a read of 0x01 at the node in the first ring cycle that starts after the top leaves reset
++    task automatic run_enable_reset_core();
++      int chunk = quad_count / 16;
++      start_run(0);
++      set_ready('1, READY_RANDOM, 70);
++      quad_gap_percent = 40;
++      for (int trial = 0; trial < 16; trial++) begin
++        int id;
++        int first_id;
++        int delay = trial < 12 ? trial / 2 : 8 + 4 * ((trial - 12) / 2);
++        int phase = (trial % 2) * 7;
++        logic [15:0] mask = 16'h0F0F ^ 16'(trial * 16'h1111);
++        send_quads(chunk * trial, chunk);
++        enable_write(16'h00FF ^ 16'(trial << 8));
++        ring_send(enable_frame(RING_OP_WRITE, mask), id);
++        while (frame_send_cycle[id] < 0) ring_step();
++        ring_idle(delay);
++
++        // Start the reset in the ring cycle in which the read enters, so that it meets the node in the next one
++        ring_send(enable_frame(RING_OP_READ, 0), first_id);
++        while (frame_send_cycle[first_id] < 0) ring_step();
++        wait_cycles(phase);
++        core_reset(CORE_RESET_CYCLES);
++        check_core_first_cycle("core reset in a mask write");
++        ring_wait(first_id);
++        ring_wait(id);
++        note($sformatf("core reset %0d ring cycles and %0d cycles after a write of %h (status %0d): first read status %0d%s",
++                       delay, phase, mask, frame_status(frame_got[id]), frame_status(frame_got[first_id]),
++                       frame_status(frame_got[first_id]) == RING_STATUS_DONE
++                         ? $sformatf(" data %h", frame_data(frame_got[first_id])) : ""));
++        enable_after_reset(frame_status(frame_got[id]) == RING_STATUS_DONE ? int'(mask) : -1,
++                           $sformatf("core reset %0d ring cycles after the write", delay));
++      end
++      wait_quads_sent(40000);
++      drain(40000);
++    endtask
++
++    // Resets at their minimum lengths swept over a mask transfer: the core reset alone in each clk cycle, the ring
++    // reset alone in each ring cycle, and both together in every fourth clk cycle. Each trial reads 0x01 once the
++    // crossing has settled and the next trial's write follows that read, so the monitor judges every read.
++    task automatic reset_sweep(int kind, int trials, int step);
++      string which = kind == 0 ? "core reset" : kind == 1 ? "ring reset" : "both resets";
++      int busy = 0;
++      int read_ids [$];
++      note($sformatf("%s at its minimum length in %0d positions over a mask transfer", which, trials));
++      for (int k = 0; k < trials; k++) begin
++        int id;
++        logic [15:0] mask = 16'h0F0F ^ 16'(k * 16'h0111 + kind * 16'h2000);
++        ring_send(enable_frame(RING_OP_WRITE, mask), id);
++        while (frame_send_cycle[id] < 0) ring_step();
++        if (kind == 1) begin
++          ring_idle(k * step);
++          ring_reset(RING_RESET_CYCLES);
++        end else begin
++          while (cycle < frame_send_core_cycle[id] + 10 + k * step) core_step();
++          if (kind == 2) start_ring_reset(RING_RESET_CYCLES);
++          core_reset(CORE_RESET_CYCLES);
++          wait_helpers();
++        end
++        wait_core_out_of_reset();
++        wait_ring_out_of_reset();
++        ring_idle(14);
++        ring_send(enable_frame(RING_OP_READ, 0), id);
++        read_ids.push_back(id);
++        ring_idle(1);
++
++        // Wait for the read, because the next ring reset would drop it
++        if (kind != 0) ring_wait(id);
++      end
++      foreach (read_ids[k]) begin
++        ring_wait(read_ids[k]);
++        if (frame_state[read_ids[k]] != FRAME_RETURNED || frame_status(frame_got[read_ids[k]]) != RING_STATUS_DONE)
++          busy++;
++      end
++      if (busy > 0)
++        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
++    endtask
++
++    task automatic run_enable_reset_min();
++      int transfer = int'(7 * 10.0 / period_ns);
++      start_run(0);
++      set_ready('1, READY_RANDOM, 70);
++      reset_sweep(0, transfer, 1);
++      reset_sweep(1, 10, 1);
++      reset_sweep(2, transfer / 4, 4);
++      enable_after_reset(-1, "after the sweeps");
++      note("quads on every tile");
++      send_quads(0, 200);
++      wait_quads_sent(20000);
++      drain(20000);
++    endtask
+diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
+--- a/tb/bary_top_tb.sv
++++ b/tb/bary_top_tb.sv
+@@ -171,6 +171,15 @@
+   int background_reads;
+   int background_done;
+ 
++  // Tile enable register
++  localparam int ENABLE_ADDRESS = 1;
++  localparam int ALL_TILES = 16'hFFFF;
++  int header_log_port [$];
++  longint header_log_accept [$];
++  longint header_log_cycle [$];
++  longint core_reset_log [$];
++  longint ring_reset_log [$];
++
+   // Latency figures
+   int latency_port [4];
+   int latency_value [4];
+@@ -238,8 +247,10 @@
+     tile_in_reset = test_mode ? !distribution : !tile_sync[1];
+     if (core_edges == 3)
+       core_checks = 1;
+-    if (top_in_reset && !top_in_reset_before)
++    if (top_in_reset && !top_in_reset_before) begin
++      core_reset_log.push_back(cycle);
+       enter_top_reset();
++    end
+     if (tile_in_reset && !tile_in_reset_before)
+       enter_tile_reset();
+   endtask
+@@ -480,6 +491,9 @@
+       port_position[p] = 0;
+       header_cycle[q] = port_valid_since[p] >= 0 ? port_valid_since[p] : cycle;
+       header_port[q] = p;
++      header_log_port.push_back(p);
++      header_log_accept.push_back(accept_cycle[q]);
++      header_log_cycle.push_back(header_cycle[q]);
+     end else begin
+       q = port_quad[p];
+       first = candidate_first(q);
+@@ -562,6 +576,7 @@
+   task automatic ring_edge();
+     bit top_before;
+     bit distribution_before;
++    bit ring_top_before;
+     if (dut_ring_rst_n && !ring_pin_before)
+       ring_rise_cycle = ring_cycle;
+     if (!dut_ring_rst_n && ring_pin_before)
+@@ -576,7 +591,10 @@
+     ring_distribution = top_before;
+     ring_tile_sync[1] = ring_tile_sync[0];
+     ring_tile_sync[0] = distribution_before;
++    ring_top_before = ring_top_in_reset;
+     ring_top_in_reset = test_mode ? !ring_rst_n : !ring_top_sync[1];
++    if (ring_top_in_reset && !ring_top_before)
++      ring_reset_log.push_back(cycle);
+     ring_tile_in_reset = test_mode ? !ring_distribution : !ring_tile_sync[1];
+     if (ring_edges == 3)
+       ring_checks = 1;
+@@ -2005,6 +2023,8 @@
+                          TILE_HEADER_DELAY));
+     endtask
+ 
++    `include "bary_top_enable.svh"
++
+   endclass
+ 
+   // Main
+@@ -2120,6 +2140,176 @@
+     $asserton;
+   end
+ 
++  // Tile enable monitor
++  // The bench cannot see the core copy of the enable register, so it keeps the set of masks that the scheduler
++  // may hold in each core cycle and checks every quad's tile against that set over the cycles in which the quad can
++  // have been dispatched, from its acceptance to 8 cycles before its header. A frame that the bench drives at a ring
++  // edge is at the node for the next ring cycle, so a write takes effect at the end of it and reaches the core copy
++  // a few clk cycles later. A read that returns done shows the core copy equal to the register in the node's cycle,
++  // and it counts as after a reset only when that cycle starts after the reset began. Either reset may enable every
++  // tile, so it widens the set until a later write or read narrows it again.
++  localparam int MASK_OR = 0;
++  localparam int MASK_SET = 1;
++  localparam int MASK_RESET = 2;
++  localparam int ENABLE_READ_DONE = 3;
++  localparam int ENABLE_WRITE_DONE = 4;
++
++  longint mask_at [$];
++  int mask_kind [$];
++  int mask_value [$];
++
++  function automatic void add_mask_event(longint at, int kind, int value);
++    int k = mask_at.size();
++    while (k > 0 && mask_at[k - 1] > at) k--;
++    mask_at.insert(k, at);
++    mask_kind.insert(k, kind);
++    mask_value.insert(k, value);
++  endfunction
++
++  function automatic bit reset_near(longint from, longint to);
++    foreach (core_reset_log[k])
++      if (core_reset_log[k] >= from && core_reset_log[k] <= to) return 1;
++    foreach (ring_reset_log[k])
++      if (ring_reset_log[k] >= from && ring_reset_log[k] <= to) return 1;
++    return 0;
++  endfunction
++
++  function automatic bit is_enable_frame(int id);
++    logic [31:0] f = frame_sent[id];
++    return frame_status(f) == RING_STATUS_REQUEST && frame_count(f) == 0 && frame_address(f) == ENABLE_ADDRESS
++           && (frame_op(f) == RING_OP_WRITE || frame_op(f) == RING_OP_READ) && frame_send_core_cycle[id] >= 0;
++  endfunction
++
++  function automatic void check_tile_enable();
++    longint node_delay = longint'(20.0 / period_ns);
++    longint node_start = longint'(10.0 / period_ns) - 1;
++    longint segment_at [$];
++    int segment_mask [$];
++    int possible = ALL_TILES;
++    int allowed [$];
++    int crossing_write;
++    longint crossing_node;
++    int reads_checked = 0;
++    int writes_done = 0;
++    int misses = 0;
++
++    // Order the register's events by the core cycle at the node
++    mask_at.delete();
++    mask_kind.delete();
++    mask_value.delete();
++    foreach (core_reset_log[k]) add_mask_event(core_reset_log[k], MASK_RESET, 0);
++    foreach (ring_reset_log[k]) add_mask_event(ring_reset_log[k], MASK_RESET, 1);
++    for (int id = 0; id < frame_next; id++) begin
++      longint node;
++      if (!is_enable_frame(id)) continue;
++      node = frame_send_core_cycle[id] + node_delay;
++      if (frame_op(frame_sent[id]) == RING_OP_WRITE && frame_state[id] == FRAME_RETURNED
++          && frame_status(frame_got[id]) == RING_STATUS_DONE)
++        add_mask_event(node, ENABLE_WRITE_DONE, frame_data(frame_sent[id]));
++      else if (frame_op(frame_sent[id]) == RING_OP_WRITE && frame_state[id] != FRAME_RETURNED)
++        add_mask_event(node - 15, MASK_OR, frame_data(frame_sent[id]));
++      else if (frame_op(frame_sent[id]) == RING_OP_READ && frame_state[id] == FRAME_RETURNED
++               && frame_status(frame_got[id]) == RING_STATUS_DONE)
++        add_mask_event(frame_send_core_cycle[id] + node_start, ENABLE_READ_DONE, frame_data(frame_got[id]));
++    end
++
++    // Check each read against the register: every reset sets it to all tiles, except a core reset that meets a
++    // write before its core side served it, which then ends at the written value
++    allowed.push_back(ALL_TILES);
++    crossing_write = -1;
++    crossing_node = -1;
++    for (int k = 0; k < mask_at.size(); k++) begin
++      case (mask_kind[k])
++        ENABLE_WRITE_DONE: begin
++          writes_done++;
++          allowed.delete();
++          allowed.push_back(mask_value[k]);
++          crossing_write = mask_value[k];
++          crossing_node = mask_at[k];
++        end
++        MASK_RESET: begin
++          allowed.delete();
++          allowed.push_back(ALL_TILES);
++          if (mask_value[k] == 0 && crossing_node >= mask_at[k] - 25)
++            allowed.push_back(crossing_write);
++        end
++        ENABLE_READ_DONE: begin
++          bit found = 0;
++          reads_checked++;
++          foreach (allowed[a])
++            if (allowed[a] == mask_value[k]) found = 1;
++          if (!found) begin
++            fail($sformatf("read of 0x01 at the node in cycle %0d returned done with %h, expected %h%s", mask_at[k],
++                           mask_value[k], allowed[0], allowed.size() > 1 ? $sformatf(" or %h", allowed[1]) : ""));
++            mask_kind[k] = MASK_OR;
++          end else begin
++            allowed.delete();
++            allowed.push_back(mask_value[k]);
++          end
++        end
++        default: ;
++      endcase
++    end
++
++    // Build the set of masks that the scheduler may hold, cycle by cycle
++    segment_at.push_back(-1);
++    segment_mask.push_back(ALL_TILES);
++    for (int k = 0; k < mask_at.size(); k++) begin
++      case (mask_kind[k])
++        MASK_RESET: begin
++          segment_at.push_back(mask_at[k]);
++          segment_mask.push_back(possible | ALL_TILES);
++          possible = ALL_TILES;
++        end
++        MASK_OR: begin
++          possible |= mask_value[k];
++          segment_at.push_back(mask_at[k]);
++          segment_mask.push_back(possible);
++        end
++        ENABLE_WRITE_DONE: begin
++          possible |= mask_value[k];
++          segment_at.push_back(mask_at[k] - 15);
++          segment_mask.push_back(possible);
++          if (!reset_near(mask_at[k] - 15, mask_at[k] + 80)) begin
++            possible = mask_value[k];
++            segment_at.push_back(mask_at[k] + 10);
++            segment_mask.push_back(possible);
++          end
++        end
++        ENABLE_READ_DONE: begin
++          if (!reset_near(mask_at[k] - 30, mask_at[k] + 5)) begin
++            possible = mask_value[k];
++            segment_at.push_back(mask_at[k]);
++            segment_mask.push_back(possible);
++          end
++        end
++        default: ;
++      endcase
++    end
++    for (int k = 1; k < segment_at.size(); k++)
++      if (segment_at[k] < segment_at[k - 1]) segment_at[k] = segment_at[k - 1];
++
++    // A quad's tile must have been enabled in some cycle in which the quad can have been dispatched
++    foreach (header_log_port[h]) begin
++      longint from = header_log_accept[h];
++      longint to = header_log_cycle[h] - 8;
++      bit enabled = 0;
++      for (int k = 0; k < segment_at.size(); k++) begin
++        longint ends = k + 1 < segment_at.size() ? segment_at[k + 1] : header_log_cycle[h] + 1;
++        if (ends > from && segment_at[k] <= to && segment_mask[k][header_log_port[h]])
++          enabled = 1;
++      end
++      if (!enabled) begin
++        misses++;
++        fail($sformatf("a quad accepted in cycle %0d reached tile %0d, which was disabled until its header in cycle %0d",
++                       from, header_log_port[h], header_log_cycle[h]));
++      end
++    end
++    if (writes_done > 0 || reads_checked > 0)
++      note($sformatf("enable monitor: %0d writes and %0d reads of 0x01, %0d quads checked against the mask, %0d misses",
++                     writes_done, reads_checked, header_log_port.size(), misses));
++  endfunction
++
+   sequences runner;
+ 
+   initial begin : main
+@@ -2131,6 +2321,8 @@
+     case_dir = $sformatf("tests/cases/%s", test_name);
+     if (test_name == "random")
+       case_dir = $sformatf("tests/cases/random%0d", seed);
++    if (test_name.substr(0, 6) == "enable_")
++      case_dir = "tests/cases/workload";
+     load_case();
+     clear_state();
+     $display("[0] %s: %0d quads, %0d primitives, %0d tables from %s", test_name, quad_count, primitive_count,
+@@ -2149,10 +2341,18 @@
+       "reset_both": runner.run_reset_both();
+       "latency": runner.run_latency();
+       "numeric": runner.run_numeric();
++      "enable_one_off": runner.run_enable_one_off();
++      "enable_mid": runner.run_enable_mid();
++      "enable_none": runner.run_enable_none();
++      "enable_readback": runner.run_enable_readback();
++      "enable_reset_ring": runner.run_enable_reset_ring();
++      "enable_reset_core": runner.run_enable_reset_core();
++      "enable_reset_min": runner.run_enable_reset_min();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+     runner.wait_cycles(20);
++    check_tile_enable();
+     note($sformatf("%0d quads accepted, %0d checked, %0d lost to resets; %0d ring frames, %0d dropped in reset",
+                    accepted_quads, done_quads, lost_quads, frame_next, frames_dropped));
+     if (done_quads == 0)
