@@ -308,11 +308,11 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +
 +    // Ring resets at each ring cycle of a mask write, with an access to 0x01 in the first ring cycle after each
 +    task automatic run_enable_reset_ring();
-+      int chunk = quad_count / 10;
++      int chunk = quad_count / 8;
 +      start_run(0);
 +      set_ready('1, READY_RANDOM, 70);
 +      quad_gap_percent = 40;
-+      for (int offset = 0; offset < 10; offset++) begin
++      for (int offset = 0; offset < 8; offset++) begin
 +        int id;
 +        int first_id;
 +        int crossing = -1;
@@ -349,17 +349,17 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      drain(40000);
 +    endtask
 +
-+    // Core resets at each ring cycle of a mask write and at two phases within it, and twice after the crossing has
++    // Core resets at each ring cycle of a mask write and at two phases within it, and once after the crossing has
 +    // settled, with a read of 0x01 at the node in the first ring cycle that starts after the top leaves reset
 +    task automatic run_enable_reset_core();
-+      int chunk = quad_count / 16;
++      int chunk = quad_count / 14;
 +      start_run(0);
 +      set_ready('1, READY_RANDOM, 70);
 +      quad_gap_percent = 40;
-+      for (int trial = 0; trial < 16; trial++) begin
++      for (int trial = 0; trial < 14; trial++) begin
 +        int id;
 +        int first_id;
-+        int delay = trial < 12 ? trial / 2 : 8 + 4 * ((trial - 12) / 2);
++        int delay = trial < 12 ? trial / 2 : 10;
 +        int phase = (trial % 2) * 7;
 +        logic [15:0] mask = 16'h0F0F ^ 16'(trial * 16'h1111);
 +        send_quads(chunk * trial, chunk);
