@@ -1,7 +1,7 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh
 +++ b/tb/bary_top_enable.svh
-@@ -0,0 +1,439 @@
+@@ -0,0 +1,441 @@
 +// Tile enable runs
 +
 +    // Access the top's register 0x01
@@ -262,9 +262,11 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +                                    frame_status(frame_got[read_ids[k]])));
 +          endcase
 +        end
++        // The crossing stays busy for 5 ring cycles: 2 while the acknowledge crosses up, one to drop the request and
++        // 2 while the acknowledge's fall crosses back. The core side's part takes a few clk cycles inside the first.
 +        note($sformatf("%0d reads busy while the write crossed", busy_reads));
-+        if (busy_reads == 0 || first_done < 0)
-+          fail($sformatf("reads after a write: %0d busy, first done %0d", busy_reads, first_done));
++        if (busy_reads != 5 || first_done != 5)
++          fail($sformatf("reads after a write: %0d busy, first done %0d, expected 5 busy", busy_reads, first_done));
 +      end
 +
 +      note("reserved operations, other top addresses and frames that are not requests");
