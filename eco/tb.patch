@@ -1,7 +1,7 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
---- a/tb/bary_top_enable.svh
-+++ b/tb/bary_top_enable.svh
-@@ -0,0 +1,441 @@
+--- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/bary_top_enable.svh	2026-12-24 15:32:55.687308507 +0000
+@@ -0,0 +1,442 @@
 +// Tile enable runs
 +
 +    // Access the top's register 0x01
@@ -100,6 +100,7 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      // Measure over whole rounds of the enabled tiles, so that their phases cancel
 +      figure = cycles_per_quad(64, 64 + (quad_count - 65) / enabled_count(mask) * enabled_count(mask));
 +      $display("%s cycles_per_quad %0.3f target %0.3f", name, figure, target);
++      $display("FIGURE cycles_per_quad_k%0d %0.3f", enabled_count(mask), figure);
 +      if (figure > target)
 +        fail($sformatf("%s: %0.3f cycles per quad with %0d tiles, target %0.3f", name, figure,
 +                       enabled_count(mask), target));
@@ -444,8 +445,8 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      drain(20000);
 +    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv
-+++ b/tb/bary_top_tb.sv
+--- a/tb/bary_top_tb.sv	2026-12-24 15:32:55.490262377 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 15:32:55.494679869 +0000
 @@ -171,6 +171,15 @@
    int background_reads;
    int background_done;
