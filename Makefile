@@ -151,7 +151,7 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs
 CI_BUILD := build/ci
 CI_JOBS ?= 8
 LISTED := python3 checks/listed.py --pending signoff/pending --
-CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-flow ci-early-tile ci-early-top ci-targets \
+CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-flow ci-early-tile ci-early-top ci-targets \
     ci-layout-tile ci-layout-top equiv-tile equiv-top
 
 .PHONY: ci $(CI_STEPS)
@@ -177,6 +177,10 @@ ci-bench-tile:
 
 ci-bench-top:
 	signoff run signoff/bary_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_top
+
+# Bench of release 1.1 on the patched RTL; the tile views are not needed for the bench alone
+ci-bench-eco: eco-src
+	signoff run signoff/bary_top_eco_bench.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_BUILD)/bench_eco
 
 # Both levels through the whole flow
 ci-flow:
