@@ -626,3 +626,68 @@ The functional SDCs hold no clock gate pin at 1, came out byte for byte as befor
 flow-read constraints did not change. Only the SDC writing and the slack comparison ran again: the other view
 checks and the top's views were not rerun, so the hand-off folder of release 1.0 still holds the earlier shift
 SDCs until ``make handoff`` runs again.
+
+Tile enable ECO (release 1.1)
+-----------------------------
+
+Runs E1 to E9 build the tile enable register into the signed-off top of run P14 with ``make eco`` (commit of this
+section and its parents), 4 threads each. Each starts from P14's final database. The cone script found 59 new
+flops and 151 inputs of kept cells whose fan-in reads them (32 credit counters, 18 bits of the ring node's output,
+the quad and setup queues' pointers and valid bits, three launcher stages and the SRAMs' address, write and chip
+enables), and built 769 cone cells in. The sweep then took out 189 cells of the old cones that nothing read. Slack
+figures below are the flow's, on its own extraction, except where sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - run
+     - change
+     - outcome
+   * - E1
+     - cones placed at the middle of their pins, routed, then repaired on extracted wires
+     - routed once at -361.7 ps (the credit counters' pick path), -10.8 ps after one repair, whose 343 buffers
+       and 661 resized cells the router then left with 5,161 faults
+   * - E2
+     - buffering and setup repair on placed wires before the first route
+     - +23.6 ps placed, -33.3 ps routed, -0.7 ps after one repair; the router left 194 faults at the mouth of the
+       central channel (x 39 to 43 um, y 167 to 170 um, "an obstruction takes the tracks") and extraction stopped
+   * - E3
+     - two free sites on either side of each new cell
+     - routed clean in every round; the flow's final figures -7.0 ps setup, +1.4 ps hold; sign-off below
+   * - E4
+     - released cells held against repair
+     - stopped, once E3's sign-off showed the naming fault below
+   * - E5
+     - escaped flat names, cones read ports after their input buffers
+     - the first route did not converge (127 faults) at the channel's mouth
+   * - E6
+     - new cells kept out of a band 18 to 50 um by 162 to 176 um
+     - -703.6 ps placed, and with the released cells held only -111.7 ps after one routed repair; stopped
+   * - E7
+     - released cells free again, but repair may not size them down or remove them; no band
+     - the first route did not converge (85 to 102 faults) at x 40 to 42 um, y 166 to 171 um
+   * - E8
+     - new cells kept out of a box 37.5 to 44.5 um by 164.5 to 173.5 um
+     - routed clean first (-111.1 ps, hold -3.6 ps), -29.7 ps after one repair, which changed 1,856 nets; the
+       router then left shorts and extraction stopped (RCX-0577)
+   * - E9
+     - routed repair keeps each cell's footprint
+     - see the README's release 1.1 section for the outcome
+
+Sign-off of E3 (``signoff run signoff/bary_top_eco.toml``, stopped after 6 minutes when the layout under it was
+rebuilt) passed lock, design, size, placement, structure, crossings (the two new synchroniser entries and the
+qualified holding register), equiv, rtl, bench (the twelve runs of release 1.0 on the patched RTL), gatesim (the
+same runs on the synthesized and the final netlist), coverage, clocks, constrained, exceptions, sdc, macros, grid,
+corners and routing. It failed:
+
+- slack: setup -2.88 ps at ``res_ready[8]`` at SS, because the routed repair had sized the port's input buffer
+  ``input233`` down from BUFx6f to BUFx2; hold +5.3 ps at FF. From E7 on, repair may not size released cells down.
+- frozen: 705 released cells removed (380) or moved (325), with no except list. From E7 on the stage writes the
+  removed and moved cells, and ``flow/bary_top/frozen_except.py`` puts them under except.
+- parasitics: 98 nets with partial parasitics, electrical: four ports (``coef_valid``, ``quad_valid``,
+  ``ring_rst_n``, ``rst_n``) read by the cones ahead of their input buffers, and power and ir: the new flops' names
+  were created without the escaped brackets that the database keeps, so the extracted SPEF did not match the
+  netlist. From E5 on the names are escaped and cones read the buffered port nets.
+
+No ECO layout has yet given a whole sign-off, so the before-and-after table against P14 is open.

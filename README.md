@@ -75,6 +75,45 @@ sign-off reports. What is open:
   SRAMs are empty cells in the GDS.
 - Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
 
+## Release 1.1 (open)
+
+Release 1.1 adds a tile enable register at the top's ring node (address 0x01, bit t enables tile t), so that a tile
+that fails production test can be fused off and the driver can run a block on fewer tiles. Its behaviour at
+writes, reads, resets and mask changes is in [doc/interface.rst](doc/interface.rst) (section Tile enable
+register), and the reference model has it. The architecture review of the change is in
+[doc/design_review.rst](doc/design_review.rst) (section Tile enable register review).
+
+The change is made as a functional ECO on the signed-off top of release 1.0, whose tile, SRAMs, floorplan and build
+stay as they are: `make signoff` still rebuilds release 1.0 first.
+
+- The RTL and bench changes are patches in `eco/`, which `make eco-src` applies to a copy in `build/eco/src`.
+- `make eco` synthesizes the patched RTL and finds, with `flow/bary_top/eco_cones.py`, the registers and SRAM
+  inputs whose fan-in reads the new flops. It builds their cones into run P14's database by register name, sweeps
+  the old logic that nothing reads, places only the new cells with the released ones locked, and routes the
+  changes. It then repairs timing on extracted wires and swaps thresholds on sign-off's own parasitics before the
+  GDS.
+- `signoff/bary_top_eco.toml` includes the locked top limits unchanged. It adds a `[frozen]` table against P14,
+  the new crossings and goals on the bench figures at 15 and 8 enabled tiles. `make equiv-eco` proves the ECO's
+  netlist against the patched RTL.
+
+Release 1.1 is not signed off. What was seen:
+
+- Bench (`signoff run signoff/bary_top_eco_bench.toml --only design,bench`): the twelve runs of release 1.0 and six
+  of the seven new runs pass on the patched RTL. With 15 tiles enabled the workload gives 4.000 cycles per quad
+  against 60/15 = 4.0, and with 8 tiles 7.500 against 7.5, with no margin at either. The run `enable_reset_core`
+  fails. After a core reset, a read of 0x01 can return done with the old value while the scheduler's copy is
+  already all ones, because the ring side learns of the reset only through a two-flop synchronizer. The bench's
+  19 runs also exceed sign-off's limit of 12. Both stand in [signoff/pending](signoff/pending).
+- Layout: of nine ECO runs (E1 to E9 in [runs/README.rst](runs/README.rst)), E3 routed clean. Its sign-off passed
+  crossings, equivalence with the patched RTL, the release 1.0 benches on the ECO's netlist (gatesim), routing,
+  grid and 14 other checks. It failed slack (-2.88 ps at `res_ready[8]`), frozen, parasitics, electrical, power
+  and ir, for the causes in the runs table. The scripts were changed for each, but no later run has yet routed
+  clean through its repairs at the mouth of the central channel. So the before-and-after table against P14,
+  the hand-off from the ECO and `signoff run --release` on `bary_top_eco` are open.
+- The standalone shift-mode SDCs now agree with sign-off within 0.03 ps at SS, FF and TT at both levels (runs
+  README, section Standalone SDCs in shift). The hand-off folder must be written again to carry them.
+- The interface's proposed rules are settled or listed as open in the interface (section Open rules).
+
 ## Building and testing
 
 The test command is
