@@ -350,7 +350,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     remove_fillers
     lassign [layout_record] cells_before nets_before
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -match_cell_footprint -verbose
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
     report_eco "round $round repaired"
     route_changes $cells_before $nets_before
