@@ -451,3 +451,18 @@ the oldest quad and no deadlock, because the ring does not depend on the core
 ports. A broadcast to 0x01 reaches the tiles' tables and leaves the register as
 it is. The credit loop of about 22 cycles against 60 cycles of evaluation keeps
 each enabled tile busy at k = 15 and at k = 8.
+
+Where the findings stand after the first runs:
+
+- E1: the RTL patch already sets the ring copy to all ones only when it sends the reload with its crossing idle,
+  which is the fix asked for. The bench found a nearby case that the review did not: a read within about two ring
+  cycles of a core reset that came while the crossing was idle returns done with the old value (run
+  ``enable_reset_core``, a listed miss). The RTL is not yet changed.
+- E2: not taken. Either reset returns both copies to all ones, as the interface states, so that the value after
+  power-up is defined whatever the order of the two resets. The interface tells you to hold ``quad_valid`` low
+  after a reset until a read of 0x01 confirms the rewritten mask.
+- E3: the ECO runs bear it out. On the flow's extraction the rebuilt pick path (the credit counters and the
+  launcher's destination stage) read -111 ps after the first route of run E8, before repair.
+- E8: measured at the limit, 4.000 cycles per quad at k = 15 and 7.500 at k = 8 (run ``enable_one_off``).
+- E11: the seven ``enable_*`` runs exist; six pass.
+- E4 to E7, E9 and E10 are open.
