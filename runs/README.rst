@@ -673,7 +673,8 @@ figures below are the flow's, on its own extraction, except where sign-off is na
        router then left shorts and extraction stopped (RCX-0577)
    * - E9
      - routed repair keeps each cell's footprint
-     - see the README's release 1.1 section for the outcome
+     - the same repair as E8 to the picosecond (1,856 nets changed, mostly by its buffers); the router again left
+       faults and extraction stopped (RCX-0577)
 
 Sign-off of E3 (``signoff run signoff/bary_top_eco.toml``, stopped after 6 minutes when the layout under it was
 rebuilt) passed lock, design, size, placement, structure, crossings (the two new synchroniser entries and the
