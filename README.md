@@ -106,7 +106,9 @@ Release 1.1 is not signed off. What was seen:
   19 runs also exceed sign-off's limit of 12. Both stand in [signoff/pending](signoff/pending).
 - Layout: of nine ECO runs (E1 to E9 in [runs/README.rst](runs/README.rst)), E3 routed clean. Its sign-off passed
   crossings, equivalence with the patched RTL, the release 1.0 benches on the ECO's netlist (gatesim), routing,
-  grid and 14 other checks. It failed slack (-2.88 ps at `res_ready[8]`), frozen, parasitics, electrical, power
+  grid and 14 other checks. `make equiv-eco` proved E3's final netlist equivalent to the patched RTL, and gatesim
+  ran the twelve release 1.0 runs on it and on its synthesized netlist, all passing, which shows with every tile
+  enabled the behaviour of release 1.0 (excerpts in [runs/eco_E3_signoff.txt](runs/eco_E3_signoff.txt)). It failed slack (-2.88 ps at `res_ready[8]`), frozen, parasitics, electrical, power
   and ir, for the causes in the runs table. The scripts were changed for each, but no later run has yet routed
   clean through its repairs at the mouth of the central channel. So the before-and-after table against P14,
   the hand-off from the ECO and `signoff run --release` on `bary_top_eco` are open.
