@@ -513,8 +513,8 @@ The top's node answers at once in the ring domain.
        per tile, ``LANES`` (0x1002 with two lanes)
    * - 0x01
      - read, write
-     - tile enable, bit t enables tile t, 0xFFFF after either reset (section
-       Tile enable register)
+     - tile enable, bit t enables tile t, 0xFFFF after a ring reset and kept
+       through a core reset (section Tile enable register)
 
 A tile's node holds the sample-position table, which lives in the core domain.
 Address a (0x00 to 0x0F) holds two entries of pixel p = a[3:2].
@@ -629,16 +629,16 @@ At the top's node the terms of the status table mean the following.
        request open, and its synchronized acknowledge is low
    * - core reset seen
      - the node's synchronized copy of the core side's reload flag is high. The
-       core side raises the flag at a core reset and holds it until it next
-       loads the core copy.
+       core side raises the flag at a core reset, when it also clears the core
+       copy to 0, and holds it until it next loads the core copy.
    * - node settled
      - crossing idle, no core reset seen and no refresh pending after a ring
        reset
 
-A read of 0x01 that returns done therefore means that the core copy holds the
-value read, and every dispatch decision after it uses that value until the
-next write or reset. The one exception is a read just after a core reset
-begins, described below. Only count 0 reaches the register. A frame with count 31
+A read of 0x01 that returns done therefore means that no dispatch decision
+after it sends a quad to a tile outside the value read, until the next write or
+ring reset: the core copy holds that value, or holds 0 while it is reloaded
+after a core reset and then that value again. Only count 0 reaches the register. A frame with count 31
 passes the top's node unchanged as before, so a broadcast write to address 0x01
 writes table register 0x01 in every tile and leaves the tile enable register as
 it is.
@@ -684,23 +684,24 @@ it is enabled again. The top never launches a packet to a disabled tile.
      - ring copy (read value)
      - core copy (scheduler)
    * - power-up, both resets for their minimum lengths, in any order
-     - 0xFFFF
-     - 0xFFFF, so every tile is enabled as in release 1.0
+     - 0xFFFF, from the ring reset
+     - 0 from the core reset until the reload or the refresh has crossed, then
+       0xFFFF, so every tile is enabled as in release 1.0
    * - ring reset alone
      - 0xFFFF from the second cycle of the reset at the top's node. After the
        reset the node sends it across as a refresh.
      - keeps its value during the reset and takes 0xFFFF when the refresh
        arrives (section Resets)
    * - core reset alone
-     - 0xFFFF once the node has seen the core reset, which it then sends across
-       as a reload
-     - 0xFFFF from the second cycle in which the top's core logic is in
-       reset, before any quad can be dispatched after it
+     - keeps its value. Once the node has seen the core reset, it sends the
+       value across as a reload.
+     - 0 (no tile) from the second cycle in which the top's core logic is in
+       reset until the reload arrives, then the ring copy's value
    * - core reset while a write of 0x01 is crossing
-     - the written value if the core copy had not loaded it when the core reset
-       began, since the core side then loads it after the reset, and 0xFFFF if
-       it had
-     - the same value as the ring copy
+     - the written value
+     - 0 during the reset, then the written value: the core side loads it after
+       the reset if it had not loaded it when the reset began, and the reload
+       that follows the write brings it back if it had
    * - ring reset while a write of 0x01 is crossing
      - 0xFFFF
      - may load the written value for a short time, then 0xFFFF from the
@@ -710,15 +711,25 @@ it is enabled again. The top never launches a packet to a disabled tile.
      - the written value, which is sent instead of the refresh
      - the written value
 
-Note that either reset enables every tile, so a tile that you had disabled can
-be sent quads after it. The tiles' credits reach the scheduler 6 to 14 ``clk``
-cycles after a core reset ends, long before a ring write can cross. To keep a
-tile idle across a core reset, hold ``quad_valid`` low after the reset until a
-read of 0x01 has returned done with the value that you wrote after it. The node
-sees a core reset through a synchronizer, so a read of 0x01 answered within 3 ``ring_clk`` cycles after the
-top's core logic enters reset can still return the old value done while the core
-copy is already 0xFFFF. A write accepted in that window takes effect after the
-reset as usual, and the node sends no reload.
+A core reset keeps the register, so a tile that you have disabled stays idle
+across it. The scheduler dispatches nothing from the core reset until the
+reload has crossed. The node sees the core reset within 3 ``ring_clk`` cycles
+after the top's core logic enters reset and raises the reload's request at the
+end of that cycle, or once a write that is crossing has finished, and the core
+copy loads the ring copy at the third or fourth ``clk`` edge after the request,
+not before the core logic has left reset. The first quad after a core reset is
+therefore dispatched about 3 ``ring_clk`` cycles and 4 ``clk`` cycles (about
+33 ns at the specification's periods) after the reset begins, or later while a
+write crosses or the ring is in reset, where release 1.0 dispatched it as soon
+as the tiles' credits arrived, 6 to 14 ``clk`` cycles after the reset ended.
+Quads accepted meanwhile wait in the queue. A read of 0x01 that the node answers
+before it has seen the core reset returns the register's value done, and the
+core copy takes that value again with the reload. A write accepted then takes
+effect after the reset as usual.
+
+A ring reset sets the register to 0xFFFF and so enables every tile. To keep a
+tile idle across a ring reset, hold ``quad_valid`` low after it until a read of
+0x01 has returned done with the value that you wrote after it.
 
 With no tile enabled the scheduler sends nothing. Quads wait in the top's queue
 in acceptance order, none is lost or reordered, and ``quad_ready`` falls once the
@@ -877,15 +888,16 @@ reason in the plan (section Resets).
    * - cleared
      - all valid bits, queues, credit counters, schedulers, sequencers and
        result queues in the top and the tiles, and the setup beat count. The
-       core copy of the tile enable register is set to 0xFFFF, and the top's
-       node then sets its ring copy to 0xFFFF too.
+       core copy of the tile enable register is cleared to 0 (no tile), and
+       the top's node then reloads it from the ring copy.
      - all ring registers and nodes in the top and the tiles, each node's
        fetched data and the ring side of each crossing. The ring copy of the
        tile enable register is set to 0xFFFF, and the node sends it across
        after the reset, so the core copy follows.
    * - kept
-     - SRAM contents (but see cut slots above), sample tables and the core
-       side's acknowledge in each crossing. The ring runs on.
+     - SRAM contents (but see cut slots above), sample tables, the core
+       side's acknowledge in each crossing and the ring copy of the tile
+       enable register. The ring runs on.
      - SRAM contents, sample tables and all core state. Quads keep flowing,
        under the old core copy of the tile enable register until the refresh
        arrives.
@@ -953,6 +965,10 @@ synchronizers are bypassed and these counts do not apply.
      - within 3 ``ring_clk`` cycles after the top's core logic enters reset,
        and it raises the request at the end of that cycle if its crossing is
        idle
+   * - first quad dispatched after a core reset
+     - in the ``clk`` cycle after the core copy loads the reload, at the third
+       or fourth rising edge of ``clk`` after the reload's request, and not
+       before the tiles' credits have arrived
    * - reads and writes of 0x01 no longer busy after a core reset
      - within 6 ``ring_clk`` cycles after the later of the reload's request
        and the top's core logic leaving reset
@@ -977,8 +993,10 @@ as the RTL behaves, so a change of the RTL could break them unseen.
 * The first packet launched and the first record after a core reset are not
   reported by any run, so the table First cycles after a reset ends gives no
   count for them.
-* The tile enable register of release 1.1 (section Release 1.1) has no testbench
-  run. Its cycle counts are derived from the RTL.
+* The bench of release 1.1 checks the tile enable register's values, the quads'
+  tiles against it, and its busy windows after a write and after a ring reset.
+  Its other cycle counts, the first dispatch after a core reset among them, are
+  derived from the RTL at the specification's clock periods, not measured.
 
 Release 1.1
 -----------
@@ -989,9 +1007,10 @@ change order. The change stands as a patch on the released RTL, so the frozen
 design rebuilds as it was. Release 1.0 has no such register, and there a read or
 write of 0x01 at the top returns error. With the register never written, or
 written with 0xFFFF, the scheduler of release 1.1 makes the same choices as that
-of release 1.0 in every cycle, because its mask is then all ones. Nothing else
-at the ports changes.
+of release 1.0 in every cycle, because its mask is then all ones, except after a
+core reset: release 1.1 then dispatches nothing until the reload has crossed
+(section Tile enable register). Nothing else at the ports changes.
 
-No testbench run of either level exercises the register yet. Its rules above are
-read from the patched RTL, and its cycle counts are derived from it at the
-specification's clock periods, not measured.
+The bench of release 1.1 runs on the patched RTL and on the ECO's netlist; its
+runs are listed in the tests' README. The cycle counts above that no run
+measures are derived from the patched RTL at the specification's clock periods.
