@@ -1,6 +1,6 @@
 diff -ruN a/rtl/bary_scheduler.sv b/rtl/bary_scheduler.sv
---- a/rtl/bary_scheduler.sv	2026-12-24 12:37:37.221953956 +0000
-+++ b/rtl/bary_scheduler.sv	2026-12-24 12:37:37.230176625 +0000
+--- a/rtl/bary_scheduler.sv	2026-12-24 20:58:28.221112989 +0000
++++ b/rtl/bary_scheduler.sv	2026-12-24 20:58:28.227601735 +0000
 @@ -7,6 +7,7 @@
    input  logic [7:0]          south_credit,
    input  logic [7:0]          north_credit,
@@ -42,7 +42,7 @@ diff -ruN a/rtl/bary_scheduler.sv b/rtl/bary_scheduler.sv
  endmodule
 diff -ruN a/rtl/bary_tile_enable.sv b/rtl/bary_tile_enable.sv
 --- a/rtl/bary_tile_enable.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/bary_tile_enable.sv	2026-12-24 12:37:37.231107488 +0000
++++ b/rtl/bary_tile_enable.sv	2026-12-24 20:58:28.227253091 +0000
 @@ -0,0 +1,47 @@
 +// Core side of the tile enable register
 +
@@ -79,10 +79,10 @@ diff -ruN a/rtl/bary_tile_enable.sv b/rtl/bary_tile_enable.sv
 +    ack <= request_synced && (ack || serve);
 +  end
 +
-+  // A core reset enables every tile and asks the ring side to reload its register, which it does with a transfer
++  // A core reset stops dispatch until the ring side has sent its register again as a reload
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
-+      tile_enable <= '1;
++      tile_enable <= '0;
 +      reload <= 1'b1;
 +    end else if (serve) begin
 +      tile_enable <= hold_enable;
@@ -92,8 +92,8 @@ diff -ruN a/rtl/bary_tile_enable.sv b/rtl/bary_tile_enable.sv
 +
 +endmodule
 diff -ruN a/rtl/bary_top.sv b/rtl/bary_top.sv
---- a/rtl/bary_top.sv	2026-12-24 12:37:37.222591771 +0000
-+++ b/rtl/bary_top.sv	2026-12-24 12:37:37.230823837 +0000
+--- a/rtl/bary_top.sv	2026-12-24 20:58:28.221316040 +0000
++++ b/rtl/bary_top.sv	2026-12-24 20:58:28.227645748 +0000
 @@ -64,6 +64,11 @@
    logic [1:0][159:0]          launch_data;
  
@@ -139,8 +139,8 @@ diff -ruN a/rtl/bary_top.sv b/rtl/bary_top.sv
  
    // Tile array
 diff -ruN a/rtl/bary_top_ring.sv b/rtl/bary_top_ring.sv
---- a/rtl/bary_top_ring.sv	2026-12-24 12:37:37.222719410 +0000
-+++ b/rtl/bary_top_ring.sv	2026-12-24 12:37:37.230960523 +0000
+--- a/rtl/bary_top_ring.sv	2026-12-24 20:58:28.221399907 +0000
++++ b/rtl/bary_top_ring.sv	2026-12-24 20:58:28.227554186 +0000
 @@ -16,7 +16,13 @@
    input  logic [31:0]         return_data,
  
@@ -175,7 +175,7 @@ diff -ruN a/rtl/bary_top_ring.sv b/rtl/bary_top_ring.sv
  
    // Hold the input in reset one cycle longer
    // The tiles leave ring reset three ring cycles after this node, and a frame
-@@ -53,6 +71,74 @@
+@@ -53,6 +71,72 @@
    assign count = in_data[RING_COUNT_LSB +: 5];
    assign address = in_data[RING_ADDRESS_LSB +: 7];
  
@@ -183,8 +183,8 @@ diff -ruN a/rtl/bary_top_ring.sv b/rtl/bary_top_ring.sv
 +  // The register sits in the ring domain and the scheduler's copy in the core domain. A four-phase handshake
 +  // carries each value across in enable_hold, which holds still from before the request rises until the
 +  // acknowledge has fallen again. A write goes across at once. After a ring reset the node sends its register, now
-+  // all tiles, and after a core reset, which the core side signals with its reload level until served, the node
-+  // sets the register to all tiles and sends that.
++  // all tiles, and after a core reset, which the core side signals with its reload level until served, it sends
++  // the register as it stands.
 +  bary_sync u_enable_ack_sync (
 +    .clk      (ring_clk),
 +    .data_in  (enable_ack),
@@ -230,27 +230,25 @@ diff -ruN a/rtl/bary_top_ring.sv b/rtl/bary_top_ring.sv
 +      refresh <= 1'b0;
 +  end
 +
-+  // Either reset enables every tile
++  // A ring reset enables every tile, and a core reset keeps the register
 +  always_ff @(posedge ring_clk) begin
-+    if (ring_reset || start_reload)
++    if (ring_reset)
 +      tile_enable <= '1;
 +    else if (write_enable)
 +      tile_enable <= in_data[RING_DATA_LSB +: 16];
 +  end
 +
 +  always_ff @(posedge ring_clk) begin
-+    if (start_reload)
-+      enable_hold <= '1;
-+    else if (write_enable)
++    if (write_enable)
 +      enable_hold <= in_data[RING_DATA_LSB +: 16];
-+    else if (start_refresh)
++    else if (start_reload || start_refresh)
 +      enable_hold <= tile_enable;
 +  end
 +
    // Take requests for count 0, count down the others and pass broadcasts
    always_comb begin
      answer = in_data;
-@@ -60,6 +146,13 @@
+@@ -60,6 +144,13 @@
        if (operation == RING_OP_READ && address == 7'd0) begin
          answer[RING_DATA_LSB +: 16] = {8'd16, 8'(LANES)};
          answer[RING_STATUS_LSB +: 2] = RING_STATUS_DONE;
