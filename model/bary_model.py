@@ -709,11 +709,7 @@ class TopNode:
         """Start a reload or a refresh if the crossing is idle. Returns True if one started."""
         if not self.crossing_idle:
             return False
-        if self.reload_seen:
-            self.ring_enable = ALL_TILES
-            self.send(ALL_TILES)
-            return True
-        if self.refresh:
+        if self.reload_seen or self.refresh:
             self.send(self.ring_enable)
             return True
         return False
@@ -731,8 +727,12 @@ class TopNode:
         """Handshake ends after a served value. Returns True if it did."""
         if self.crossing is None or not self.served:
             return False
+
+        # The reload flag falls with the load and crosses in a synchronizer as deep as the acknowledge's, so the
+        # ring side sees the flag's new level by the time the handshake ends.
         self.crossing = None
         self.served = False
+        self.reload_seen = self.reload
         return True
 
     def see_reload(self):
@@ -772,9 +772,13 @@ class TopNode:
         self.reload_seen = False
 
     def core_reset(self):
-        """Start of a core reset: every tile enabled at once, and the ring side asked to reload."""
+        """Start of a core reset: the core copy holds no tile, and the ring side is asked to reload it.
+
+        The ring copy is kept. A served value whose handshake is still open stays served, because the core
+        side's acknowledge has no reset.
+        """
         self.core_in_reset = True
-        self.core_enable = ALL_TILES
+        self.core_enable = 0
         self.reload = True
 
     def core_reset_end(self):

@@ -586,20 +586,22 @@ def test_tile_enable_after_each_reset():
     assert node.core_enable == model.ALL_TILES
     assert read_enable(node).data == model.ALL_TILES
 
-    print("core reset alone: core copy at once, ring copy after the reload")
+    print("core reset alone: core copy cleared at once, ring copy kept and sent back as the reload")
     write_enable(node, 0x0003)
     node.settle()
     node.core_reset()
-    assert node.core_enable == model.ALL_TILES and node.ring_enable == 0x0003
+    assert node.core_enable == 0 and node.ring_enable == 0x0003
     node.see_reload()
     assert read_enable(node).status == model.RING_BUSY
     assert write_enable(node, 0x0001).status == model.RING_BUSY
     node.settle()
     assert read_enable(node).status == model.RING_BUSY
+    assert node.core_enable == 0
     node.core_reset_end()
     assert node.settle() == 1
-    assert node.ring_enable == node.core_enable == model.ALL_TILES
-    assert read_enable(node).status == model.RING_DONE
+    assert node.ring_enable == node.core_enable == 0x0003
+    answer = read_enable(node)
+    assert (answer.status, answer.data) == (model.RING_DONE, 0x0003)
 
     print("a write in the first idle cycle after a ring reset is sent instead of the refresh")
     write_enable(node, 0x0300)
@@ -616,19 +618,21 @@ def test_core_reset_while_a_write_crosses():
     assert write_enable(node, 0x0C00).status == model.RING_DONE
     node.core_reset()
     assert not node.serve()
+    assert node.core_enable == 0
     node.core_reset_end()
-    node.settle()
+    assert node.settle() == 1
     assert node.ring_enable == node.core_enable == 0x0C00
     assert not node.reload
 
-    print("core reset after the core side loaded it: both copies end at every tile")
+    print("core reset after the core side loaded it: the reload brings the write back")
     node = powered_node()
     write_enable(node, 0x0C00)
     node.serve()
     node.core_reset()
+    assert node.core_enable == 0
     node.core_reset_end()
     assert node.settle() == 2
-    assert node.ring_enable == node.core_enable == model.ALL_TILES
+    assert node.ring_enable == node.core_enable == 0x0C00
 
 
 def test_ring_reset_while_a_write_crosses():
@@ -641,17 +645,17 @@ def test_ring_reset_while_a_write_crosses():
         assert node.ring_enable == node.core_enable == model.ALL_TILES
 
 
-def test_read_just_after_a_core_reset_can_be_stale():
+def test_write_before_the_node_sees_a_core_reset():
     node = powered_node()
     write_enable(node, 0x00FF)
     node.settle()
     node.core_reset()
     node.core_reset_end()
 
-    # before the node has seen the reload a read still returns the old value done
+    # check the read that the node answers before it sees the reload
     answer = read_enable(node)
     assert (answer.status, answer.data) == (model.RING_DONE, 0x00FF)
-    assert node.core_enable == model.ALL_TILES
+    assert node.core_enable == 0
 
     # a write in that window takes effect, and no reload follows
     assert write_enable(node, 0x0011).status == model.RING_DONE
