@@ -784,10 +784,14 @@ class TopNode:
     def core_reset_end(self):
         self.core_in_reset = False
 
-    def power_up(self):
-        """Both resets, in any order, each for its minimum length."""
-        self.core_reset()
-        self.ring_reset()
+    def power_up(self, ring_first=False):
+        """Both resets, in either order, each for its minimum length."""
+        if ring_first:
+            self.ring_reset()
+            self.core_reset()
+        else:
+            self.core_reset()
+            self.ring_reset()
         self.core_reset_end()
         self.settle()
 

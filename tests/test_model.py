@@ -663,6 +663,186 @@ def test_write_before_the_node_sees_a_core_reset():
     assert node.ring_enable == node.core_enable == 0x0011
 
 
+def test_core_reset_keeps_the_ring_copy():
+    for value in (0x0000, 0x0001, 0x8000, 0xA5A5, 0xFFFF):
+        print(f"core reset with 0x01 at {value:04X}")
+        node = powered_node()
+        write_enable(node, value)
+        node.settle()
+
+        node.core_reset()
+        assert node.ring_enable == value
+        node.settle()
+        assert node.ring_enable == value
+        node.core_reset_end()
+        assert node.settle() == 1
+
+        answer = read_enable(node)
+        assert (answer.status, answer.data) == (model.RING_DONE, value)
+        assert node.ring_enable == node.core_enable == value
+
+
+def test_core_copy_holds_no_tile_until_the_reload():
+    node = powered_node()
+    write_enable(node, 0x0300)
+    node.settle()
+    credits = [2] * 16
+    both = (True, True)
+    queue = [20, 21, 22]
+
+    # walk the reload one step at a time, core reset included
+    node.core_reset()
+    for step in (node.see_reload, node.start, node.serve, node.core_reset_end):
+        step()
+        print(f"core copy after {step.__name__}: {node.core_enable:04X}")
+        assert node.core_enable == 0
+        assert model.pick_tile(credits, both, node.core_enable) is None
+        tile, left, credits_left = model.dispatch(queue, credits, both, node.core_enable)
+        assert tile is None and left == queue and credits_left == credits
+        assert read_enable(node).status == model.RING_BUSY
+
+    # load the reload once the core side leaves reset
+    assert node.serve()
+    assert node.core_enable == node.ring_enable == 0x0300
+    assert model.pick_tile(credits, both, node.core_enable) == 8
+    order = []
+    while queue:
+        tile, queue, credits = model.dispatch(queue, credits, both, node.core_enable)
+        order.append(tile)
+    assert order == [8, 9, 8]
+
+    assert node.complete()
+    answer = read_enable(node)
+    assert (answer.status, answer.data) == (model.RING_DONE, 0x0300)
+
+
+def test_core_reset_at_each_step_of_a_write():
+    steps = ("see_reload", "start", "serve", "complete") * 3
+    cases = 0
+    for begin in range(len(steps) + 1):
+        for end in range(begin, len(steps) + 1):
+            node = powered_node()
+            write_enable(node, 0x0F0F)
+            node.settle()
+            assert write_enable(node, 0x00F0).status == model.RING_DONE
+
+            # step the crossing with the reset placed around steps begin to end - 1
+            for index in range(len(steps) + 1):
+                if index == begin:
+                    node.core_reset()
+                if index == end:
+                    node.core_reset_end()
+                if node.core_in_reset:
+                    assert node.core_enable == 0
+                assert node.core_enable in (0, 0x0F0F, 0x00F0)
+                if index < len(steps):
+                    getattr(node, steps[index])()
+
+            node.settle()
+            assert node.ring_enable == node.core_enable == 0x00F0
+            answer = read_enable(node)
+            assert (answer.status, answer.data) == (model.RING_DONE, 0x00F0)
+            cases += 1
+    print(f"core reset against a crossing write: {cases} placements")
+
+
+def test_read_before_the_node_sees_a_core_reset():
+    for reset_ended in (False, True):
+        print(f"read before the node sees the reset, reset ended {reset_ended}")
+        node = powered_node()
+        write_enable(node, 0x5A00)
+        node.settle()
+        node.core_reset()
+        if reset_ended:
+            node.core_reset_end()
+
+        answer = read_enable(node)
+        assert (answer.status, answer.data) == (model.RING_DONE, 0x5A00)
+        assert node.core_enable == 0
+        node.see_reload()
+        assert read_enable(node).status == model.RING_BUSY
+
+        node.core_reset_end()
+        assert node.settle() == 1
+        assert node.ring_enable == node.core_enable == 0x5A00
+        answer = read_enable(node)
+        assert (answer.status, answer.data) == (model.RING_DONE, 0x5A00)
+
+
+def test_power_up_enables_every_tile():
+    generator = random.Random(29)
+    steps = ("see_reload", "start", "serve", "complete")
+    trials = 400
+    for trial in range(trials):
+        node = model.TopNode()
+        node.ring_enable = generator.getrandbits(16)
+        node.core_enable = generator.getrandbits(16)
+        if generator.random() < 0.5:
+            write_enable(node, generator.getrandbits(16))
+            if generator.random() < 0.5:
+                node.serve()
+
+        # apply both resets in either order, with crossing steps between them
+        ring_first = trial % 2 == 1
+        if trial < 2:
+            node.power_up(ring_first=ring_first)
+        else:
+            if ring_first:
+                node.ring_reset(core_took=generator.random() < 0.5)
+            else:
+                node.core_reset()
+            for _ in range(generator.randint(0, 6)):
+                getattr(node, generator.choice(steps))()
+            if ring_first:
+                node.core_reset()
+            else:
+                node.ring_reset()
+            node.core_reset_end()
+            node.settle()
+
+        assert node.ring_enable == node.core_enable == model.ALL_TILES
+        answer = read_enable(node)
+        assert (answer.status, answer.data) == (model.RING_DONE, model.ALL_TILES)
+    print(f"power-up: {trials} random start states, 0xFFFF in both copies")
+
+
+def test_read_value_bounds_the_core_copy():
+    generator = random.Random(31)
+    events = ("read", "write", "core_reset", "core_reset_end", "see_reload", "start", "serve", "complete")
+    weights = (6, 3, 1, 2, 4, 4, 4, 4)
+    node = powered_node()
+    bound = None
+    reads = 0
+
+    # hold the core copy to the last done read, or 0, until a write or ring reset
+    for _ in range(20000):
+        event = generator.choices(events, weights)[0]
+        if generator.random() < 0.005:
+            node.ring_reset(core_took=generator.random() < 0.5)
+            bound = None
+        elif event == "read":
+            answer = read_enable(node)
+            if answer.status == model.RING_DONE:
+                bound = answer.data
+                reads += 1
+        elif event == "write":
+            if write_enable(node, generator.choice((0, 0xFFFF, generator.getrandbits(16)))).status == model.RING_DONE:
+                bound = None
+        else:
+            getattr(node, event)()
+
+        if node.core_in_reset:
+            assert node.core_enable == 0
+        if bound is not None:
+            assert node.core_enable in (0, bound)
+
+    node.core_reset_end()
+    node.settle()
+    assert node.ring_enable == node.core_enable
+    print(f"random node events: {reads} done reads, each bounding the core copy")
+    assert reads > 100
+
+
 # Scheduler
 
 def reference_pick(credits, row_free, tile_enable):
