@@ -728,8 +728,8 @@ class TopNode:
         if self.crossing is None or not self.served:
             return False
 
-        # The reload flag falls with the load and crosses in a synchronizer as deep as the acknowledge's, so the
-        # ring side sees the flag's new level by the time the handshake ends.
+        # Take the reload flag's level here. It falls with the load, and the ring side sees that well before the
+        # acknowledge falls again, even with the two synchronizers a ring cycle apart.
         self.crossing = None
         self.served = False
         self.reload_seen = self.reload
