@@ -665,7 +665,7 @@ it is.
        the specification's clock periods, so a frame that enters ``ring_in`` 6
        or more cycles after the write is served
    * - quad accepted after a read of 0x01 has returned done on ``ring_out``
-     - scheduled with the value read, unless a later write or a core reset has
+     - scheduled with the value read, unless a later write or a ring reset has
        changed the register
 
 The scheduler applies the mask when it dispatches a quad, not when the quad is
@@ -712,16 +712,19 @@ it is enabled again. The top never launches a packet to a disabled tile.
      - the written value
 
 A core reset keeps the register, so a tile that you have disabled stays idle
-across it. The scheduler dispatches nothing from the core reset until the
-reload has crossed. The node sees the core reset within 3 ``ring_clk`` cycles
-after the top's core logic enters reset and raises the reload's request at the
-end of that cycle, or once a write that is crossing has finished, and the core
-copy loads the ring copy at the third or fourth ``clk`` edge after the request,
-not before the core logic has left reset. The first quad after a core reset is
-therefore dispatched about 3 ``ring_clk`` cycles and 4 ``clk`` cycles (about
-33 ns at the specification's periods) after the reset begins, or later while a
-write crosses or the ring is in reset, where release 1.0 dispatched it as soon
-as the tiles' credits arrived, 6 to 14 ``clk`` cycles after the reset ended.
+across it. The scheduler dispatches nothing from the core reset until the core
+copy has loaded a value again, which is the reload, or a write or refresh that
+was crossing when the reset began. The node sees the core reset within 3
+``ring_clk`` cycles after the top's core logic enters reset and raises the
+reload's request at the end of that cycle, or once a write that is crossing has
+finished, unless the core side has loaded that write after the reset. The core
+copy loads the value at the third or fourth ``clk`` edge after the request, not
+before the core logic has left reset. With a short core reset, the first quad
+after it is therefore dispatched about 3 ``ring_clk`` cycles and 4 ``clk``
+cycles (about 33 ns at the specification's periods) after the reset begins, or
+later while a write crosses or the ring is in reset. Release 1.0 dispatched it
+as soon as the tiles' credits arrived, 6 to 14 ``clk`` cycles after the reset
+ended.
 Quads accepted meanwhile wait in the queue. A read of 0x01 that the node answers
 before it has seen the core reset returns the register's value done, and the
 core copy takes that value again with the reload. A write accepted then takes
@@ -1008,8 +1011,8 @@ design rebuilds as it was. Release 1.0 has no such register, and there a read or
 write of 0x01 at the top returns error. With the register never written, or
 written with 0xFFFF, the scheduler of release 1.1 makes the same choices as that
 of release 1.0 in every cycle, because its mask is then all ones, except after a
-core reset: release 1.1 then dispatches nothing until the reload has crossed
-(section Tile enable register). Nothing else at the ports changes.
+core reset: release 1.1 then dispatches nothing until the core copy has loaded
+the register again (section Tile enable register). Nothing else at the ports changes.
 
 The bench of release 1.1 runs on the patched RTL and on the ECO's netlist; its
 runs are listed in the tests' README. The cycle counts above that no run

@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
-"""Functional ECO patch
-
-Finds the registers and macro inputs whose logic the new RTL changes, and writes a layout script that builds their
-fan-in cones from the new netlist into the signed-off database. Registers keep their names from synthesis to
-layout, so the cones join the database at register outputs, macro outputs and ports by name.
-"""
+"""Functional ECO patch"""
 
 import argparse
 import glob
+import gzip
+import random
 import re
 import sys
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|DHH|ASYNC|fakeram|bary_tile)")
+REGISTER = re.compile(r"^(DFF|SDF)")
 CLOCK_PINS = {"CLK", "clk"}
+SCAN_PINS = {"SI", "SE"}
+INVERTER = "INVx1_ASAP7_75t_R"
+WIDTH = 2048
+MASK = (1 << WIDTH) - 1
 
 
 def read_lef_directions(paths):
@@ -33,6 +35,35 @@ def read_lef_directions(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return directions
+
+
+def read_liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        starts = list(re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text))
+        for number, cell_match in enumerate(starts):
+            cell = cell_match.group(1)
+            end = starts[number + 1].start() if number + 1 < len(starts) else len(text)
+            body = text[cell_match.end():end]
+            if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+                continue
+            for pin, function in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bfunction\s*:\s*\"([^\"]*)\"", body):
+                if "VDD" in function or "VSS" in function:
+                    continue
+                functions.setdefault(cell, {})[pin] = compile_function(function)
+    return functions
+
+
+def compile_function(text):
+    if text.strip() in ("0", "1"):
+        value = MASK if text.strip() == "1" else 0
+        return (), (lambda values: value)
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+    expression = re.sub(r"[A-Za-z_]\w*", lambda match: f"v[{match.group(0)!r}]", text)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    code = eval(f"lambda v: ({expression}) & {MASK}")
+    return tuple(names), code
 
 
 class Netlist:
@@ -123,164 +154,462 @@ def split_concat(text):
     return parts
 
 
+def register_name(cell):
+    return cell.split("$")[0]
+
+
+class Design:
+    """A netlist with its drivers, loads and the values of its nets under random stimulus"""
+
+    def __init__(self, netlist, directions, functions, clocks):
+        self.netlist = netlist
+        self.directions = directions
+        self.functions = functions
+        self.clocks = clocks
+        self.rebuild()
+
+    def is_output(self, master, pin):
+        base = pin.split("[")[0]
+        direction = self.directions.get(master, {}).get(pin, self.directions.get(master, {}).get(base))
+        if direction is None:
+            sys.exit(f"eco_cones: no direction for {master}/{base}")
+        return direction == "OUTPUT"
+
+    def rebuild(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.netlist.cells.items():
+            for pin, net in pins.items():
+                if self.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def sequential(self, name):
+        return SEQUENTIAL.match(self.netlist.cells[name][0]) is not None
+
+    # Sources take the same random value in both netlists when they have the same key
+    def source_key(self, cell, pin):
+        master = self.netlist.cells[cell][0]
+        if REGISTER.match(master):
+            return f"reg:{register_name(cell)}", pin == "QN"
+        return f"out:{cell}/{pin}", False
+
+    def simulate(self, seed, fixed=None):
+        fixed = fixed or {}
+        values = {}
+
+        def stimulus(key):
+            if key in fixed:
+                return fixed[key]
+            return random.Random(f"{seed}:{key}").getrandbits(WIDTH)
+
+        def value(net):
+            stack = [net]
+            while stack:
+                bit = stack[-1]
+                if bit in values:
+                    stack.pop()
+                    continue
+                if bit.startswith("const"):
+                    values[bit] = MASK if bit == "const1" else 0
+                    stack.pop()
+                    continue
+                if bit not in self.driver:
+                    if bit in self.netlist.port_bits:
+                        values[bit] = stimulus(f"port:{bit}")
+                    else:
+                        values[bit] = stimulus(f"float:{bit}")
+                    stack.pop()
+                    continue
+                cell, pin = self.driver[bit]
+                master, pins = self.netlist.cells[cell]
+                if self.sequential(cell) or master not in self.functions or pin not in self.functions[master]:
+                    if not self.sequential(cell) and pin not in CLOCK_PINS and master not in self.functions:
+                        sys.exit(f"eco_cones: no function for {master}")
+                    key, inverted = self.source_key(cell, pin)
+                    values[bit] = stimulus(key) ^ (MASK if inverted else 0)
+                    stack.pop()
+                    continue
+                names, code = self.functions[master][pin]
+                missing = [pins[name] for name in names if pins.get(name) not in values]
+                if any(pins.get(name) is None for name in names):
+                    sys.exit(f"eco_cones: {cell} ({master}) has an open input")
+                if missing:
+                    stack.extend(missing)
+                    continue
+                values[bit] = code({name: values[pins[name]] for name in names})
+                stack.pop()
+            return values[net]
+
+        for net in list(self.driver) + list(self.loads):
+            value(net)
+        return values
+
+    def target_key(self, cell, pin):
+        if REGISTER.match(self.netlist.cells[cell][0]):
+            return f"reg:{register_name(cell)}/{pin}"
+        return f"cell:{cell}/{pin}"
+
+    # Data inputs of registers, gates and macros, and output ports, by a key that both netlists share
+    def targets(self):
+        found = {}
+        for name, (master, pins) in self.netlist.cells.items():
+            if not self.sequential(name):
+                continue
+            for pin, net in pins.items():
+                if self.is_output(master, pin) or pin in CLOCK_PINS or pin in SCAN_PINS:
+                    continue
+                found[self.target_key(name, pin)] = (name, pin, net)
+        for port, kind in self.netlist.port_bits.items():
+            if kind == "output":
+                found[f"port:{port}"] = (None, port, port)
+        return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="netlist synthesized from the new RTL")
     parser.add_argument("--layout", required=True, help="netlist of the signed-off layout")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--neutral", action="append", default=[],
+                        help="new register and value that give the released function, as NAME=0|1 with * allowed")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    paths = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
-    directions = read_lef_directions(paths)
-    new = Netlist(args.new)
-    layout_names = set(re.findall(r"^\s*[A-Za-z]\w*\s+\\?(\S+)\s+\(", open(args.layout).read(), re.M))
-    print(f"eco_cones: {len(new.cells)} cells in the new netlist, {len(layout_names)} in the layout")
+    lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
+    libraries = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
+    directions = read_lef_directions(lefs)
+    functions = read_liberty_functions(libraries)
+    print(f"eco_cones: functions of {len(functions)} cells from {len(libraries)} libraries")
+    new = Design(Netlist(args.new), directions, functions, {"clk", "ring_clk"})
+    layout = Design(Netlist(args.layout), directions, functions, {"clk", "ring_clk"})
+    print(f"eco_cones: {len(new.netlist.cells)} cells in the new netlist, {len(layout.netlist.cells)} in the layout")
 
-    def is_output(master, pin):
-        base = pin.split("[")[0]
-        direction = directions.get(master, {}).get(pin, directions.get(master, {}).get(base))
-        if direction is None:
-            sys.exit(f"eco_cones: no direction for {master}/{base}")
-        return direction == "OUTPUT"
-
-    # Drivers and sequential cells of the new netlist
-    driver = {}
-    for name, (master, pins) in new.cells.items():
-        for pin, net in pins.items():
-            if is_output(master, pin):
-                driver[net] = (name, pin)
-    sequential = {name for name, (master, _) in new.cells.items() if SEQUENTIAL.match(master)}
-
-    # Match registers by name, since synthesis may type a register's reset differently in its suffix
-    layout_by_base = {name.split("$")[0]: name for name in layout_names}
-    renamed = {name: layout_by_base[name.split("$")[0]] for name in sequential
-               if name not in layout_names and name.split("$")[0] in layout_by_base}
-    added = sorted(name for name in sequential if name not in layout_names and name not in renamed)
-    print(f"eco_cones: {len(renamed)} registers found under another suffix")
+    # Registers by name, and the new ones
+    layout_registers = {register_name(name): name for name in layout.netlist.cells if layout.sequential(name)}
+    new_sequential = [name for name in new.netlist.cells if new.sequential(name)]
+    added = sorted(name for name in new_sequential
+                   if register_name(name) not in layout_registers and name not in layout.netlist.cells)
+    added_set = set(added)
     print(f"eco_cones: {len(added)} new sequential cells")
 
-    # Walk each input cone back to registers, macros and ports
-    cone_cache = {}
+    # Neutral values of new registers, with which the new logic must equal the released one
+    neutral = {}
+    for rule in args.neutral:
+        pattern, level = rule.split("=")
+        matched = [name for name in added if re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), register_name(name))]
+        if not matched:
+            sys.exit(f"eco_cones: no new register matches {pattern}")
+        for name in matched:
+            neutral[f"reg:{register_name(name)}"] = MASK if level == "1" else 0
 
-    def cone(net):
-        if net in cone_cache:
-            return cone_cache[net]
-        gates, sources = set(), set()
-        stack, seen = [net], set()
-        while stack:
-            bit = stack.pop()
-            if bit in seen:
-                continue
-            seen.add(bit)
-            if bit in driver:
-                cell, pin = driver[bit]
-                if cell in sequential:
-                    sources.add(cell)
-                    continue
-                gates.add(cell)
-                master, pins = new.cells[cell]
-                for other, value in pins.items():
-                    if not is_output(master, other):
-                        stack.append(value)
-            elif bit.startswith("const") or bit in new.port_bits:
-                continue
+    # Values of every net in both netlists, and the new netlist again with the neutral values
+    new_values = new.simulate(1)
+    new_neutral = new.simulate(1, neutral)
+    layout_values = layout.simulate(1)
+
+    # Nets of the layout by value; port nets are reached through their input buffers
+    def usable(design, net):
+        if net not in design.driver or net in design.netlist.port_bits:
+            return False
+        cell, pin = design.driver[net]
+        return pin not in CLOCK_PINS and pin != "GCLK" and not net.startswith("clk") and "clknet" not in net
+
+    def index(design, values):
+        by_value = defaultdict(list)
+        for net, value in values.items():
+            if usable(design, net):
+                by_value[value].append(net)
+        for nets in by_value.values():
+            nets.sort(key=lambda net: (len(design.loads.get(net, [])) == 0, net))
+        return by_value
+
+    layout_by_value = index(layout, layout_values)
+    constant = {0, MASK}
+
+    def matched(value, by_value):
+        for candidate, inverted in ((value, False), (value ^ MASK, True)):
+            if candidate in by_value:
+                net = by_value[candidate][0]
+                if net.startswith("eco_"):
+                    net = ("new", net[4:])
+                return net, inverted
+        return None, False
+
+    # Patch under construction: new cells, their pin connections, and moved inputs of layout cells
+    patch_cells = {}
+    patch_pins = {}
+    moved = {}
+    new_net_names = {}
+
+    def patch_net(name):
+        return ("new", name)
+
+    def add_cell(master, name):
+        if name in patch_cells:
+            return
+        patch_cells[name] = master
+        patch_pins[name] = {}
+
+    # Layout with the patch, simulated again after each step
+    class Patched:
+        pass
+
+    def patched_layout():
+        netlist = Patched()
+        netlist.cells = {}
+        for name, (master, pins) in layout.netlist.cells.items():
+            pins = dict(pins)
+            for pin in list(pins):
+                if (name, pin) in moved:
+                    pins[pin] = net_label(moved[(name, pin)])
+            netlist.cells[name] = (master, pins)
+        for name, master in patch_cells.items():
+            netlist.cells[name] = (master, {pin: net_label(net) for pin, net in patch_pins[name].items()})
+        netlist.port_bits = layout.netlist.port_bits
+        return Design(netlist, directions, functions, layout.clocks)
+
+    def net_label(net):
+        return net if isinstance(net, str) else f"eco_{net[1]}"
+
+    # Copy the new netlist's logic for a net, reusing every net that the layout already has
+    built = {}
+
+    def build(net, by_value):
+        if net in built:
+            return built[net]
+        if net.startswith("const"):
+            return net
+        value = new_values.get(net)
+        if net in new.driver and new.driver[net][0] in added_set:
+            cell, pin = new.driver[net]
+            result = patch_net(f"{cell}/{pin}")
+            built[net] = result
+            return result
+        if value is not None and value not in constant:
+            found, inverted = matched(value, by_value)
+            if found and not inverted:
+                built[net] = found
+                return found
+            if found and inverted:
+                name = f"inv_{len(patch_cells)}"
+                add_cell(INVERTER, name)
+                patch_pins[name]["A"] = found
+                patch_pins[name]["Y"] = patch_net(f"{name}/Y")
+                built[net] = patch_pins[name]["Y"]
+                return built[net]
+        if value in constant:
+            built[net] = "const1" if value == MASK else "const0"
+            return built[net]
+        if net not in new.driver:
+            if net in new.netlist.port_bits:
+                sys.exit(f"eco_cones: port {net} has no buffered net in the layout")
+            sys.exit(f"eco_cones: net {net} has no driver")
+        cell, pin = new.driver[net]
+        master, pins = new.netlist.cells[cell]
+        name = f"cone_{cell}"
+        add_cell(master, name)
+        result = patch_net(f"{name}/{pin}")
+        built[net] = result
+        for other, value_net in pins.items():
+            if new.is_output(master, other):
+                patch_pins[name][other] = patch_net(f"{name}/{other}") if other == pin else patch_net(f"{name}/{other}")
             else:
-                sys.exit(f"eco_cones: net {bit} has no driver")
-        cone_cache[net] = (gates, sources)
-        return gates, sources
+                patch_pins[name][other] = build(value_net, by_value)
+        return result
 
-    # Inputs whose cone reads a new register, or that belong to a new cell
-    changed = []
-    gates = set()
-    added_set = set(added)
-    for name in sorted(sequential):
-        master, pins = new.cells[name]
-        for pin, net in sorted(pins.items()):
-            if is_output(master, pin) or pin in CLOCK_PINS:
-                continue
-            cone_gates, sources = cone(net)
-            if name in added_set or sources & added_set:
-                changed.append((name, pin, net))
-                gates |= cone_gates
-    for port, kind in new.port_bits.items():
-        if kind == "output" and port in driver:
-            _, sources = cone(port)
-            if sources & added_set:
-                sys.exit(f"eco_cones: output {port} changes, which the patch does not handle")
-    print(f"eco_cones: {len(changed)} changed inputs, {len(gates)} cells in their cones")
-
-    # Nets that the cones drive get new names; the rest are found in the database
-    cone_nets = set()
-    for gate in gates:
-        master, pins = new.cells[gate]
+    # New registers
+    for cell in added:
+        master, pins = new.netlist.cells[cell]
+        add_cell(master, cell)
         for pin, net in pins.items():
-            if is_output(master, pin):
-                cone_nets.add(net)
+            if new.is_output(master, pin):
+                patch_pins[cell][pin] = patch_net(f"{cell}/{pin}")
 
-    # The database keeps a flat name's brackets escaped, as it reads them from a netlist
-    def escape(name):
-        return name.replace("[", "\\[").replace("]", "\\]")
+    # Nets that the change modifies first: their value differs, but with the neutral values it is a layout net's
+    status = {}
+    for net, value in new_values.items():
+        if net not in new.driver or net.startswith("const"):
+            continue
+        if new.driver[net][0] in added_set or new.sequential(new.driver[net][0]):
+            status[net] = "source"
+        elif matched(value, layout_by_value)[0]:
+            status[net] = "same"
+        elif new_neutral[net] not in constant and matched(new_neutral[net], layout_by_value)[0]:
+            status[net] = "modified"
+        else:
+            status[net] = "new"
+    frontier = []
+    for net, kind in sorted(status.items()):
+        if kind != "modified":
+            continue
+        cell, _ = new.driver[net]
+        master, pins = new.netlist.cells[cell]
+        inputs = [value for pin, value in pins.items() if not new.is_output(master, pin)]
+        if not any(status.get(value) == "modified" for value in inputs):
+            frontier.append(net)
+    print(f"eco_cones: {len(frontier)} nets where the change enters the released logic")
 
-    def net_name(net):
-        return escape("eco_" + re.sub(r"[^\w\[\].$]", "_", net))
+    new_targets_keys = set(new.targets())
 
-    def inst_name(cell):
-        return escape("eco_" + re.sub(r"[^\w\[\].$]", "_", cell))
+    # Drive every load of the released net, and of its copies and complements, from the modified net
+    substituted = []
+    for net in frontier:
+        layout_net, inverted = matched(new_neutral[net], layout_by_value)
+        source = build_gate(net, layout_by_value, build, new, patch_cells, patch_pins, add_cell, patch_net)
+        complement = None
+        same = layout_by_value.get(new_neutral[net], [])
+        opposite = layout_by_value.get(new_neutral[net] ^ MASK, [])
+        for copies, invert in ((same, False), (opposite, True)):
+            for released in copies:
+                for load, pin in layout.loads.get(released, []):
+                    if pin in SCAN_PINS or pin in CLOCK_PINS:
+                        continue
+                    if layout.sequential(load) and layout.target_key(load, pin) not in new_targets_keys:
+                        continue
+                    if invert:
+                        if complement is None:
+                            name = f"inv_{len(patch_cells)}"
+                            add_cell(INVERTER, name)
+                            patch_pins[name]["A"] = source
+                            patch_pins[name]["Y"] = patch_net(f"{name}/Y")
+                            complement = patch_pins[name]["Y"]
+                        moved[(load, pin)] = complement
+                    else:
+                        moved[(load, pin)] = source
+                substituted.append((net, released, invert, len(layout.loads.get(released, []))))
+    print(f"eco_cones: {len(moved)} inputs of released cells moved to the modified nets")
 
-    def source(net):
-        if net in cone_nets or (net in driver and driver[net][0] in added_set):
-            return f"[eco_new_net {{{net_name(net)}}}]"
+    # Targets that still differ take a copy of the new logic, reusing the patched layout's nets
+    new_targets = new.targets()
+    rounds = 0
+    while True:
+        rounds += 1
+        patched = patched_layout()
+        patched_values = patched.simulate(1)
+        patched_by_value = index(patched, patched_values)
+        patched_targets = patched.targets()
+        differing = []
+        for key, (cell, pin, net) in sorted(new_targets.items()):
+            if cell in added_set:
+                continue
+            if key not in patched_targets:
+                sys.exit(f"eco_cones: the layout has no input {key}")
+            layout_cell, layout_pin, layout_net = patched_targets[key]
+            if patched_values.get(layout_net) != new_values.get(net):
+                differing.append((key, net, layout_cell, layout_pin))
+        print(f"eco_cones: round {rounds}, {len(differing)} inputs still differ")
+        if not differing or rounds > 3:
+            break
+        built.clear()
+        for key, net, layout_cell, layout_pin in differing:
+            if layout_cell is None:
+                sys.exit(f"eco_cones: output {layout_pin} changes, which the patch does not handle")
+            moved[(layout_cell, layout_pin)] = build(net, patched_by_value)
+
+    # Inputs of the new registers
+    patched = patched_layout()
+    patched_by_value = index(patched, patched.simulate(1))
+    built.clear()
+    for cell in added:
+        master, pins = new.netlist.cells[cell]
+        for pin, net in pins.items():
+            if new.is_output(master, pin) or pin in CLOCK_PINS:
+                continue
+            patch_pins[cell][pin] = build(net, patched_by_value)
+
+    # Check the whole patch against the new netlist with other stimulus
+    patched = patched_layout()
+    failures = 0
+    for seed in (2, 3):
+        new_check = new.simulate(seed)
+        patched_check = patched.simulate(seed)
+        patched_targets = patched.targets()
+        for key, (cell, pin, net) in new_targets.items():
+            if key not in patched_targets:
+                continue
+            if patched_check.get(patched_targets[key][2]) != new_check.get(net):
+                failures += 1
+                print(f"eco_cones: {key} differs after the patch")
+    if failures:
+        sys.exit(f"eco_cones: {failures} inputs differ after the patch")
+    if rounds > 3:
+        sys.exit("eco_cones: inputs still differ after three rounds")
+
+    write_patch(args, layout, new, added, patch_cells, patch_pins, moved, substituted, frontier)
+
+
+def build_gate(net, by_value, build, new, patch_cells, patch_pins, add_cell, patch_net):
+    cell, pin = new.driver[net]
+    master, pins = new.netlist.cells[cell]
+    name = f"cone_{cell}"
+    add_cell(master, name)
+    for other, value in pins.items():
+        if new.is_output(master, other):
+            patch_pins[name][other] = patch_net(f"{name}/{other}")
+        else:
+            patch_pins[name][other] = build(value, by_value)
+    return patch_pins[name][pin]
+
+
+# The database keeps a flat name's brackets escaped, as it reads them from a netlist
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def clean(name):
+    return escape("eco_" + re.sub(r"[^\w\[\].$]", "_", name))
+
+
+def write_patch(args, layout, new, added, patch_cells, patch_pins, moved, substituted, frontier):
+    added_set = set(added)
+
+    def cell_name(name):
+        return escape(name) if name in added_set else clean(name)
+
+    def reference(net):
+        if isinstance(net, tuple):
+            return f"[eco_new_net {{{clean(net[1])}}}]"
         if net.startswith("const"):
             return f"[eco_constant {net[-1]}]"
-        if net in driver:
-            cell, pin = driver[net]
-            return f"[eco_output_net {{{escape(renamed.get(cell, cell))}}} {{{pin}}}]"
-        return f"[eco_port_net {{{net}}}]"
+        cell, pin = layout.driver[net]
+        return f"[eco_output_net {{{escape(cell)}}} {{{pin}}}]"
 
     lines = ["# Generated by flow/bary_top/eco_cones.py from the new netlist; do not edit", ""]
-    lines.append("# New sequential cells")
-    for cell in added:
-        master, pins = new.cells[cell]
-        lines.append(f"eco_add_cell {master} {{{escape(cell)}}} 1")
+    lines.append("# New cells")
+    for name, master in sorted(patch_cells.items()):
+        lines.append(f"eco_add_cell {master} {{{cell_name(name)}}} {int(name in added_set)}")
     lines.append("")
-    lines.append("# Cone cells")
-    for gate in sorted(gates):
-        master, _ = new.cells[gate]
-        lines.append(f"eco_add_cell {master} {{{inst_name(gate)}}} 0")
+    lines.append("# Connections of the new cells")
+    for name in sorted(patch_cells):
+        for pin, net in sorted(patch_pins[name].items()):
+            lines.append(f"eco_connect {{{cell_name(name)}}} {pin} {reference(net)}")
+        if name in added_set:
+            master, pins = new.netlist.cells[name]
+            for pin, net in sorted(pins.items()):
+                if pin in CLOCK_PINS:
+                    lines.append(f"eco_connect_clock {{{cell_name(name)}}} {pin} {net}")
     lines.append("")
-    lines.append("# Cone and new register connections")
-    for gate in sorted(gates):
-        master, pins = new.cells[gate]
-        for pin, net in sorted(pins.items()):
-            lines.append(f"eco_connect {{{inst_name(gate)}}} {pin} {source(net)}")
-    for cell in added:
-        master, pins = new.cells[cell]
-        for pin, net in sorted(pins.items()):
-            if pin in CLOCK_PINS:
-                lines.append(f"eco_connect_clock {{{escape(cell)}}} {pin} {net}")
-            elif is_output(master, pin):
-                lines.append(f"eco_connect {{{escape(cell)}}} {pin} [eco_new_net {{{net_name(net)}}}]")
-            else:
-                lines.append(f"eco_connect {{{escape(cell)}}} {pin} {source(net)}")
-    lines.append("")
-    lines.append("# Changed inputs of kept cells")
-    for cell, pin, net in changed:
-        if cell in added_set:
-            continue
-        lines.append(f"eco_reconnect {{{escape(renamed.get(cell, cell))}}} {pin} {source(net)}")
+    lines.append("# Inputs of released cells moved to new logic")
+    for (cell, pin), net in sorted(moved.items()):
+        lines.append(f"eco_reconnect {{{escape(cell)}}} {pin} {reference(net)}")
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
     with open(args.report, "w") as report:
         report.write(f"new sequential cells {len(added)}\n")
-        report.write(f"changed inputs {len(changed)}\n")
-        report.write(f"cone cells {len(gates)}\n")
+        report.write(f"new cells {len(patch_cells)}\n")
+        report.write(f"moved inputs {len(moved)}\n")
+        report.write(f"entry points {len(frontier)}\n")
+        for net, released, invert, loads in substituted:
+            report.write(f"entry {net} replaces {released}{' inverted' if invert else ''} at {loads} loads\n")
         for cell in added:
             report.write(f"added {cell}\n")
-        for cell, pin, _ in changed:
-            report.write(f"changed {cell}/{pin}\n")
-    print(f"eco_cones: wrote {args.tcl}")
+        for (cell, pin) in sorted(moved):
+            report.write(f"moved {cell}/{pin}\n")
+    print(f"eco_cones: {len(patch_cells)} new cells, {len(moved)} moved inputs; wrote {args.tcl}")
 
 
 if __name__ == "__main__":
