@@ -206,6 +206,7 @@ class Design:
 
         def value(net):
             stack = [net]
+            waiting = set()
             while stack:
                 bit = stack[-1]
                 if bit in values:
@@ -236,6 +237,9 @@ class Design:
                 if any(pins.get(name) is None for name in names):
                     sys.exit(f"eco_cones: {cell} ({master}) has an open input")
                 if missing:
+                    if bit in waiting:
+                        sys.exit(f"eco_cones: combinational loop through {bit}")
+                    waiting.add(bit)
                     stack.extend(missing)
                     continue
                 values[bit] = code({name: values[pins[name]] for name in names})
@@ -258,11 +262,11 @@ class Design:
             if not self.sequential(name):
                 continue
             for pin, net in pins.items():
-                if self.is_output(master, pin) or pin in CLOCK_PINS or pin in SCAN_PINS:
+                if self.is_output(master, pin) or pin in CLOCK_PINS or pin in SCAN_PINS or pin.startswith("scan_"):
                     continue
                 found[self.target_key(name, pin)] = (name, pin, net)
         for port, kind in self.netlist.port_bits.items():
-            if kind == "output":
+            if kind == "output" and not port.startswith("scan_"):
                 found[f"port:{port}"] = (None, port, port)
         return found
 
@@ -275,6 +279,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--neutral", action="append", default=[],
                         help="new register and value that give the released function, as NAME=0|1 with * allowed")
+    parser.add_argument("--give-back", action="store_true", help="give released nets back to moved inputs that need no change")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -455,18 +460,33 @@ def main():
 
     new_targets_keys = set(new.targets())
 
+    # Build the modified nets, and keep the released logic that feeds them as it is
+    sources = {net: build_gate(net, layout_by_value, build, new, patch_cells, patch_pins, add_cell, patch_net)
+               for net in frontier}
+    feeding = set()
+    stack = [net for pins in patch_pins.values() for net in pins.values() if isinstance(net, str)]
+    while stack:
+        net = stack.pop()
+        if net not in layout.driver:
+            continue
+        cell, _ = layout.driver[net]
+        if cell in feeding or layout.sequential(cell):
+            continue
+        feeding.add(cell)
+        master, pins = layout.netlist.cells[cell]
+        stack.extend(value for pin, value in pins.items() if not layout.is_output(master, pin))
+
     # Drive every load of the released net, and of its copies and complements, from the modified net
     substituted = []
     for net in frontier:
-        layout_net, inverted = matched(new_neutral[net], layout_by_value)
-        source = build_gate(net, layout_by_value, build, new, patch_cells, patch_pins, add_cell, patch_net)
+        source = sources[net]
         complement = None
         same = layout_by_value.get(new_neutral[net], [])
         opposite = layout_by_value.get(new_neutral[net] ^ MASK, [])
         for copies, invert in ((same, False), (opposite, True)):
             for released in copies:
                 for load, pin in layout.loads.get(released, []):
-                    if pin in SCAN_PINS or pin in CLOCK_PINS:
+                    if pin in SCAN_PINS or pin in CLOCK_PINS or load in feeding:
                         continue
                     if layout.sequential(load) and layout.target_key(load, pin) not in new_targets_keys:
                         continue
@@ -483,8 +503,32 @@ def main():
                 substituted.append((net, released, invert, len(layout.loads.get(released, []))))
     print(f"eco_cones: {len(moved)} inputs of released cells moved to the modified nets")
 
-    # Targets that still differ take a copy of the new logic, reusing the patched layout's nets
+    # Give back the released net to each moved input that needs no change, such as a counter's own next state,
+    # so that its released logic stays in place instead of a copy
     new_targets = new.targets()
+
+    def differing_targets():
+        patched = patched_layout()
+        values = patched.simulate(1)
+        found = patched.targets()
+        return {key for key, (cell, pin, net) in new_targets.items()
+                if cell not in added_set and values.get(found[key][2]) != new_values.get(net)}
+
+    differing = differing_targets()
+    kept = 0
+    for load in sorted(moved) if args.give_back else []:
+        source = moved.pop(load)
+        trial = differing_targets()
+        if trial <= differing:
+            differing = trial
+            kept += 1
+        else:
+            moved[load] = source
+    print(f"eco_cones: {kept} moved inputs given back, {len(moved)} stay moved, {len(differing)} inputs differ")
+    for key in sorted(differing):
+        print(f"eco_cones: differs after the entry points: {key}")
+
+    # Targets that still differ take a copy of the new logic, reusing the patched layout's nets
     rounds = 0
     while True:
         rounds += 1
@@ -538,6 +582,19 @@ def main():
         sys.exit(f"eco_cones: {failures} inputs differ after the patch")
     if rounds > 3:
         sys.exit("eco_cones: inputs still differ after three rounds")
+
+    # Drop new cells that drive nothing, such as copies that a later round replaced
+    while True:
+        patched = patched_layout()
+        unused = [name for name in patch_cells if name not in added_set and not any(
+            patched.loads.get(net_label(net)) or net_label(net) in patched.netlist.port_bits
+            for pin, net in patch_pins[name].items() if patched.is_output(patch_cells[name], pin))]
+        if not unused:
+            break
+        for name in unused:
+            del patch_cells[name]
+            del patch_pins[name]
+    print(f"eco_cones: {len(patch_cells)} new cells after dropping those that drive nothing")
 
     write_patch(args, layout, new, added, patch_cells, patch_pins, moved, substituted, frontier)
 

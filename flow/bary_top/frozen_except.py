@@ -19,7 +19,7 @@ start = "# except: written by flow/bary_top/frozen_except.py from the ECO's list
 end = "# end of the written except list\n"
 if start not in text or end not in text:
     raise SystemExit(f"frozen_except: no marker lines in {args.config}")
-rows = ["except = ["] + [f'    "{name}",' for name in names] + ["]"]
+rows = ["except = ["] + [f"    '{name}'," for name in names] + ["]"]
 head, rest = text.split(start, 1)
 _, tail = rest.split(end, 1)
 open(args.config, "w").write(head + start + "\n".join(rows) + "\n" + end + tail)

@@ -117,7 +117,7 @@ proc eco_add_cell {master name sequential} {
     if {$inst eq "NULL"} {
         error "functional eco: cannot create $name"
     }
-    lappend ::eco_cells $inst
+    lappend ::eco_names $name
     foreach name {VDD VSS} {
         set iterm [$inst findITerm $name]
         if {$iterm ne "NULL"} {
@@ -166,6 +166,15 @@ proc eco_port_net {port} {
     error "functional eco: no input buffer at $port"
 }
 
+# Each constant input of the new logic gets a tie cell of its own, placed beside it
+proc eco_constant {level} {
+    set name "eco_tie_[incr ::eco_count]"
+    eco_add_cell [expr {$level ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] $name 0
+    set net [odb::dbNet_create $::block "${name}_net"]
+    [[$::block findInst $name] findITerm [expr {$level ? "H" : "L"}]] connect $net
+    return $net
+}
+
 proc eco_connect {inst pin net} {
     set iterm [[$::block findInst $inst] findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -198,11 +207,11 @@ set released $cells_before
 global_route -start_incremental
 
 # Build the new cones and registers
-set eco_cells {}
+set eco_names {}
 set eco_released {}
 set eco_count 0
 source $::env(TOP_ECO_PATCH)
-puts "functional eco: [llength $eco_cells] cells added, [llength $eco_released] inputs moved to new logic"
+puts "functional eco: [llength $eco_names] cells added, [llength $eco_released] inputs moved to new logic"
 
 # Sweep the logic that no longer drives anything, back from the inputs that left it
 set removed 0
@@ -260,6 +269,13 @@ while {[llength $nets]} {
     set nets $next
 }
 puts "functional eco: $removed cells swept"
+set eco_cells {}
+foreach name $eco_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend eco_cells $inst
+    }
+}
 
 # Place each new cell at the middle of the cells it connects to, a few times over for cells among new cells
 foreach pass {1 2 3 4} {
@@ -324,12 +340,118 @@ proc legalize_new {cells_before} {
     odb::dbBlockage_destroy $keepout
 }
 legalize_new $cells_before
+
+# Hold the released logic away from the new logic's paths, so that repair changes only those paths
+# With a margin over the whole design, repair swapped the threshold of about 4,300 released cells.
+proc eco_paths {} {
+    set related {}
+    set nets {}
+    set inputs {}
+    foreach inst $::eco_cells {
+        dict set related [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend nets $net
+            } else {
+                lappend inputs $net
+            }
+        }
+    }
+
+    # Logic that feeds the new cells, back to registers and ports
+    while {[llength $inputs]} {
+        set next {}
+        foreach net $inputs {
+            foreach driver [$net getITerms] {
+                set inst [$driver getInst]
+                if {![$driver isOutputSignal] || [dict exists $related [$inst getName]]} {
+                    continue
+                }
+                dict set related [$inst getName] 1
+                if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set inputs $next
+    }
+
+    # Logic that the new cells feed, on to registers and ports
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || [dict exists $related [$inst getName]]} {
+                    continue
+                }
+                dict set related [$inst getName] 1
+                if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $related
+}
+
+proc hold_released {} {
+    set related [eco_paths]
+    set ::eco_held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $related [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::eco_held $inst
+        }
+    }
+    set ::eco_held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set free 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $related [[$iterm getInst] getName]]} {
+                set free 1
+                break
+            }
+        }
+        if {!$free} {
+            $net setDoNotTouch 1
+            lappend ::eco_held_nets $net
+        }
+    }
+    puts "functional eco: [llength $::eco_held] released cells and [llength $::eco_held_nets] nets off the new logic's\
+        paths held, [dict size $related] cells free"
+}
+
+set eco_held {}
+set eco_held_nets {}
+if {$::env(TOP_ECO_HOLD_RELEASED)} {
+    hold_released
+}
 set ::clock_tree_built 1
 read_eco_constraints $::env(TOP_ECO_TILE_SETUP_CREDIT)
 estimate_parasitics -placement
 report_eco placed
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(TOP_ECO_PLACED_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_PLACED_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -skip_cell_moves \
+    -verbose
 report_eco "placed and repaired"
 
 # Route the new logic
@@ -341,8 +463,14 @@ global_connect
 extract $spef
 read_eco_constraints $::env(TOP_ECO_TILE_SETUP_CREDIT)
 report_eco grafted
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grafted.odb
 report_checks -path_delay max -group_path_count 3 -format end -scenes slow
 report_checks -path_delay min -group_path_count 3 -format end -scenes fast
+# Repair on routed wires only the new logic's paths: the released paths met sign-off at P14, and the flow's
+# margins at the tiles' result ports drew thousands of hold buffers there
+if {![llength $eco_held]} {
+    hold_released
+}
 for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
         break
@@ -350,8 +478,9 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     remove_fillers
     lassign [layout_record] cells_before nets_before
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_size_down -skip_buffer_removal -match_cell_footprint -verbose
-    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "size,vt_swap" -skip_size_down \
+        -match_cell_footprint -verbose
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -skip_cell_moves -verbose
     report_eco "round $round repaired"
     route_changes $cells_before $nets_before
     filler_placement $::env(FILL_CELLS)
@@ -377,5 +506,11 @@ set changed_file [open $::env(RESULTS_DIR)/5_eco_changed.txt w]
 puts $changed_file [join [lsort $changed] \n]
 close $changed_file
 puts "functional eco: [llength $changed] released cells removed or moved"
+foreach inst $eco_held {
+    $inst setDoNotTouch 0
+}
+foreach net $eco_held_nets {
+    $net setDoNotTouch 0
+}
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
