@@ -5,6 +5,7 @@ include flow/bary_top/functional_eco.mk
 ECO_TOP := $(ECO_BUILD)/bary_top
 ECO_RESULTS := $(ECO_TOP)/orfs/results/asap7/bary_top/base
 ECO_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ECO_PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LAYOUT = $(TOP_LAYOUT) WORK_HOME=$(abspath $(ECO_TOP))/orfs \
     TOP_ECO_PATCH=$(abspath $(ECO_TOP)/patch.tcl) TOP_ECO_SDC=$(abspath constraints/bary_top_eco.sdc)
 
@@ -25,14 +26,16 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.inputs
 	@grep -E '^(cells|registers|area)' $(ECO_TOP)/reports/synth_results.rpt
 
 # Cones of the changed registers, as a patch script for the signed-off database
+ECO_CONES_OPTIONS := --neutral 'u_tile_enable.tile_enable*=1' --give-back
 $(ECO_TOP)/patch.inputs: $(ECO_TOP)/synth.v $(TOP_BUILD)/6_final.odb FORCE
-	$(call stamp,$(ECO_TOP)/synth.v $(TOP_BUILD)/6_final.v $(TOP_TILE_LEF) $(TOP_FLOW)/eco_cones.py,eco cones)
+	$(call stamp,$(ECO_TOP)/synth.v $(TOP_BUILD)/6_final.v $(TOP_TILE_LEF) $(TOP_FLOW)/eco_cones.py,eco cones $(ECO_CONES_OPTIONS))
 
 $(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.inputs
 	@echo "eco-patch: cones of the changed registers"
 	python3 $(TOP_FLOW)/eco_cones.py --new $(ECO_TOP)/synth.v --layout $(TOP_BUILD)/6_final.v \
 	    --lef "$(ECO_PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(ECO_PLATFORM_LEF)/fakeram_256x64.lef \
-	    --lef $(TOP_TILE_LEF) --tcl $@ --report $(ECO_TOP)/patch.txt
+	    --lef $(TOP_TILE_LEF) --liberty "$(ECO_PLATFORM_LIB)/asap7sc7p5t_*_SS_nldm_2*.lib*" \
+	    $(ECO_CONES_OPTIONS) --tcl $@ --report $(ECO_TOP)/patch.txt
 
 # The patch on the signed-off database, placed, routed and repaired
 $(ECO_TOP)/layout.inputs: $(ECO_TOP)/patch.tcl FORCE
