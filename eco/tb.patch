@@ -1,7 +1,7 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/bary_top_enable.svh	2026-12-24 15:32:55.687308507 +0000
-@@ -0,0 +1,442 @@
++++ b/tb/bary_top_enable.svh	2026-12-24 21:18:50.922183329 +0000
+@@ -0,0 +1,479 @@
 +// Tile enable runs
 +
 +    // Access the top's register 0x01
@@ -72,15 +72,23 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      fail($sformatf("writes of %h to 0x01 stayed busy", mask));
 +    endtask
 +
-+    // Read 0x01 after a reset: all tiles, or the write that the reset met while it crossed
-+    task automatic enable_after_reset(int crossing, string what);
++    // Read 0x01 after a reset and compare it with the one value that it may hold
++    task automatic enable_expect(int expected, string what);
 +      int value;
 +      enable_read(value);
 +      if (value < 0)
 +        return;
-+      if (value != ALL_TILES && value != crossing)
-+        fail($sformatf("%s: 0x01 read %h, expected %h", what, value, ALL_TILES));
 +      note($sformatf("%s: 0x01 reads %h", what, value));
++      if (value != expected)
++        fail($sformatf("%s: 0x01 read %h, expected %h", what, value, expected));
++    endtask
++
++    // Tiles outside the mask must return no record after the tiles' last core reset
++    task automatic expect_idle_since_reset(logic [15:0] mask, string what);
++      foreach (port_records[p])
++        if (!mask[p] && port_records[p] != records_at_tile_reset[p])
++          fail($sformatf("%s: disabled tile %0d returned %0d records after the core reset", what, p,
++                         port_records[p] - records_at_tile_reset[p]));
 +    endtask
 +
 +    function automatic int enabled_count(logic [15:0] mask);
@@ -212,7 +220,7 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      set_ready('1, READY_HIGH, 100);
 +
 +      note("0x01 after power-up");
-+      enable_after_reset(ALL_TILES, "after power-up");
++      enable_expect(ALL_TILES, "after power-up");
 +
 +      note("read-back of written patterns");
 +      foreach (patterns[k]) enable_set(patterns[k]);
@@ -346,62 +354,82 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +                         frame_status(frame_got[first_id])));
 +        note($sformatf("ring reset %0d ring cycles after a write of %h: first access returned status %0d", offset,
 +                       mask, frame_status(frame_got[first_id])));
-+        enable_after_reset(crossing, $sformatf("ring reset %0d ring cycles after the write", offset));
++        enable_expect(crossing >= 0 ? crossing : ALL_TILES,
++                      $sformatf("ring reset %0d ring cycles after the write", offset));
 +      end
 +      wait_quads_sent(40000);
 +      drain(40000);
 +    endtask
 +
-+    // Core resets at each ring cycle of a mask write and at two phases within it, and once after the crossing has
-+    // settled, with a read of 0x01 at the node in the first ring cycle that starts after the top leaves reset
++    // Core resets in mid-traffic at each ring cycle of a mask write and at two phases within it, and once after the
++    // write has settled, with a read of 0x01 that meets the node in the ring cycle after the reset began. The
++    // register keeps the last value written and done, and after the reset only the tiles in it may get a quad.
 +    task automatic run_enable_reset_core();
 +      int chunk = quad_count / 14;
 +      start_run(0);
 +      set_ready('1, READY_RANDOM, 70);
-+      quad_gap_percent = 40;
++      quad_gap_percent = 20;
 +      for (int trial = 0; trial < 14; trial++) begin
 +        int id;
 +        int first_id;
++        int expected;
++        int done_before;
 +        int delay = trial < 12 ? trial / 2 : 10;
 +        int phase = (trial % 2) * 7;
++        logic [15:0] base = 16'h00FF ^ 16'(trial << 8);
 +        logic [15:0] mask = 16'h0F0F ^ 16'(trial * 16'h1111);
-+        send_quads(chunk * trial, chunk);
-+        enable_write(16'h00FF ^ 16'(trial << 8));
++        string what = $sformatf("core reset %0d ring cycles and %0d cycles after a write of %h", delay, phase, mask);
++        enable_write(base);
++        send_quads(chunk * trial, chunk / 2);
 +        ring_send(enable_frame(RING_OP_WRITE, mask), id);
 +        while (frame_send_cycle[id] < 0) ring_step();
 +        ring_idle(delay);
 +
 +        // Start the reset in the ring cycle in which the read enters, so that it meets the node in the next one
 +        ring_send(enable_frame(RING_OP_READ, 0), first_id);
++        send_quads(chunk * trial + chunk / 2, chunk - chunk / 2);
 +        while (frame_send_cycle[first_id] < 0) ring_step();
 +        wait_cycles(phase);
 +        core_reset(CORE_RESET_CYCLES);
 +        check_core_first_cycle("core reset in a mask write");
++        done_before = done_quads;
 +        ring_wait(first_id);
 +        ring_wait(id);
-+        note($sformatf("core reset %0d ring cycles and %0d cycles after a write of %h (status %0d): first read status %0d%s",
-+                       delay, phase, mask, frame_status(frame_got[id]), frame_status(frame_got[first_id]),
-+                       frame_status(frame_got[first_id]) == RING_STATUS_DONE
++        expected = frame_status(frame_got[id]) == RING_STATUS_DONE ? int'(mask) : int'(base);
++        note($sformatf("%s (status %0d): first read status %0d%s", what, frame_status(frame_got[id]),
++                       frame_status(frame_got[first_id]), frame_status(frame_got[first_id]) == RING_STATUS_DONE
 +                         ? $sformatf(" data %h", frame_data(frame_got[first_id])) : ""));
-+        enable_after_reset(frame_status(frame_got[id]) == RING_STATUS_DONE ? int'(mask) : -1,
-+                           $sformatf("core reset %0d ring cycles after the write", delay));
++        if (frame_status(frame_got[first_id]) == RING_STATUS_DONE && frame_data(frame_got[first_id]) != expected)
++          fail($sformatf("%s: read of 0x01 as the reset began returned %h, expected %h", what,
++                         frame_data(frame_got[first_id]), expected));
++        enable_expect(expected, what);
++
++        // Tiles disabled by the last write take no quad after the reset
++        wait_quads_sent(20000);
++        drain(20000);
++        expect_idle_since_reset(16'(expected), what);
++        if (done_quads == done_before)
++          fail($sformatf("%s: no quad completed after the reset", what));
 +      end
-+      wait_quads_sent(40000);
-+      drain(40000);
 +    endtask
 +
 +    // Resets at their minimum lengths swept over a mask transfer: the core reset alone in each clk cycle, the ring
 +    // reset alone in each ring cycle, and both together in every fourth clk cycle. Each trial reads 0x01 once the
-+    // crossing has settled and the next trial's write follows that read, so the monitor judges every read.
-+    task automatic reset_sweep(int kind, int trials, int step);
++    // crossing has settled and the next trial's write follows that read. A core reset alone keeps the last value
++    // written and done, and a ring reset sets all tiles.
++    task automatic reset_sweep(int kind, int trials, int step, inout int value);
 +      string which = kind == 0 ? "core reset" : kind == 1 ? "ring reset" : "both resets";
 +      int busy = 0;
++      int write_ids [$];
 +      int read_ids [$];
++      logic [15:0] masks [$];
 +      note($sformatf("%s at its minimum length in %0d positions over a mask transfer", which, trials));
 +      for (int k = 0; k < trials; k++) begin
 +        int id;
 +        logic [15:0] mask = 16'h0F0F ^ 16'(k * 16'h0111 + kind * 16'h2000);
 +        ring_send(enable_frame(RING_OP_WRITE, mask), id);
++        write_ids.push_back(id);
++        masks.push_back(mask);
 +        while (frame_send_cycle[id] < 0) ring_step();
 +        if (kind == 1) begin
 +          ring_idle(k * step);
@@ -423,9 +451,17 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        if (kind != 0) ring_wait(id);
 +      end
 +      foreach (read_ids[k]) begin
++        ring_wait(write_ids[k]);
 +        ring_wait(read_ids[k]);
++        if (kind != 0)
++          value = ALL_TILES;
++        else if (frame_state[write_ids[k]] == FRAME_RETURNED && frame_status(frame_got[write_ids[k]]) == RING_STATUS_DONE)
++          value = masks[k];
 +        if (frame_state[read_ids[k]] != FRAME_RETURNED || frame_status(frame_got[read_ids[k]]) != RING_STATUS_DONE)
 +          busy++;
++        else if (frame_data(frame_got[read_ids[k]]) != value)
++          fail($sformatf("%s in position %0d after a write of %h: 0x01 read %h, expected %h", which, k, masks[k],
++                         frame_data(frame_got[read_ids[k]]), value));
 +      end
 +      if (busy > 0)
 +        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
@@ -433,21 +469,22 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +
 +    task automatic run_enable_reset_min();
 +      int transfer = int'(7 * 10.0 / period_ns);
++      int value = ALL_TILES;
 +      start_run(0);
 +      set_ready('1, READY_RANDOM, 70);
-+      reset_sweep(0, transfer, 1);
-+      reset_sweep(1, 10, 1);
-+      reset_sweep(2, transfer / 4, 4);
-+      enable_after_reset(-1, "after the sweeps");
++      reset_sweep(0, transfer, 1, value);
++      reset_sweep(1, 10, 1, value);
++      reset_sweep(2, transfer / 4, 4, value);
++      enable_expect(value, "after the sweeps");
 +      note("quads on every tile");
 +      send_quads(0, 200);
 +      wait_quads_sent(20000);
 +      drain(20000);
 +    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv	2026-12-24 15:32:55.490262377 +0000
-+++ b/tb/bary_top_tb.sv	2026-12-24 15:32:55.494679869 +0000
-@@ -171,6 +171,15 @@
+--- a/tb/bary_top_tb.sv	2026-12-24 21:18:50.915469952 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 21:18:50.923999665 +0000
+@@ -171,6 +171,18 @@
    int background_reads;
    int background_done;
  
@@ -458,12 +495,15 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +  longint header_log_accept [$];
 +  longint header_log_cycle [$];
 +  longint core_reset_log [$];
++  longint core_reset_end_log [$];
++  longint core_reset_ring_edge [$];
 +  longint ring_reset_log [$];
++  int records_at_tile_reset [TILE_COUNT];
 +
    // Latency figures
    int latency_port [4];
    int latency_value [4];
-@@ -238,8 +247,10 @@
+@@ -238,8 +250,12 @@
      tile_in_reset = test_mode ? !distribution : !tile_sync[1];
      if (core_edges == 3)
        core_checks = 1;
@@ -472,10 +512,20 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +      core_reset_log.push_back(cycle);
        enter_top_reset();
 +    end
++    if (!top_in_reset && top_in_reset_before && core_reset_log.size() > core_reset_end_log.size())
++      core_reset_end_log.push_back(cycle);
      if (tile_in_reset && !tile_in_reset_before)
        enter_tile_reset();
    endtask
-@@ -480,6 +491,9 @@
+@@ -280,6 +296,7 @@
+   endtask
+ 
+   task automatic enter_tile_reset();
++    foreach (port_records[p]) records_at_tile_reset[p] = port_records[p];
+     for (int q = 0; q < QUAD_MAX; q++) begin
+       if (quad_state[q] == QUAD_ACCEPTED) begin
+         quad_state[q] = QUAD_LOST;
+@@ -480,6 +497,9 @@
        port_position[p] = 0;
        header_cycle[q] = port_valid_since[p] >= 0 ? port_valid_since[p] : cycle;
        header_port[q] = p;
@@ -485,7 +535,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      end else begin
        q = port_quad[p];
        first = candidate_first(q);
-@@ -562,6 +576,7 @@
+@@ -562,6 +582,7 @@
    task automatic ring_edge();
      bit top_before;
      bit distribution_before;
@@ -493,7 +543,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      if (dut_ring_rst_n && !ring_pin_before)
        ring_rise_cycle = ring_cycle;
      if (!dut_ring_rst_n && ring_pin_before)
-@@ -576,7 +591,10 @@
+@@ -576,7 +597,12 @@
      ring_distribution = top_before;
      ring_tile_sync[1] = ring_tile_sync[0];
      ring_tile_sync[0] = distribution_before;
@@ -501,10 +551,12 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      ring_top_in_reset = test_mode ? !ring_rst_n : !ring_top_sync[1];
 +    if (ring_top_in_reset && !ring_top_before)
 +      ring_reset_log.push_back(cycle);
++    if (core_reset_ring_edge.size() < core_reset_log.size())
++      core_reset_ring_edge.push_back(cycle);
      ring_tile_in_reset = test_mode ? !ring_distribution : !ring_tile_sync[1];
      if (ring_edges == 3)
        ring_checks = 1;
-@@ -2005,6 +2023,8 @@
+@@ -2005,6 +2031,8 @@
                           TILE_HEADER_DELAY));
      endtask
  
@@ -513,23 +565,34 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    endclass
  
    // Main
-@@ -2120,6 +2140,176 @@
+@@ -2095,6 +2123,7 @@
+       port_valid_since[p] = -1;
+       port_stalled[p] = 0;
+       port_records[p] = 0;
++      records_at_tile_reset[p] = 0;
+       port_skipping[p] = 0;
+     end
+     for (int f = 0; f < RING_FRAME_MAX; f++) begin
+@@ -2120,6 +2149,183 @@
      $asserton;
    end
  
 +  // Tile enable monitor
-+  // The bench cannot see the core copy of the enable register, so it keeps the set of masks that the scheduler
-+  // may hold in each core cycle and checks every quad's tile against that set over the cycles in which the quad can
-+  // have been dispatched, from its acceptance to 8 cycles before its header. A frame that the bench drives at a ring
-+  // edge is at the node for the next ring cycle, so a write takes effect at the end of it and reaches the core copy
-+  // a few clk cycles later. A read that returns done shows the core copy equal to the register in the node's cycle,
-+  // and it counts as after a reset only when that cycle starts after the reset began. Either reset may enable every
-+  // tile, so it widens the set until a later write or read narrows it again.
++  // The bench cannot see the core copy of the register, so it keeps the set of masks that the scheduler may hold in
++  // each core cycle and checks every quad's tile against that set over the cycles in which the quad can have been
++  // dispatched, from its acceptance to 8 cycles before its header. A frame that the bench drives at a ring edge is at
++  // the node for the next ring cycle, so a write takes effect at the end of it and reaches the core copy a few clk
++  // cycles later. A read that returns done bounds the core copy by the value read from the node's cycle on.
++  // A ring reset sets the register to all tiles and widens the set until a later write or read narrows it again. A
++  // core reset keeps the register and empties the core copy until the reload, which loads no earlier than the third
++  // clk edge after the first ring edge of the reset and not before the top leaves reset. A write or refresh that
++  // may be crossing when the reset comes can load as soon as the top leaves reset.
 +  localparam int MASK_OR = 0;
-+  localparam int MASK_SET = 1;
-+  localparam int MASK_RESET = 2;
++  localparam int CORE_RESET = 1;
++  localparam int RING_RESET = 2;
 +  localparam int ENABLE_READ_DONE = 3;
 +  localparam int ENABLE_WRITE_DONE = 4;
++  localparam int READ_WRONG = 5;
 +
 +  longint mask_at [$];
 +  int mask_kind [$];
@@ -543,11 +606,20 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +    mask_value.insert(k, value);
 +  endfunction
 +
-+  function automatic bit reset_near(longint from, longint to);
-+    foreach (core_reset_log[k])
-+      if (core_reset_log[k] >= from && core_reset_log[k] <= to) return 1;
++  function automatic bit ring_reset_near(longint from, longint to);
 +    foreach (ring_reset_log[k])
 +      if (ring_reset_log[k] >= from && ring_reset_log[k] <= to) return 1;
++    return 0;
++  endfunction
++
++  // A write that the node took shortly before or during a core reset, or a refresh after a ring reset, can still be
++  // crossing when the reset begins
++  function automatic bit transfer_near(longint from, longint to);
++    if (ring_reset_near(from - 150, to))
++      return 1;
++    foreach (mask_at[k])
++      if ((mask_kind[k] == ENABLE_WRITE_DONE || mask_kind[k] == MASK_OR) && mask_at[k] >= from && mask_at[k] <= to)
++        return 1;
 +    return 0;
 +  endfunction
 +
@@ -563,19 +635,17 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +    longint segment_at [$];
 +    int segment_mask [$];
 +    int possible = ALL_TILES;
-+    int allowed [$];
-+    int crossing_write;
-+    longint crossing_node;
++    int register_value = ALL_TILES;
 +    int reads_checked = 0;
 +    int writes_done = 0;
++    int empty_windows = 0;
 +    int misses = 0;
 +
 +    // Order the register's events by the core cycle at the node
 +    mask_at.delete();
 +    mask_kind.delete();
 +    mask_value.delete();
-+    foreach (core_reset_log[k]) add_mask_event(core_reset_log[k], MASK_RESET, 0);
-+    foreach (ring_reset_log[k]) add_mask_event(ring_reset_log[k], MASK_RESET, 1);
++    foreach (ring_reset_log[k]) add_mask_event(ring_reset_log[k], RING_RESET, 0);
 +    for (int id = 0; id < frame_next; id++) begin
 +      longint node;
 +      if (!is_enable_frame(id)) continue;
@@ -589,39 +659,23 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +               && frame_status(frame_got[id]) == RING_STATUS_DONE)
 +        add_mask_event(frame_send_core_cycle[id] + node_start, ENABLE_READ_DONE, frame_data(frame_got[id]));
 +    end
++    foreach (core_reset_log[k]) add_mask_event(core_reset_log[k], CORE_RESET, k);
 +
-+    // Check each read against the register: every reset sets it to all tiles, except a core reset that meets a
-+    // write before its core side served it, which then ends at the written value
-+    allowed.push_back(ALL_TILES);
-+    crossing_write = -1;
-+    crossing_node = -1;
++    // Check each read against the register: the last write answered done, or all tiles after a ring reset. A core
++    // reset leaves it as it is.
 +    for (int k = 0; k < mask_at.size(); k++) begin
 +      case (mask_kind[k])
 +        ENABLE_WRITE_DONE: begin
 +          writes_done++;
-+          allowed.delete();
-+          allowed.push_back(mask_value[k]);
-+          crossing_write = mask_value[k];
-+          crossing_node = mask_at[k];
++          register_value = mask_value[k];
 +        end
-+        MASK_RESET: begin
-+          allowed.delete();
-+          allowed.push_back(ALL_TILES);
-+          if (mask_value[k] == 0 && crossing_node >= mask_at[k] - 25)
-+            allowed.push_back(crossing_write);
-+        end
++        RING_RESET: register_value = ALL_TILES;
 +        ENABLE_READ_DONE: begin
-+          bit found = 0;
 +          reads_checked++;
-+          foreach (allowed[a])
-+            if (allowed[a] == mask_value[k]) found = 1;
-+          if (!found) begin
-+            fail($sformatf("read of 0x01 at the node in cycle %0d returned done with %h, expected %h%s", mask_at[k],
-+                           mask_value[k], allowed[0], allowed.size() > 1 ? $sformatf(" or %h", allowed[1]) : ""));
-+            mask_kind[k] = MASK_OR;
-+          end else begin
-+            allowed.delete();
-+            allowed.push_back(mask_value[k]);
++          if (mask_value[k] != register_value) begin
++            fail($sformatf("read of 0x01 at the node in cycle %0d returned done with %h, expected %h", mask_at[k],
++                           mask_value[k], register_value));
++            mask_kind[k] = READ_WRONG;
 +          end
 +        end
 +        default: ;
@@ -633,12 +687,25 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +    segment_mask.push_back(ALL_TILES);
 +    for (int k = 0; k < mask_at.size(); k++) begin
 +      case (mask_kind[k])
-+        MASK_RESET: begin
-+          segment_at.push_back(mask_at[k]);
-+          segment_mask.push_back(possible | ALL_TILES);
++        RING_RESET: begin
 +          possible = ALL_TILES;
++          segment_at.push_back(mask_at[k]);
++          segment_mask.push_back(possible);
 +        end
-+        MASK_OR: begin
++        CORE_RESET: begin
++          int r = mask_value[k];
++          longint ends = r < core_reset_end_log.size() ? core_reset_end_log[r] : mask_at[k];
++          longint empty_until = ends;
++          if (r < core_reset_ring_edge.size() && !transfer_near(mask_at[k] - 100, ends)
++              && core_reset_ring_edge[r] + 2 > empty_until)
++            empty_until = core_reset_ring_edge[r] + 2;
++          empty_windows++;
++          segment_at.push_back(mask_at[k]);
++          segment_mask.push_back(0);
++          segment_at.push_back(empty_until);
++          segment_mask.push_back(possible);
++        end
++        MASK_OR, READ_WRONG: begin
 +          possible |= mask_value[k];
 +          segment_at.push_back(mask_at[k]);
 +          segment_mask.push_back(possible);
@@ -647,14 +714,14 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +          possible |= mask_value[k];
 +          segment_at.push_back(mask_at[k] - 15);
 +          segment_mask.push_back(possible);
-+          if (!reset_near(mask_at[k] - 15, mask_at[k] + 80)) begin
++          if (!ring_reset_near(mask_at[k] - 15, mask_at[k] + 80)) begin
 +            possible = mask_value[k];
 +            segment_at.push_back(mask_at[k] + 10);
 +            segment_mask.push_back(possible);
 +          end
 +        end
 +        ENABLE_READ_DONE: begin
-+          if (!reset_near(mask_at[k] - 30, mask_at[k] + 5)) begin
++          if (!ring_reset_near(mask_at[k] - 30, mask_at[k] + 5)) begin
 +            possible = mask_value[k];
 +            segment_at.push_back(mask_at[k]);
 +            segment_mask.push_back(possible);
@@ -682,15 +749,15 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +                       from, header_log_port[h], header_log_cycle[h]));
 +      end
 +    end
-+    if (writes_done > 0 || reads_checked > 0)
-+      note($sformatf("enable monitor: %0d writes and %0d reads of 0x01, %0d quads checked against the mask, %0d misses",
-+                     writes_done, reads_checked, header_log_port.size(), misses));
++    if (writes_done > 0 || reads_checked > 0 || empty_windows > 0)
++      note($sformatf("enable monitor: %0d writes and %0d reads of 0x01, %0d core resets, %0d quads, %0d misses",
++                     writes_done, reads_checked, empty_windows, header_log_port.size(), misses));
 +  endfunction
 +
    sequences runner;
  
    initial begin : main
-@@ -2131,6 +2321,8 @@
+@@ -2131,6 +2337,8 @@
      case_dir = $sformatf("tests/cases/%s", test_name);
      if (test_name == "random")
        case_dir = $sformatf("tests/cases/random%0d", seed);
@@ -699,7 +766,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      load_case();
      clear_state();
      $display("[0] %s: %0d quads, %0d primitives, %0d tables from %s", test_name, quad_count, primitive_count,
-@@ -2149,10 +2341,18 @@
+@@ -2149,10 +2357,18 @@
        "reset_both": runner.run_reset_both();
        "latency": runner.run_latency();
        "numeric": runner.run_numeric();
