@@ -75,14 +75,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=numeric",
-      "+test=enable_one_off",
-      "+test=enable_mid",
-      "+test=enable_none",
-      "+test=enable_readback",
-      "+test=enable_reset_ring",
-      "+test=enable_reset_core",
-      "+test=enable_reset_min +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=numeric"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,8 +1,8 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/bary_top_enable.svh	2026-12-24 21:18:50.922183329 +0000
-@@ -0,0 +1,479 @@
-+// Tile enable runs
++++ b/tb/bary_top_enable.svh	2026-12-24 21:23:51.477430066 +0000
+@@ -0,0 +1,517 @@
++// Tile enable sequences
 +
 +    // Access the top's register 0x01
 +
@@ -91,6 +91,21 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +                         port_records[p] - records_at_tile_reset[p]));
 +    endtask
 +
++    // Quads under a mask that a read has confirmed, in rounds of the run's vectors
++    task automatic quads_under_mask(int count, logic [15:0] mask, string what);
++      int records_before [TILE_COUNT];
++      foreach (records_before[p]) records_before[p] = port_records[p];
++      note($sformatf("%0d quads on tiles %h", count, mask));
++      for (int first = 0; first < count; first += quad_count) begin
++        send_quads(0, count - first < quad_count ? count - first : quad_count);
++        wait_quads_sent(20000);
++        drain(20000);
++      end
++      foreach (records_before[p])
++        if (!mask[p] && port_records[p] != records_before[p])
++          fail($sformatf("%s: disabled tile %0d returned %0d records", what, p, port_records[p] - records_before[p]));
++    endtask
++
 +    function automatic int enabled_count(logic [15:0] mask);
 +      return $countones(mask);
 +    endfunction
@@ -118,20 +133,26 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +          fail($sformatf("%s: disabled tile %0d returned %0d records", name, p, port_records[p] - records_before[p]));
 +    endtask
 +
-+    task automatic run_enable_one_off();
-+      junk_when_idle = 0;
-+      start_run(0);
++    // Workload run: 15 and 8 enabled tiles, masks written in mid-traffic, then no tile enabled
++    task automatic enable_after_workload();
++      enable_workloads();
++      enable_mid_traffic();
++      enable_none();
++      enable_set(16'hFFFF);
++    endtask
++
++    task automatic enable_workloads();
 +      set_ready('1, READY_HIGH, 100);
++      quad_gap_percent = 0;
 +      enable_workload(16'hFFFE, "workload_k15");
 +      enable_workload(16'h5A5A, "workload_k8");
 +      enable_set(16'hFFFF);
 +    endtask
 +
 +    // Masks written while quads flow, some confirmed by a read and some not
-+    task automatic run_enable_mid();
++    task automatic enable_mid_traffic();
 +      logic [15:0] masks [10] = '{16'h7FFF, 16'h00FF, 16'hF0F0, 16'h0001, 16'h8000, 16'hAAAA, 16'h0180, 16'h5555,
 +                                  16'hFFFE, 16'hFFFF};
-+      start_run(0);
 +      set_ready('1, READY_RANDOM, 85);
 +      quad_gap_percent = 30;
 +      note($sformatf("%0d quads with %0d mask writes among them", quad_count, $size(masks)));
@@ -153,17 +174,21 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      end
 +      wait_quads_sent(40000);
 +      drain(40000);
++      quad_gap_percent = 0;
 +    endtask
 +
 +    // With no tile enabled the quads wait; one tile then takes them in order, and every tile the rest
-+    task automatic run_enable_none();
++    task automatic enable_none();
 +      int taken;
 +      int records_before = 0;
 +      int records_after = 0;
 +      longint previous_header = -1;
 +      int previous_quad = -1;
 +      int on_first = 0;
-+      start_run(0);
++      int accepted_before = accepted_quads;
++      int done_before = done_quads;
++      int lost_before = lost_quads;
++      int failed_before = failed_quads;
 +      set_ready('1, READY_HIGH, 100);
 +      enable_set(16'h0000);
 +      foreach (port_records[p]) records_before += port_records[p];
@@ -171,7 +196,7 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      send_quads(0, 96);
 +      wait_cycles(1000);
 +      foreach (port_records[p]) records_after += port_records[p];
-+      taken = accepted_quads;
++      taken = accepted_quads - accepted_before;
 +      note($sformatf("%0d quads accepted with no tile enabled", taken));
 +      if (records_after != records_before)
 +        fail($sformatf("%0d records returned with no tile enabled", records_after - records_before));
@@ -179,8 +204,9 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail($sformatf("%0d of 96 quads accepted with no tile enabled; the queue must fill and hold", taken));
 +      if (quad_ready)
 +        fail("quad_ready high with the quad queue full and no tile enabled");
-+      if (outstanding() != taken || lost_quads != 0)
-+        fail($sformatf("%0d quads outstanding of %0d accepted, %0d lost", outstanding(), taken, lost_quads));
++      if (outstanding() != taken || lost_quads != lost_before)
++        fail($sformatf("%0d quads outstanding of %0d accepted, %0d lost", outstanding(), taken,
++                       lost_quads - lost_before));
 +
 +      note("tile 0 alone");
 +      enable_set(16'h0001);
@@ -191,8 +217,9 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      enable_set(16'hFFFF);
 +      wait_quads_sent(20000);
 +      drain(20000);
-+      if (done_quads != 96 || lost_quads != 0 || failed_quads != 0)
-+        fail($sformatf("%0d of 96 quads completed, %0d lost, %0d wrong", done_quads, lost_quads, failed_quads));
++      if (done_quads - done_before != 96 || lost_quads != lost_before || failed_quads != failed_before)
++        fail($sformatf("%0d of 96 quads completed, %0d lost, %0d wrong", done_quads - done_before,
++                       lost_quads - lost_before, failed_quads - failed_before));
 +
 +      // Quads launched to one tile come back in acceptance order
 +      for (int q = 0; q < 96; q++) begin
@@ -209,18 +236,18 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail("no quad went to tile 0 while it was the only enabled tile");
 +    endtask
 +
-+    task automatic run_enable_readback();
++    // Ring run: read-back, busy windows, error cases and broadcasts at 0x01, with the tables of version
++    task automatic enable_after_ring(int version);
 +      int value;
 +      int busy_reads = 0;
 +      int ids [$];
 +      logic [31:0] got;
 +      int state;
 +      logic [15:0] patterns [6] = '{16'h0000, 16'hA5A5, 16'h5A5A, 16'h8001, 16'h7FFE, 16'hFFFF};
-+      start_run(0);
 +      set_ready('1, READY_HIGH, 100);
 +
-+      note("0x01 after power-up");
-+      enable_expect(ALL_TILES, "after power-up");
++      note("0x01 after the ring resets");
++      enable_expect(ALL_TILES, "after the ring resets");
 +
 +      note("read-back of written patterns");
 +      foreach (patterns[k]) enable_set(patterns[k]);
@@ -304,23 +331,29 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail($sformatf("0x01 read %h after a broadcast write of 0x01, expected 3C3C", value));
 +      begin
 +        int expected [TILE_COUNT][16];
-+        table_of(0, expected);
++        table_of(version, expected);
 +        for (int t = 0; t < TILE_COUNT; t++) expected[t][ENABLE_ADDRESS] = 16'h0000;
 +        read_back('1, 16'h0002, expected, 0, "table register 1 after a broadcast to 0x01");
 +      end
-+      broadcast_write(ENABLE_ADDRESS, table_register(0, ENABLE_ADDRESS));
++      broadcast_write(ENABLE_ADDRESS, table_register(version, ENABLE_ADDRESS));
 +
-+      note("quads on tiles 3C3C");
-+      send_quads(0, 160);
-+      wait_quads_sent(20000);
-+      drain(20000);
++      quads_under_mask(160, 16'h3C3C, "tiles 3C3C");
 +      enable_set(16'hFFFF);
 +    endtask
 +
++    // Ring reset run: ring resets in each ring cycle of a mask write, then the sweep at the minimum length
++    task automatic enable_after_reset_ring();
++      int value = ALL_TILES;
++      enable_ring_resets();
++      set_ready('1, READY_RANDOM, 70);
++      reset_sweep(1, 10, 1, value);
++      enable_expect(value, "after the ring reset sweep");
++      quads_under_mask(200, 16'(value), "after the ring reset sweep");
++    endtask
++
 +    // Ring resets at each ring cycle of a mask write, with an access to 0x01 in the first ring cycle after each
-+    task automatic run_enable_reset_ring();
++    task automatic enable_ring_resets();
 +      int chunk = quad_count / 8;
-+      start_run(0);
 +      set_ready('1, READY_RANDOM, 70);
 +      quad_gap_percent = 40;
 +      for (int offset = 0; offset < 8; offset++) begin
@@ -361,12 +394,32 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      drain(40000);
 +    endtask
 +
++    // Core reset run: core resets in mid-traffic during mask writes, then the sweep at the minimum length
++    task automatic enable_after_reset_core();
++      int value = ALL_TILES;
++      enable_core_resets();
++      set_ready('1, READY_RANDOM, 70);
++      enable_set(16'hFFFF);
++      reset_sweep(0, int'(7 * 10.0 / period_ns), 1, value);
++      enable_expect(value, "after the core reset sweep");
++      quads_under_mask(200, 16'(value), "after the core reset sweep");
++      enable_set(16'hFFFF);
++    endtask
++
++    // Both resets run: the sweep of both resets together at their minimum lengths
++    task automatic enable_after_reset_both();
++      int value = ALL_TILES;
++      set_ready('1, READY_RANDOM, 70);
++      reset_sweep(2, int'(7 * 10.0 / period_ns) / 4, 4, value);
++      enable_expect(value, "after the sweep of both resets");
++      quads_under_mask(200, 16'(value), "after the sweep of both resets");
++    endtask
++
 +    // Core resets in mid-traffic at each ring cycle of a mask write and at two phases within it, and once after the
 +    // write has settled, with a read of 0x01 that meets the node in the ring cycle after the reset began. The
 +    // register keeps the last value written and done, and after the reset only the tiles in it may get a quad.
-+    task automatic run_enable_reset_core();
++    task automatic enable_core_resets();
 +      int chunk = quad_count / 14;
-+      start_run(0);
 +      set_ready('1, READY_RANDOM, 70);
 +      quad_gap_percent = 20;
 +      for (int trial = 0; trial < 14; trial++) begin
@@ -466,24 +519,9 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      if (busy > 0)
 +        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
 +    endtask
-+
-+    task automatic run_enable_reset_min();
-+      int transfer = int'(7 * 10.0 / period_ns);
-+      int value = ALL_TILES;
-+      start_run(0);
-+      set_ready('1, READY_RANDOM, 70);
-+      reset_sweep(0, transfer, 1, value);
-+      reset_sweep(1, 10, 1, value);
-+      reset_sweep(2, transfer / 4, 4, value);
-+      enable_expect(value, "after the sweeps");
-+      note("quads on every tile");
-+      send_quads(0, 200);
-+      wait_quads_sent(20000);
-+      drain(20000);
-+    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv	2026-12-24 21:18:50.915469952 +0000
-+++ b/tb/bary_top_tb.sv	2026-12-24 21:18:50.923999665 +0000
+--- a/tb/bary_top_tb.sv	2026-12-24 21:23:51.473753713 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 21:23:51.478137312 +0000
 @@ -171,6 +171,18 @@
    int background_reads;
    int background_done;
@@ -757,26 +795,43 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    sequences runner;
  
    initial begin : main
-@@ -2131,6 +2337,8 @@
-     case_dir = $sformatf("tests/cases/%s", test_name);
-     if (test_name == "random")
-       case_dir = $sformatf("tests/cases/random%0d", seed);
-+    if (test_name.substr(0, 6) == "enable_")
-+      case_dir = "tests/cases/workload";
-     load_case();
-     clear_state();
-     $display("[0] %s: %0d quads, %0d primitives, %0d tables from %s", test_name, quad_count, primitive_count,
-@@ -2149,10 +2357,18 @@
-       "reset_both": runner.run_reset_both();
+@@ -2137,22 +2343,39 @@
+              table_count, case_dir);
+ 
+     runner = new;
++    // The tile enable sequences follow the runs of release 1.0 whose stimulus they share
+     case (test_name)
+-      "workload": runner.run_workload();
++      "workload": begin
++        runner.run_workload();
++        runner.enable_after_workload();
++      end
+       "random": runner.run_random();
+       "ordering": runner.run_ordering();
+       "noreq": runner.run_noreq();
+       "table_traffic": runner.run_table_traffic();
+-      "ring": runner.run_ring();
+-      "reset_core": runner.run_reset_core();
+-      "reset_ring": runner.run_reset_ring();
+-      "reset_both": runner.run_reset_both();
++      "ring": begin
++        runner.run_ring();
++        runner.enable_after_ring(1);
++      end
++      "reset_core": begin
++        runner.run_reset_core();
++        runner.enable_after_reset_core();
++      end
++      "reset_ring": begin
++        runner.run_reset_ring();
++        runner.enable_after_reset_ring();
++      end
++      "reset_both": begin
++        runner.run_reset_both();
++        runner.enable_after_reset_both();
++      end
        "latency": runner.run_latency();
        "numeric": runner.run_numeric();
-+      "enable_one_off": runner.run_enable_one_off();
-+      "enable_mid": runner.run_enable_mid();
-+      "enable_none": runner.run_enable_none();
-+      "enable_readback": runner.run_enable_readback();
-+      "enable_reset_ring": runner.run_enable_reset_ring();
-+      "enable_reset_core": runner.run_enable_reset_core();
-+      "enable_reset_min": runner.run_enable_reset_min();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
