@@ -1,7 +1,7 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/bary_top_enable.svh	2026-12-24 21:23:51.477430066 +0000
-@@ -0,0 +1,517 @@
++++ b/tb/bary_top_enable.svh	2026-12-24 21:49:28.464280480 +0000
+@@ -0,0 +1,611 @@
 +// Tile enable sequences
 +
 +    // Access the top's register 0x01
@@ -104,6 +104,25 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      foreach (records_before[p])
 +        if (!mask[p] && port_records[p] != records_before[p])
 +          fail($sformatf("%s: disabled tile %0d returned %0d records", what, p, port_records[p] - records_before[p]));
++    endtask
++
++    // With the block idle every tile holds two credits, so a lone quad goes to the lowest enabled tile
++    task automatic lone_quad_to_lowest(logic [15:0] mask, string what);
++      int lowest = 0;
++      int guard = 0;
++      while (lowest < TILE_COUNT - 1 && !mask[lowest]) lowest++;
++      drain(20000);
++      wait_cycles(40);
++      header_port[0] = -1;
++      send_quads(0, 1);
++      wait_quads_sent(2000);
++      while (quad_state[0] == QUAD_ACCEPTED && guard < 2000) begin
++        core_step();
++        guard++;
++      end
++      if (header_port[0] != lowest)
++        fail($sformatf("%s: a lone quad went to tile %0d, the lowest enabled tile of %h is %0d", what, header_port[0],
++                       mask, lowest));
 +    endtask
 +
 +    function automatic int enabled_count(logic [15:0] mask);
@@ -349,6 +368,7 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      reset_sweep(1, 10, 1, value);
 +      enable_expect(value, "after the ring reset sweep");
 +      quads_under_mask(200, 16'(value), "after the ring reset sweep");
++      lone_quad_to_lowest(16'(value), "after the ring reset sweep");
 +    endtask
 +
 +    // Ring resets at each ring cycle of a mask write, with an access to 0x01 in the first ring cycle after each
@@ -389,30 +409,69 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +                       mask, frame_status(frame_got[first_id])));
 +        enable_expect(crossing >= 0 ? crossing : ALL_TILES,
 +                      $sformatf("ring reset %0d ring cycles after the write", offset));
++
++        // The refresh must carry all tiles to the scheduler, whatever the write before the reset held
++        wait_quads_sent(20000);
++        lone_quad_to_lowest(crossing >= 0 ? crossing : ALL_TILES,
++                            $sformatf("ring reset %0d ring cycles after a write of %h", offset, mask));
 +      end
-+      wait_quads_sent(40000);
-+      drain(40000);
 +    endtask
 +
 +    // Core reset run: core resets in mid-traffic during mask writes, then the sweep at the minimum length
 +    task automatic enable_after_reset_core();
 +      int value = ALL_TILES;
 +      enable_core_resets();
++      long_core_reset_first_quad();
 +      set_ready('1, READY_RANDOM, 70);
 +      enable_set(16'hFFFF);
 +      reset_sweep(0, int'(7 * 10.0 / period_ns), 1, value);
 +      enable_expect(value, "after the core reset sweep");
 +      quads_under_mask(200, 16'(value), "after the core reset sweep");
++      lone_quad_to_lowest(16'(value), "after the core reset sweep");
 +      enable_set(16'hFFFF);
 +    endtask
 +
-+    // Both resets run: the sweep of both resets together at their minimum lengths
++    // Both resets run: the sweep of both resets together at their minimum lengths, then a core reset inside a
++    // long ring reset
 +    task automatic enable_after_reset_both();
 +      int value = ALL_TILES;
 +      set_ready('1, READY_RANDOM, 70);
 +      reset_sweep(2, int'(7 * 10.0 / period_ns) / 4, 4, value);
 +      enable_expect(value, "after the sweep of both resets");
 +      quads_under_mask(200, 16'(value), "after the sweep of both resets");
++      lone_quad_to_lowest(16'(value), "after the sweep of both resets");
++      core_reset_in_ring_reset();
++    endtask
++
++    // The node cannot send the reload while it is in ring reset, so after a core reset inside a ring reset no quad
++    // may be dispatched until the ring reset has ended, though quads are accepted into the queue
++    task automatic core_reset_in_ring_reset();
++      int accepted_before;
++      note("core reset inside a ring reset of 30 ring cycles, with quads waiting");
++      set_ready('1, READY_HIGH, 100);
++      quad_gap_percent = 0;
++      enable_set(16'h0FF0);
++      start_ring_reset(30);
++      ring_idle(5);
++      send_quads(0, 100);
++      wait_cycles(40);
++      core_reset(CORE_RESET_CYCLES);
++      accepted_before = accepted_quads;
++      check_core_first_cycle("core reset inside a ring reset");
++      while (!ring_rst_n) core_step();
++      note($sformatf("%0d quads accepted after the core reset while the ring was in reset",
++                     accepted_quads - accepted_before));
++      if (accepted_quads == accepted_before)
++        fail("no quad was accepted after a core reset while the ring was in reset");
++      foreach (port_records[p])
++        if (port_records[p] != records_at_tile_reset[p])
++          fail($sformatf("tile %0d returned %0d records after a core reset before the ring reset ended", p,
++                         port_records[p] - records_at_tile_reset[p]));
++      wait_helpers();
++      wait_quads_sent(20000);
++      drain(20000);
++      enable_expect(ALL_TILES, "after a core reset inside a ring reset");
++      lone_quad_to_lowest(ALL_TILES, "after a core reset inside a ring reset");
 +    endtask
 +
 +    // Core resets in mid-traffic at each ring cycle of a mask write and at two phases within it, and once after the
@@ -463,7 +522,42 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        expect_idle_since_reset(16'(expected), what);
 +        if (done_quads == done_before)
 +          fail($sformatf("%s: no quad completed after the reset", what));
++        lone_quad_to_lowest(16'(expected), what);
 +      end
++    endtask
++
++    // A core reset of 600 cycles with quads waiting. The node raises the reload while the top is still in reset, so
++    // the core copy loads as the top leaves reset, and the first quad goes out when the first credits arrive. Those
++    // of tiles 0 and 8 reach the top in cycle 6 after rst_n rises, tile 0 is disabled, and tile 8 returns its header
++    // 14 cycles after that, as for a quad accepted then.
++    task automatic long_core_reset_first_quad();
++      longint first_header = -1;
++      int first_port = -1;
++      set_ready('1, READY_HIGH, 100);
++      quad_gap_percent = 0;
++      enable_set(16'hFFFE);
++      drain(20000);
++      note("core reset of 600 cycles with quads waiting on tiles fffe");
++      start_core_reset(600);
++      while (!top_in_reset) core_step();
++      wait_cycles(100);
++      send_quads(0, 8);
++      wait_helpers();
++      check_core_first_cycle("long core reset with quads waiting");
++      wait_quads_sent(2000);
++      drain(4000);
++      for (int q = 0; q < 8; q++)
++        if (header_cycle[q] >= 0 && (first_header < 0 || header_cycle[q] < first_header)) begin
++          first_header = header_cycle[q];
++          first_port = header_port[q];
++        end
++      note($sformatf("first header after the long core reset on tile %0d in cycle %0d after rst_n rose", first_port,
++                     first_header - core_rise_cycle));
++      if (first_port != 8)
++        fail($sformatf("the first quad after a long core reset went to tile %0d, expected tile 8", first_port));
++      if (first_header < 0 || first_header - core_rise_cycle > FIRST_HEADER_CYCLE)
++        fail($sformatf("first header after a long core reset in cycle %0d after rst_n rose, expected by cycle %0d",
++                       first_header - core_rise_cycle, FIRST_HEADER_CYCLE));
 +    endtask
 +
 +    // Resets at their minimum lengths swept over a mask transfer: the core reset alone in each clk cycle, the ring
@@ -520,15 +614,16 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
 +    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv	2026-12-24 21:23:51.473753713 +0000
-+++ b/tb/bary_top_tb.sv	2026-12-24 21:23:51.478137312 +0000
-@@ -171,6 +171,18 @@
+--- a/tb/bary_top_tb.sv	2026-12-24 21:49:28.457932597 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 21:49:28.464803250 +0000
+@@ -171,6 +171,19 @@
    int background_reads;
    int background_done;
  
 +  // Tile enable register
 +  localparam int ENABLE_ADDRESS = 1;
 +  localparam int ALL_TILES = 16'hFFFF;
++  localparam int FIRST_HEADER_CYCLE = 20;
 +  int header_log_port [$];
 +  longint header_log_accept [$];
 +  longint header_log_cycle [$];
@@ -541,7 +636,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    // Latency figures
    int latency_port [4];
    int latency_value [4];
-@@ -238,8 +250,12 @@
+@@ -238,8 +251,12 @@
      tile_in_reset = test_mode ? !distribution : !tile_sync[1];
      if (core_edges == 3)
        core_checks = 1;
@@ -555,7 +650,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      if (tile_in_reset && !tile_in_reset_before)
        enter_tile_reset();
    endtask
-@@ -280,6 +296,7 @@
+@@ -280,6 +297,7 @@
    endtask
  
    task automatic enter_tile_reset();
@@ -563,7 +658,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      for (int q = 0; q < QUAD_MAX; q++) begin
        if (quad_state[q] == QUAD_ACCEPTED) begin
          quad_state[q] = QUAD_LOST;
-@@ -480,6 +497,9 @@
+@@ -480,6 +498,9 @@
        port_position[p] = 0;
        header_cycle[q] = port_valid_since[p] >= 0 ? port_valid_since[p] : cycle;
        header_port[q] = p;
@@ -573,7 +668,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      end else begin
        q = port_quad[p];
        first = candidate_first(q);
-@@ -562,6 +582,7 @@
+@@ -562,6 +583,7 @@
    task automatic ring_edge();
      bit top_before;
      bit distribution_before;
@@ -581,7 +676,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      if (dut_ring_rst_n && !ring_pin_before)
        ring_rise_cycle = ring_cycle;
      if (!dut_ring_rst_n && ring_pin_before)
-@@ -576,7 +597,12 @@
+@@ -576,7 +598,12 @@
      ring_distribution = top_before;
      ring_tile_sync[1] = ring_tile_sync[0];
      ring_tile_sync[0] = distribution_before;
@@ -594,7 +689,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      ring_tile_in_reset = test_mode ? !ring_distribution : !ring_tile_sync[1];
      if (ring_edges == 3)
        ring_checks = 1;
-@@ -2005,6 +2031,8 @@
+@@ -2005,6 +2032,8 @@
                           TILE_HEADER_DELAY));
      endtask
  
@@ -603,7 +698,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    endclass
  
    // Main
-@@ -2095,6 +2123,7 @@
+@@ -2095,6 +2124,7 @@
        port_valid_since[p] = -1;
        port_stalled[p] = 0;
        port_records[p] = 0;
@@ -611,7 +706,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
        port_skipping[p] = 0;
      end
      for (int f = 0; f < RING_FRAME_MAX; f++) begin
-@@ -2120,6 +2149,183 @@
+@@ -2120,6 +2150,183 @@
      $asserton;
    end
  
@@ -795,7 +890,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    sequences runner;
  
    initial begin : main
-@@ -2137,22 +2343,39 @@
+@@ -2137,22 +2344,39 @@
               table_count, case_dir);
  
      runner = new;
