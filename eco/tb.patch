@@ -1,7 +1,7 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/bary_top_enable.svh	2026-12-24 21:49:28.464280480 +0000
-@@ -0,0 +1,611 @@
++++ b/tb/bary_top_enable.svh	2026-12-24 22:15:28.727585229 +0000
+@@ -0,0 +1,694 @@
 +// Tile enable sequences
 +
 +    // Access the top's register 0x01
@@ -357,7 +357,90 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      broadcast_write(ENABLE_ADDRESS, table_register(version, ENABLE_ADDRESS));
 +
 +      quads_under_mask(160, 16'h3C3C, "tiles 3C3C");
++
++      note("busy windows of 0x01 after a ring reset and after a core reset");
++      ring_reset_busy_window();
++      core_reset_busy_windows();
 +      enable_set(16'hFFFF);
++    endtask
++
++    // After a ring reset alone the top drops a frame of ring cycle 2, and the refresh keeps 0x01 busy for frames
++    // that enter ring_in in cycles 3 to 7. From cycle 8 on a read is served with all tiles.
++    task automatic ring_reset_busy_window();
++      int ids [8];
++      ring_reset(RING_RESET_CYCLES);
++      wait_to_send_in(RING_TOP_FIRST_CYCLE);
++      for (int k = 0; k < 8; k++) ring_send(enable_frame(RING_OP_READ, 0), ids[k]);
++      ring_wait(ids[7]);
++      for (int k = 0; k < 8; k++) begin
++        int entered = int'(frame_send_cycle[ids[k]] - ring_rise_cycle);
++        int status = frame_state[ids[k]] == FRAME_RETURNED ? frame_status(frame_got[ids[k]]) : -1;
++        if (entered != RING_TOP_FIRST_CYCLE + k)
++          fail($sformatf("the bench sent a read of 0x01 in ring cycle %0d after a ring reset, not %0d", entered,
++                         RING_TOP_FIRST_CYCLE + k));
++        else if (k == 0 && frame_state[ids[k]] != FRAME_LOST)
++          fail("a read of 0x01 in ring cycle 2 after a ring reset came back; the top must drop it");
++        else if (k > 0 && entered < 8 && status != RING_STATUS_BUSY)
++          fail($sformatf("read of 0x01 in ring cycle %0d after a ring reset returned status %0d, expected busy",
++                         entered, status));
++        else if (entered >= 8 && (status != RING_STATUS_DONE || frame_data(frame_got[ids[k]]) != ALL_TILES))
++          fail($sformatf("read of 0x01 in ring cycle %0d after a ring reset returned status %0d, expected done with %h",
++                         entered, status, ALL_TILES));
++      end
++    endtask
++
++    // Frames of 0x01 in every ring cycle across a core reset of minimum length, which starts a number of clk
++    // cycles after a ring edge. The node serves reads until it sees the reset, then answers busy in that cycle and
++    // in the 5 cycles of the reload's handshake, and serves them again after. The frame at write_at, if any, is a
++    // write of another value.
++    task automatic frames_across_core_reset(int phase, int write_at, output int first_busy);
++      int ids [20];
++      int value;
++      int busy = 0;
++      enable_read(value);
++      first_busy = -1;
++      for (int k = 0; k < 20; k++)
++        ring_send(enable_frame(k == write_at ? RING_OP_WRITE : RING_OP_READ, k == write_at ? value ^ 16'h0F00 : 0),
++                  ids[k]);
++      while (frame_send_cycle[ids[2]] < 0) ring_step();
++      wait_cycles(phase);
++      core_reset(CORE_RESET_CYCLES);
++      ring_wait(ids[19]);
++      for (int k = 0; k < 20; k++) begin
++        int status = frame_state[ids[k]] == FRAME_RETURNED ? frame_status(frame_got[ids[k]]) : -1;
++        if (status == RING_STATUS_BUSY) begin
++          if (first_busy < 0) first_busy = k;
++          if (first_busy >= 0 && k != first_busy + busy)
++            fail($sformatf("core reset %0d cycles after a ring edge: frame %0d of 0x01 busy after frame %0d was done",
++                           phase, k, first_busy + busy));
++          busy++;
++        end else if (status != RING_STATUS_DONE) begin
++          fail($sformatf("core reset %0d cycles after a ring edge: frame %0d of 0x01 returned status %0d", phase, k,
++                         status));
++        end else if (k != write_at && frame_data(frame_got[ids[k]]) != value) begin
++          fail($sformatf("core reset %0d cycles after a ring edge: read %0d of 0x01 gave %h, expected %h", phase, k,
++                         frame_data(frame_got[ids[k]]), value));
++        end
++      end
++      note($sformatf("core reset %0d cycles after a ring edge: frames %0d to %0d of 0x01 busy", phase, first_busy,
++                     first_busy + busy - 1));
++      if (first_busy < 1 || busy != 6)
++        fail($sformatf("core reset %0d cycles after a ring edge: %0d frames of 0x01 busy from frame %0d, expected 6 after a served one",
++                       phase, busy, first_busy));
++      if (write_at >= 0 && first_busy != write_at)
++        fail($sformatf("core reset %0d cycles after a ring edge: the write was frame %0d, but the first busy frame was %0d",
++                       phase, write_at, first_busy));
++      enable_expect(value, $sformatf("core reset %0d cycles after a ring edge", phase));
++    endtask
++
++    // Core resets at three phases of a ring cycle, then the middle one again with a write in the cycle in which the
++    // node first saw the reset, which must get busy like the read there
++    task automatic core_reset_busy_windows();
++      int first_busy [3];
++      int unused;
++      for (int k = 0; k < 3; k++) frames_across_core_reset(6 * k, -1, first_busy[k]);
++      if (first_busy[1] > 0)
++        frames_across_core_reset(6, first_busy[1], unused);
 +    endtask
 +
 +    // Ring reset run: ring resets in each ring cycle of a mask write, then the sweep at the minimum length
@@ -614,8 +697,8 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
 +    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv	2026-12-24 21:49:28.457932597 +0000
-+++ b/tb/bary_top_tb.sv	2026-12-24 21:49:28.464803250 +0000
+--- a/tb/bary_top_tb.sv	2026-12-24 22:15:28.721727265 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 22:15:28.728152152 +0000
 @@ -171,6 +171,19 @@
    int background_reads;
    int background_done;
@@ -706,7 +789,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
        port_skipping[p] = 0;
      end
      for (int f = 0; f < RING_FRAME_MAX; f++) begin
-@@ -2120,6 +2150,183 @@
+@@ -2120,6 +2150,193 @@
      $asserton;
    end
  
@@ -718,8 +801,9 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +  // cycles later. A read that returns done bounds the core copy by the value read from the node's cycle on.
 +  // A ring reset sets the register to all tiles and widens the set until a later write or read narrows it again. A
 +  // core reset keeps the register and empties the core copy until the reload, which loads no earlier than the third
-+  // clk edge after the first ring edge of the reset and not before the top leaves reset. A write or refresh that
-+  // may be crossing when the reset comes can load as soon as the top leaves reset.
++  // clk edge after the first ring edge of the reset, after the handshake of a write that had loaded, and not before
++  // the top leaves reset. A write or refresh that the reset kept from loading can load as soon as the top leaves
++  // reset.
 +  localparam int MASK_OR = 0;
 +  localparam int CORE_RESET = 1;
 +  localparam int RING_RESET = 2;
@@ -745,15 +829,30 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +    return 0;
 +  endfunction
 +
-+  // A write that the node took shortly before or during a core reset, or a refresh after a ring reset, can still be
-+  // crossing when the reset begins
-+  function automatic bit transfer_near(longint from, longint to);
-+    if (ring_reset_near(from - 150, to))
-+      return 1;
++  // End of the window after core reset r, which began in cycle at, in which the scheduler may hold no tile
++  function automatic longint empty_until(int r, longint at);
++    longint ends = r < core_reset_end_log.size() ? core_reset_end_log[r] : at;
++    longint ring_period = longint'(10.0 / period_ns);
++    longint empty_end = ends;
++    longint write_at = -1;
++
++    // A refresh after a ring reset, or a write that the reset may have kept from loading, loads as the top leaves
++    // reset
++    if (ring_reset_near(at - 250, ends))
++      return ends;
 +    foreach (mask_at[k])
-+      if ((mask_kind[k] == ENABLE_WRITE_DONE || mask_kind[k] == MASK_OR) && mask_at[k] >= from && mask_at[k] <= to)
-+        return 1;
-+    return 0;
++      if ((mask_kind[k] == ENABLE_WRITE_DONE || mask_kind[k] == MASK_OR) && mask_at[k] <= ends && mask_at[k] > write_at)
++        write_at = mask_at[k];
++    if (write_at > at - 6)
++      return ends;
++
++    // A write that had loaded is brought back by the reload, which cannot start before its handshake has ended in
++    // ring cycle k + 5
++    if (write_at >= 0 && write_at + 5 * ring_period + 2 > empty_end)
++      empty_end = write_at + 5 * ring_period + 2;
++    if (r < core_reset_ring_edge.size() && core_reset_ring_edge[r] + 2 > empty_end)
++      empty_end = core_reset_ring_edge[r] + 2;
++    return empty_end;
 +  endfunction
 +
 +  function automatic bit is_enable_frame(int id);
@@ -826,16 +925,10 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +          segment_mask.push_back(possible);
 +        end
 +        CORE_RESET: begin
-+          int r = mask_value[k];
-+          longint ends = r < core_reset_end_log.size() ? core_reset_end_log[r] : mask_at[k];
-+          longint empty_until = ends;
-+          if (r < core_reset_ring_edge.size() && !transfer_near(mask_at[k] - 100, ends)
-+              && core_reset_ring_edge[r] + 2 > empty_until)
-+            empty_until = core_reset_ring_edge[r] + 2;
 +          empty_windows++;
 +          segment_at.push_back(mask_at[k]);
 +          segment_mask.push_back(0);
-+          segment_at.push_back(empty_until);
++          segment_at.push_back(empty_until(mask_value[k], mask_at[k]));
 +          segment_mask.push_back(possible);
 +        end
 +        MASK_OR, READ_WRONG: begin
@@ -890,7 +983,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    sequences runner;
  
    initial begin : main
-@@ -2137,22 +2344,39 @@
+@@ -2137,22 +2354,39 @@
               table_count, case_dir);
  
      runner = new;
