@@ -1,7 +1,7 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/bary_top_enable.svh	2026-12-24 22:15:28.727585229 +0000
-@@ -0,0 +1,694 @@
++++ b/tb/bary_top_enable.svh	2026-12-24 22:36:53.734667481 +0000
+@@ -0,0 +1,712 @@
 +// Tile enable sequences
 +
 +    // Access the top's register 0x01
@@ -359,34 +359,52 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      quads_under_mask(160, 16'h3C3C, "tiles 3C3C");
 +
 +      note("busy windows of 0x01 after a ring reset and after a core reset");
-+      ring_reset_busy_window();
++      reads_after_ring_reset(-1);
++      for (int offset = 0; offset < 6; offset++) reads_after_ring_reset(offset);
 +      core_reset_busy_windows();
 +      enable_set(16'hFFFF);
 +    endtask
 +
-+    // After a ring reset alone the top drops a frame of ring cycle 2, and the refresh keeps 0x01 busy for frames
-+    // that enter ring_in in cycles 3 to 7. From cycle 8 on a read is served with all tiles.
-+    task automatic ring_reset_busy_window();
-+      int ids [8];
++    // Reads of 0x01 in every ring cycle from cycle 2 after a ring reset, which comes a number of ring cycles after a
++    // write or with the crossing idle. The top drops the frame of cycle 2, the refresh keeps frames of cycles 3 to 7
++    // busy, and reads from cycle 8 on are served with all tiles.
++    task automatic reads_after_ring_reset(int offset);
++      int ids [14];
++      int served = -1;
++      string what = offset < 0 ? "ring reset" : $sformatf("ring reset %0d ring cycles after a write", offset);
++      if (offset >= 0) begin
++        int id;
++        ring_send(enable_frame(RING_OP_WRITE, 16'h5AA5 ^ 16'(offset)), id);
++        while (frame_send_cycle[id] < 0) ring_step();
++        ring_idle(offset);
++      end
 +      ring_reset(RING_RESET_CYCLES);
 +      wait_to_send_in(RING_TOP_FIRST_CYCLE);
-+      for (int k = 0; k < 8; k++) ring_send(enable_frame(RING_OP_READ, 0), ids[k]);
-+      ring_wait(ids[7]);
-+      for (int k = 0; k < 8; k++) begin
++      for (int k = 0; k < 14; k++) ring_send(enable_frame(RING_OP_READ, 0), ids[k]);
++      ring_wait(ids[13]);
++      for (int k = 0; k < 14; k++) begin
 +        int entered = int'(frame_send_cycle[ids[k]] - ring_rise_cycle);
 +        int status = frame_state[ids[k]] == FRAME_RETURNED ? frame_status(frame_got[ids[k]]) : -1;
 +        if (entered != RING_TOP_FIRST_CYCLE + k)
-+          fail($sformatf("the bench sent a read of 0x01 in ring cycle %0d after a ring reset, not %0d", entered,
++          fail($sformatf("%s: the bench sent a read of 0x01 in ring cycle %0d, not %0d", what, entered,
 +                         RING_TOP_FIRST_CYCLE + k));
 +        else if (k == 0 && frame_state[ids[k]] != FRAME_LOST)
-+          fail("a read of 0x01 in ring cycle 2 after a ring reset came back; the top must drop it");
-+        else if (k > 0 && entered < 8 && status != RING_STATUS_BUSY)
-+          fail($sformatf("read of 0x01 in ring cycle %0d after a ring reset returned status %0d, expected busy",
-+                         entered, status));
-+        else if (entered >= 8 && (status != RING_STATUS_DONE || frame_data(frame_got[ids[k]]) != ALL_TILES))
-+          fail($sformatf("read of 0x01 in ring cycle %0d after a ring reset returned status %0d, expected done with %h",
-+                         entered, status, ALL_TILES));
++          fail($sformatf("%s: a read of 0x01 in ring cycle 2 came back; the top must drop it", what));
++        else if (k > 0 && status == RING_STATUS_BUSY && served >= 0)
++          fail($sformatf("%s: read of 0x01 in ring cycle %0d busy after the one of cycle %0d was served", what,
++                         entered, served));
++        else if (k > 0 && status == RING_STATUS_DONE && frame_data(frame_got[ids[k]]) != ALL_TILES)
++          fail($sformatf("%s: read of 0x01 in ring cycle %0d gave %h, expected %h", what, entered,
++                         frame_data(frame_got[ids[k]]), ALL_TILES));
++        else if (k > 0 && status != RING_STATUS_BUSY && status != RING_STATUS_DONE)
++          fail($sformatf("%s: read of 0x01 in ring cycle %0d returned status %0d", what, entered, status));
++        if (k > 0 && status == RING_STATUS_DONE && served < 0)
++          served = entered;
 +      end
++      note($sformatf("%s: reads of 0x01 served from ring cycle %0d", what, served));
++      if (served != RING_ENABLE_FREE_CYCLE)
++        fail($sformatf("%s: first read of 0x01 served in ring cycle %0d, expected %0d", what, served,
++                       RING_ENABLE_FREE_CYCLE));
 +    endtask
 +
 +    // Frames of 0x01 in every ring cycle across a core reset of minimum length, which starts a number of clk
@@ -697,9 +715,9 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
 +    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv	2026-12-24 22:15:28.721727265 +0000
-+++ b/tb/bary_top_tb.sv	2026-12-24 22:15:28.728152152 +0000
-@@ -171,6 +171,19 @@
+--- a/tb/bary_top_tb.sv	2026-12-24 22:36:53.729929948 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 22:36:53.735224375 +0000
+@@ -171,6 +171,20 @@
    int background_reads;
    int background_done;
  
@@ -707,6 +725,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
 +  localparam int ENABLE_ADDRESS = 1;
 +  localparam int ALL_TILES = 16'hFFFF;
 +  localparam int FIRST_HEADER_CYCLE = 20;
++  localparam int RING_ENABLE_FREE_CYCLE = 8;
 +  int header_log_port [$];
 +  longint header_log_accept [$];
 +  longint header_log_cycle [$];
@@ -719,7 +738,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    // Latency figures
    int latency_port [4];
    int latency_value [4];
-@@ -238,8 +251,12 @@
+@@ -238,8 +252,12 @@
      tile_in_reset = test_mode ? !distribution : !tile_sync[1];
      if (core_edges == 3)
        core_checks = 1;
@@ -733,7 +752,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      if (tile_in_reset && !tile_in_reset_before)
        enter_tile_reset();
    endtask
-@@ -280,6 +297,7 @@
+@@ -280,6 +298,7 @@
    endtask
  
    task automatic enter_tile_reset();
@@ -741,7 +760,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      for (int q = 0; q < QUAD_MAX; q++) begin
        if (quad_state[q] == QUAD_ACCEPTED) begin
          quad_state[q] = QUAD_LOST;
-@@ -480,6 +498,9 @@
+@@ -480,6 +499,9 @@
        port_position[p] = 0;
        header_cycle[q] = port_valid_since[p] >= 0 ? port_valid_since[p] : cycle;
        header_port[q] = p;
@@ -751,7 +770,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      end else begin
        q = port_quad[p];
        first = candidate_first(q);
-@@ -562,6 +583,7 @@
+@@ -562,6 +584,7 @@
    task automatic ring_edge();
      bit top_before;
      bit distribution_before;
@@ -759,7 +778,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      if (dut_ring_rst_n && !ring_pin_before)
        ring_rise_cycle = ring_cycle;
      if (!dut_ring_rst_n && ring_pin_before)
-@@ -576,7 +598,12 @@
+@@ -576,7 +599,12 @@
      ring_distribution = top_before;
      ring_tile_sync[1] = ring_tile_sync[0];
      ring_tile_sync[0] = distribution_before;
@@ -772,7 +791,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
      ring_tile_in_reset = test_mode ? !ring_distribution : !ring_tile_sync[1];
      if (ring_edges == 3)
        ring_checks = 1;
-@@ -2005,6 +2032,8 @@
+@@ -2005,6 +2033,8 @@
                           TILE_HEADER_DELAY));
      endtask
  
@@ -781,7 +800,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    endclass
  
    // Main
-@@ -2095,6 +2124,7 @@
+@@ -2095,6 +2125,7 @@
        port_valid_since[p] = -1;
        port_stalled[p] = 0;
        port_records[p] = 0;
@@ -789,7 +808,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
        port_skipping[p] = 0;
      end
      for (int f = 0; f < RING_FRAME_MAX; f++) begin
-@@ -2120,6 +2150,193 @@
+@@ -2120,6 +2151,193 @@
      $asserton;
    end
  
@@ -983,7 +1002,7 @@ diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
    sequences runner;
  
    initial begin : main
-@@ -2137,22 +2354,39 @@
+@@ -2137,22 +2355,39 @@
               table_count, case_dir);
  
      runner = new;
