@@ -1,6 +1,6 @@
 diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 --- a/tb/bary_top_enable.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/bary_top_enable.svh	2026-12-24 22:36:53.734667481 +0000
++++ b/tb/bary_top_enable.svh	2026-12-24 22:59:30.656339104 +0000
 @@ -0,0 +1,712 @@
 +// Tile enable sequences
 +
@@ -157,7 +157,6 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      enable_workloads();
 +      enable_mid_traffic();
 +      enable_none();
-+      enable_set(16'hFFFF);
 +    endtask
 +
 +    task automatic enable_workloads();
@@ -255,7 +254,8 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail("no quad went to tile 0 while it was the only enabled tile");
 +    endtask
 +
-+    // Ring run: read-back, busy windows, error cases and broadcasts at 0x01, with the tables of version
++    // Ring run: read-back, busy windows, error cases and broadcasts at 0x01, with table version `version` in the
++    // tiles
 +    task automatic enable_after_ring(int version);
 +      int value;
 +      int busy_reads = 0;
@@ -671,7 +671,7 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +      int write_ids [$];
 +      int read_ids [$];
 +      logic [15:0] masks [$];
-+      note($sformatf("%s at its minimum length in %0d positions over a mask transfer", which, trials));
++      note($sformatf("%s of minimum length in %0d positions over a mask transfer", which, trials));
 +      for (int k = 0; k < trials; k++) begin
 +        int id;
 +        logic [15:0] mask = 16'h0F0F ^ 16'(k * 16'h0111 + kind * 16'h2000);
@@ -715,8 +715,8 @@ diff -ruN a/tb/bary_top_enable.svh b/tb/bary_top_enable.svh
 +        fail($sformatf("%s: %0d reads of 0x01 not done 14 ring cycles after the reset", which, busy));
 +    endtask
 diff -ruN a/tb/bary_top_tb.sv b/tb/bary_top_tb.sv
---- a/tb/bary_top_tb.sv	2026-12-24 22:36:53.729929948 +0000
-+++ b/tb/bary_top_tb.sv	2026-12-24 22:36:53.735224375 +0000
+--- a/tb/bary_top_tb.sv	2026-12-24 22:59:30.650746919 +0000
++++ b/tb/bary_top_tb.sv	2026-12-24 22:59:30.658429975 +0000
 @@ -171,6 +171,20 @@
    int background_reads;
    int background_done;
