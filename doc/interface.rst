@@ -848,7 +848,9 @@ Where requests meet
        access, so it never reaches the tile enable register.
    * - core reset or ring reset while a write of 0x01 is crossing
      - As the table Tile enable register after each reset gives. The ring copy
-       and the core copy end equal, and a read of 0x01 returns done only then.
+       and the core copy end equal. Reads of 0x01 are busy from the time the
+       node sees the reset until then, and a read answered before it sees a
+       core reset returns the register's value done while the core copy is 0.
    * - frame that enters or is in the ring during a ring reset
      - Dropped, with ``ring_out_valid`` low for it (section Resets).
    * - result port held not ready
@@ -945,7 +947,9 @@ synchronizers are bypassed and these counts do not apply.
    * - tile j of a row raises its credits, which reach the top
      - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
    * - first packet launched, first record on a result port
-     - not measured yet (section Open rules)
+     - not measured in release 1.0. In release 1.1, after a core reset of 600
+       ``clk`` cycles, the first header leaves tile 8 in cycle 19 after the
+       reset ends (``reset_core`` run).
    * - top's ring node out of reset
      - ``ring_clk`` cycle 2
    * - top's ring input out of reset, first frame taken by ``ring_in``
@@ -993,9 +997,10 @@ as the RTL behaves, so a change of the RTL could break them unseen.
 * A broadcast write that meets a tile whose crossing is busy or whose core side
   is in reset is marked busy there and applied by the other tiles. No run sends
   a broadcast write at such a time.
-* The first packet launched and the first record after a core reset are not
-  reported by any run, so the table First cycles after a reset ends gives no
-  count for them.
+* The first packet launched and the first record after a core reset are
+  measured only in release 1.1 and only after a long core reset, so the table
+  First cycles after a reset ends gives no count for release 1.0 or for a short
+  reset.
 * The bench of release 1.1 checks the tile enable register's values, the quads'
   tiles against it, and its busy windows after a write and after a ring reset.
   Its other cycle counts, the first dispatch after a core reset among them, are
