@@ -224,6 +224,7 @@ signoff:
 	signoff run signoff/bary_top.toml -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check-all
 	$(MAKE) --no-print-directory eco
+	python3 flow/bary_top/frozen_except.py --removed $(ECO_BUILD)/bary_top/5_eco_changed.txt --config signoff/bary_top_eco.toml
 	signoff run signoff/bary_top_eco.toml -j $(CI_JOBS)
 	$(MAKE) --no-print-directory check-all-eco
 

@@ -14,7 +14,11 @@ REGISTER = re.compile(r"^(DFF|SDF)")
 CLOCK_PINS = {"CLK", "clk"}
 SCAN_PINS = {"SI", "SE"}
 INVERTER = "INVx1_ASAP7_75t_R"
-WIDTH = 2048
+CHUNK = 1024
+BIASES = [0, -1, 1, -2, 2, -3, 3, -4]
+SEEDS = (1, 2, 3)
+RARE = 64
+WIDTH = CHUNK * len(BIASES) * len(SEEDS)
 MASK = (1 << WIDTH) - 1
 
 
@@ -62,7 +66,7 @@ def compile_function(text):
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
     expression = re.sub(r"[A-Za-z_]\w*", lambda match: f"v[{match.group(0)!r}]", text)
     expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
-    code = eval(f"lambda v: ({expression}) & {MASK}")
+    code = eval(f"lambda v: ({expression}) & MASK", {"MASK": MASK})
     return tuple(names), code
 
 
@@ -197,12 +201,25 @@ class Design:
 
     def simulate(self, seed, fixed=None):
         fixed = fixed or {}
+        self.floating = set()
         values = {}
 
+        # Each chunk of patterns has its own density of ones, so that wide conditions such as an address
+        # match also occur
         def stimulus(key):
             if key in fixed:
                 return fixed[key]
-            return random.Random(f"{seed}:{key}").getrandbits(WIDTH)
+            value = 0
+            number = 0
+            for part in seed if isinstance(seed, tuple) else (seed,):
+                generator = random.Random(f"{part}:{key}")
+                for bias in BIASES:
+                    word = generator.getrandbits(CHUNK)
+                    for _ in range(abs(bias)):
+                        word = word & generator.getrandbits(CHUNK) if bias < 0 else word | generator.getrandbits(CHUNK)
+                    value |= word << (number * CHUNK)
+                    number += 1
+            return value
 
         def value(net):
             stack = [net]
@@ -221,6 +238,7 @@ class Design:
                         values[bit] = stimulus(f"port:{bit}")
                     else:
                         values[bit] = stimulus(f"float:{bit}")
+                        self.floating.add(bit)
                     stack.pop()
                     continue
                 cell, pin = self.driver[bit]
@@ -254,6 +272,32 @@ class Design:
         if REGISTER.match(self.netlist.cells[cell][0]):
             return f"reg:{register_name(cell)}/{pin}"
         return f"cell:{cell}/{pin}"
+
+    # Nets whose cone reads one of the given registers
+    def support(self, registers):
+        found = set()
+        state = {}
+        for net in list(self.driver):
+            stack = [net]
+            while stack:
+                bit = stack[-1]
+                if bit in state:
+                    stack.pop()
+                    continue
+                cell, pin = self.driver.get(bit, (None, None))
+                if cell is None or self.sequential(cell):
+                    state[bit] = cell in registers
+                    stack.pop()
+                    continue
+                master, pins = self.netlist.cells[cell]
+                inputs = [value for other, value in pins.items() if not self.is_output(master, other)]
+                pending = [value for value in inputs if value not in state]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                state[bit] = any(state[value] for value in inputs)
+                stack.pop()
+        return {net for net, value in state.items() if value}
 
     # Data inputs of registers, gates and macros, and output ports, by a key that both netlists share
     def targets(self):
@@ -312,31 +356,42 @@ def main():
             neutral[f"reg:{register_name(name)}"] = MASK if level == "1" else 0
 
     # Values of every net in both netlists, and the new netlist again with the neutral values
-    new_values = new.simulate(1)
-    new_neutral = new.simulate(1, neutral)
-    layout_values = layout.simulate(1)
+    # Matching reads three seeds' patterns, the search for inputs to give back one, and the last check two others
+    new_values = new.simulate(SEEDS)
+    new_first = new.simulate(SEEDS[0])
+    new_neutral = new.simulate(SEEDS, neutral)
+    layout_values = layout.simulate(SEEDS)
 
     # Nets of the layout by value; port nets are reached through their input buffers
+    # Copies of the new logic are found by name, never by value
     def usable(design, net):
-        if net not in design.driver or net in design.netlist.port_bits:
+        if net not in design.driver or net in design.netlist.port_bits or net.startswith("eco_"):
             return False
         cell, pin = design.driver[net]
         return pin not in CLOCK_PINS and pin != "GCLK" and not net.startswith("clk") and "clknet" not in net
 
+    # Nets are matched only with nets that read the new registers too, or that both do not: a net of the new
+    # logic that agrees with a released one under every pattern can still differ in a rare condition
     def index(design, values):
+        support = design.support(added_set)
         by_value = defaultdict(list)
         for net, value in values.items():
             if usable(design, net):
-                by_value[value].append(net)
+                by_value[(net in support, value)].append(net)
         for nets in by_value.values():
             nets.sort(key=lambda net: (len(design.loads.get(net, [])) == 0, net))
         return by_value
 
     layout_by_value = index(layout, layout_values)
+    new_support = new.support(added_set)
     constant = {0, MASK}
 
-    def matched(value, by_value):
-        for candidate, inverted in ((value, False), (value ^ MASK, True)):
+    # A net that never toggles under the patterns may still be a rare condition, so it matches nothing
+    def matched(value, by_value, new_source):
+        ones = value.bit_count()
+        if min(ones, WIDTH - ones) < RARE:
+            return None, False
+        for candidate, inverted in (((new_source, value), False), ((new_source, value ^ MASK), True)):
             if candidate in by_value:
                 net = by_value[candidate][0]
                 if net.startswith("eco_"):
@@ -382,10 +437,16 @@ def main():
 
     # Copy the new netlist's logic for a net, reusing every net that the layout already has
     built = {}
+    every_built = {}
 
     def build(net, by_value):
         if net in built:
             return built[net]
+        result = build_once(net, by_value)
+        every_built[net] = result
+        return result
+
+    def build_once(net, by_value):
         if net.startswith("const"):
             return net
         value = new_values.get(net)
@@ -395,7 +456,7 @@ def main():
             built[net] = result
             return result
         if value is not None and value not in constant:
-            found, inverted = matched(value, by_value)
+            found, inverted = matched(value, by_value, net in new_support)
             if found and not inverted:
                 built[net] = found
                 return found
@@ -406,9 +467,6 @@ def main():
                 patch_pins[name]["Y"] = patch_net(f"{name}/Y")
                 built[net] = patch_pins[name]["Y"]
                 return built[net]
-        if value in constant:
-            built[net] = "const1" if value == MASK else "const0"
-            return built[net]
         if net not in new.driver:
             if net in new.netlist.port_bits:
                 sys.exit(f"eco_cones: port {net} has no buffered net in the layout")
@@ -441,9 +499,9 @@ def main():
             continue
         if new.driver[net][0] in added_set or new.sequential(new.driver[net][0]):
             status[net] = "source"
-        elif matched(value, layout_by_value)[0]:
+        elif matched(value, layout_by_value, net in new_support)[0]:
             status[net] = "same"
-        elif new_neutral[net] not in constant and matched(new_neutral[net], layout_by_value)[0]:
+        elif new_neutral[net] not in constant and matched(new_neutral[net], layout_by_value, False)[0]:
             status[net] = "modified"
         else:
             status[net] = "new"
@@ -481,8 +539,8 @@ def main():
     for net in frontier:
         source = sources[net]
         complement = None
-        same = layout_by_value.get(new_neutral[net], [])
-        opposite = layout_by_value.get(new_neutral[net] ^ MASK, [])
+        same = layout_by_value.get((False, new_neutral[net]), [])
+        opposite = layout_by_value.get((False, new_neutral[net] ^ MASK), [])
         for copies, invert in ((same, False), (opposite, True)):
             for released in copies:
                 for load, pin in layout.loads.get(released, []):
@@ -509,10 +567,10 @@ def main():
 
     def differing_targets():
         patched = patched_layout()
-        values = patched.simulate(1)
+        values = patched.simulate(SEEDS[0])
         found = patched.targets()
         return {key for key, (cell, pin, net) in new_targets.items()
-                if cell not in added_set and values.get(found[key][2]) != new_values.get(net)}
+                if cell not in added_set and values.get(found[key][2]) != new_first.get(net)}
 
     differing = differing_targets()
     kept = 0
@@ -533,8 +591,9 @@ def main():
     while True:
         rounds += 1
         patched = patched_layout()
-        patched_values = patched.simulate(1)
+        patched_values = patched.simulate(SEEDS)
         patched_by_value = index(patched, patched_values)
+        patched_support = patched.support(added_set)
         patched_targets = patched.targets()
         differing = []
         for key, (cell, pin, net) in sorted(new_targets.items()):
@@ -543,7 +602,8 @@ def main():
             if key not in patched_targets:
                 sys.exit(f"eco_cones: the layout has no input {key}")
             layout_cell, layout_pin, layout_net = patched_targets[key]
-            if patched_values.get(layout_net) != new_values.get(net):
+            if (patched_values.get(layout_net) != new_values.get(net)
+                    or (layout_net in patched_support) != (net in new_support)):
                 differing.append((key, net, layout_cell, layout_pin))
         print(f"eco_cones: round {rounds}, {len(differing)} inputs still differ")
         if not differing or rounds > 3:
@@ -556,7 +616,7 @@ def main():
 
     # Inputs of the new registers
     patched = patched_layout()
-    patched_by_value = index(patched, patched.simulate(1))
+    patched_by_value = index(patched, patched.simulate(SEEDS))
     built.clear()
     for cell in added:
         master, pins = new.netlist.cells[cell]
@@ -568,9 +628,11 @@ def main():
     # Check the whole patch against the new netlist with other stimulus
     patched = patched_layout()
     failures = 0
-    for seed in (2, 3):
+    for seed in (4, 5):
         new_check = new.simulate(seed)
         patched_check = patched.simulate(seed)
+        if patched.floating or new.floating:
+            print(f"eco_cones: nets without a driver: {sorted(patched.floating)[:8]} {sorted(new.floating)[:8]}")
         patched_targets = patched.targets()
         for key, (cell, pin, net) in new_targets.items():
             if key not in patched_targets:
@@ -578,6 +640,8 @@ def main():
             if patched_check.get(patched_targets[key][2]) != new_check.get(net):
                 failures += 1
                 print(f"eco_cones: {key} differs after the patch")
+                if failures == 1:
+                    explain(net, new, new_check, patched_check, every_built, net_label)
     if failures:
         sys.exit(f"eco_cones: {failures} inputs differ after the patch")
     if rounds > 3:
@@ -597,6 +661,31 @@ def main():
     print(f"eco_cones: {len(patch_cells)} new cells after dropping those that drive nothing")
 
     write_patch(args, layout, new, added, patch_cells, patch_pins, moved, substituted, frontier)
+
+
+# Name the first net of the new netlist whose copy differs while its inputs agree
+def explain(net, new, new_check, patched_check, built, net_label):
+    seen = set()
+    stack = [net]
+    while stack:
+        bit = stack.pop()
+        if bit in seen or bit not in built:
+            continue
+        seen.add(bit)
+        if new_check.get(bit) == patched_check.get(net_label(built[bit])):
+            continue
+        cell, pin = new.driver.get(bit, (None, None))
+        if cell is None:
+            print(f"eco_cones: {bit} differs and has no driver")
+            return
+        master, pins = new.netlist.cells[cell]
+        inputs = [value for other, value in pins.items() if not new.is_output(master, other)]
+        wrong = [value for value in inputs if value in built and
+                 new_check.get(value) != patched_check.get(net_label(built[value]))]
+        if not wrong:
+            print(f"eco_cones: {bit} ({master} {cell}) differs as {net_label(built[bit])} while its inputs agree")
+            return
+        stack.extend(wrong)
 
 
 def build_gate(net, by_value, build, new, patch_cells, patch_pins, add_cell, patch_net):

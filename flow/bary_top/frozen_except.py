@@ -15,7 +15,7 @@ args = parser.parse_args()
 
 names = sorted(line.strip() for line in open(args.removed) if line.strip())
 text = open(args.config).read()
-start = "# except: written by flow/bary_top/frozen_except.py from the ECO's list of removed cells\n"
+start = "# except: written by flow/bary_top/frozen_except.py from the ECO's list of removed and moved cells\n"
 end = "# end of the written except list\n"
 if start not in text or end not in text:
     raise SystemExit(f"frozen_except: no marker lines in {args.config}")

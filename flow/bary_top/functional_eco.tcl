@@ -468,6 +468,13 @@ report_checks -path_delay max -group_path_count 3 -format end -scenes slow
 report_checks -path_delay min -group_path_count 3 -format end -scenes fast
 # Repair on routed wires only the new logic's paths: the released paths met sign-off at P14, and the flow's
 # margins at the tiles' result ports drew thousands of hold buffers there
+set eco_cells {}
+foreach name $eco_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend eco_cells $inst
+    }
+}
 if {![llength $eco_held]} {
     hold_released
 }
