@@ -2,9 +2,12 @@
 
 # Each level's final build folder and the report of the sign-off run that read it
 HANDOFF_TILE_BUILD ?= build/bary_tile
-HANDOFF_TOP_BUILD ?= build/bary_top
+HANDOFF_TOP_BUILD ?= build/eco/bary_top
 HANDOFF_TILE_REPORT ?= build/signoff/bary_tile/report.json
-HANDOFF_TOP_REPORT ?= build/signoff/bary_top/report.json
+HANDOFF_TOP_REPORT ?= build/signoff/bary_top_eco/report.json
+# The top of release 1.1 is the ECO's database, which its sign-off configuration names under this folder
+HANDOFF_TOP_CONFIG ?= signoff/bary_top_eco.toml
+HANDOFF_TOP_KEY ?= build/eco/bary_top
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
@@ -47,8 +50,8 @@ handoff_libs = $(call handoff_cell_libs,$(2)) \
 # Sign-off constraints of each mode, in the order in which sign-off reads them
 HANDOFF_SDC_bary_tile_func := constraints/bary_tile_func.sdc
 HANDOFF_SDC_bary_tile_shift := constraints/bary_tile_shift.sdc
-HANDOFF_SDC_bary_top_func := constraints/bary_top_func.sdc constraints/bary_top.sdc
-HANDOFF_SDC_bary_top_shift := constraints/bary_top_shift.sdc constraints/bary_top.sdc
+HANDOFF_SDC_bary_top_func := constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc
+HANDOFF_SDC_bary_top_shift := constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc
 
 .PHONY: handoff handoff-gate handoff-views handoff-copy views-top check-handoff check-handoff-bad liberty-handoff
 
@@ -67,9 +70,9 @@ handoff-gate:
 	python3 handoff/signoff_runs.py --name gate-bary_tile --level bary_tile --config signoff/bary_tile.toml \
 	    --report $(HANDOFF_TILE_REPORT) --build build/bary_tile=$(HANDOFF_TILE_BUILD) \
 	    --manifest $(HANDOFF_WORK)/signoff_bary_tile.txt
-	python3 handoff/signoff_runs.py --name gate-bary_top --level bary_top --config signoff/bary_top.toml \
+	python3 handoff/signoff_runs.py --name gate-bary_top --level bary_top --config $(HANDOFF_TOP_CONFIG) \
 	    --report $(HANDOFF_TOP_REPORT) --build build/bary_tile=$(HANDOFF_TILE_BUILD) \
-	    --build build/bary_top=$(HANDOFF_TOP_BUILD) --manifest $(HANDOFF_WORK)/signoff_bary_top.txt
+	    --build $(HANDOFF_TOP_KEY)=$(HANDOFF_TOP_BUILD) --manifest $(HANDOFF_WORK)/signoff_bary_top.txt
 
 handoff-views: $(foreach level,bary_tile bary_top,$(HANDOFF_WORK)/$(level)/sdc.done) views-top
 
@@ -191,7 +194,7 @@ check-handoff-netlist:
 	python3 handoff/check_netlist.py --name netlist-bary_top --design bary_top --netlist $(HANDOFF)/bary_top/bary_top.v \
 	    --def $(HANDOFF)/bary_top/bary_top.def --gds $(HANDOFF)/bary_top/bary_top.gds \
 	    $(addprefix --lef ,$(HANDOFF_LEFS_bary_top)) --report $(HANDOFF_TOP_REPORT) \
-	    --def-key build/bary_top/6_final.def --gds-key build/bary_top/6_final.gds || status=1; \
+	    --def-key $(HANDOFF_TOP_KEY)/6_final.def --gds-key $(HANDOFF_TOP_KEY)/6_final.gds || status=1; \
 	exit $$status
 
 # SPEF against the netlist
@@ -301,7 +304,7 @@ check-handoff-bad-lef:
 # Two nets swapped in the top's netlist, and a report whose LVS failed
 HANDOFF_NETLIST_TOP = python3 handoff/check_netlist.py --name netlist-damaged --design bary_top \
     --def $(HANDOFF)/bary_top/bary_top.def --gds $(HANDOFF)/bary_top/bary_top.gds $(addprefix --lef ,$(HANDOFF_LEFS_bary_top)) \
-    --def-key build/bary_top/6_final.def --gds-key build/bary_top/6_final.gds
+    --def-key $(HANDOFF_TOP_KEY)/6_final.def --gds-key $(HANDOFF_TOP_KEY)/6_final.gds
 check-handoff-bad-netlist:
 	@mkdir -p $(HANDOFF_DAMAGED)
 	python3 handoff/damage.py netlist-swap $(HANDOFF)/bary_top/bary_top.v $(HANDOFF_DAMAGED)/bary_top.v
