@@ -70,10 +70,234 @@ reason = "held still by the ring node from before the request rises until the ac
 start = "build/bary_top/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
-# except: written by flow/bary_top/frozen_except.py from the ECO's list of removed cells
-except = []
+# except: written by flow/bary_top/frozen_except.py from the ECO's list of removed and moved cells
+except = [
+    '_09450_',
+    '_09465_',
+    '_09469_',
+    '_09477_',
+    '_09490_',
+    '_09491_',
+    '_09590_',
+    '_09591_',
+    '_09603_',
+    '_09604_',
+    '_09622_',
+    '_09625_',
+    '_09626_',
+    '_09627_',
+    '_09628_',
+    '_09629_',
+    '_09630_',
+    '_09633_',
+    '_09636_',
+    '_09639_',
+    '_10012_',
+    '_10013_',
+    '_10015_',
+    '_10016_',
+    '_10017_',
+    '_10018_',
+    '_10019_',
+    '_10020_',
+    '_10021_',
+    '_10022_',
+    '_10023_',
+    '_10024_',
+    '_10025_',
+    '_10026_',
+    '_10027_',
+    '_10028_',
+    '_10029_',
+    '_10030_',
+    '_10031_',
+    '_10032_',
+    '_10047_',
+    '_10048_',
+    '_10050_',
+    '_10183_',
+    '_10377_',
+    '_10666_',
+    '_10669_',
+    '_10670_',
+    '_10681_',
+    '_10686_',
+    '_10687_',
+    '_10692_',
+    '_10693_',
+    '_10694_',
+    '_10695_',
+    '_10698_',
+    '_10699_',
+    '_10700_',
+    '_10701_',
+    '_10702_',
+    '_10703_',
+    '_10705_',
+    '_10706_',
+    '_10707_',
+    '_10708_',
+    '_10711_',
+    '_10713_',
+    '_10714_',
+    '_10718_',
+    '_10719_',
+    '_10720_',
+    '_10721_',
+    '_10724_',
+    '_10730_',
+    '_10731_',
+    '_10737_',
+    '_10738_',
+    '_10739_',
+    '_10740_',
+    '_10741_',
+    '_10742_',
+    '_10743_',
+    '_10744_',
+    '_10745_',
+    '_10746_',
+    '_10747_',
+    '_10751_',
+    '_10988_',
+    '_10989_',
+    '_11778_',
+    '_11781_',
+    '_11782_',
+    '_11785_',
+    '_11786_',
+    '_11787_',
+    '_11788_',
+    '_11789_',
+    '_11790_',
+    '_11797_',
+    '_11798_',
+    '_11799_',
+    '_11800_',
+    '_11801_',
+    '_11808_',
+    '_11809_',
+    '_11810_',
+    '_11811_',
+    '_11812_',
+    '_11813_',
+    '_11814_',
+    '_11815_',
+    '_11818_',
+    '_11819_',
+    '_11820_',
+    '_11821_',
+    '_11822_',
+    '_11824_',
+    '_11825_',
+    '_11826_',
+    '_11827_',
+    '_11830_',
+    '_11831_',
+    '_11833_',
+    '_11834_',
+    '_11837_',
+    '_11838_',
+    '_11839_',
+    '_11840_',
+    '_11841_',
+    '_11842_',
+    '_11845_',
+    '_11846_',
+    '_11847_',
+    '_11848_',
+    '_11849_',
+    '_11850_',
+    '_11851_',
+    '_11852_',
+    '_11854_',
+    '_11855_',
+    '_11856_',
+    '_11857_',
+    '_11858_',
+    '_11859_',
+    '_11860_',
+    '_11862_',
+    '_11863_',
+    '_11866_',
+    '_11867_',
+    '_11869_',
+    '_11870_',
+    '_11871_',
+    '_11872_',
+    '_11873_',
+    '_11874_',
+    '_11877_',
+    '_11878_',
+    '_11879_',
+    '_11880_',
+    '_11881_',
+    '_11882_',
+    '_11883_',
+    '_11886_',
+    '_11887_',
+    '_11888_',
+    '_11889_',
+    '_11893_',
+    '_11894_',
+    '_11897_',
+    '_11898_',
+    '_11899_',
+    '_11900_',
+    '_11906_',
+    '_11907_',
+    '_11908_',
+    '_11909_',
+    '_11912_',
+    '_11913_',
+    '_11916_',
+    '_11917_',
+    '_11918_',
+    '_11919_',
+    '_11925_',
+    '_11926_',
+    '_11929_',
+    '_11930_',
+    '_11931_',
+    '_11932_',
+    '_11936_',
+    '_11937_',
+    '_11938_',
+    '_11939_',
+    '_11940_',
+    '_11954_',
+    '_11955_',
+    '_11985_',
+    '_11986_',
+    '_11988_',
+    'hold3459',
+    'hold3740',
+    'hold3928',
+    'hold4710',
+    'load_slew4161',
+    'load_slew4504',
+    'output2408',
+    'output2409',
+    'output2416',
+    'output2417',
+    'rebuffer2429',
+    'rebuffer2667',
+    'rebuffer2673',
+    'rebuffer2999',
+    'rebuffer3022',
+    'rebuffer3210',
+    'u_scheduler.credit_count\[16\]$_DFF_P_',
+    'u_scheduler.credit_count\[17\]$_DFF_P_',
+    'u_scheduler.credit_count\[19\]$_DFF_P_',
+    'u_scheduler.credit_count\[25\]$_DFF_P_',
+    'u_scheduler.credit_count\[27\]$_DFF_P_',
+    'u_scheduler.credit_count\[31\]$_DFF_P_',
+    'u_scheduler.credit_count\[3\]$_DFF_P_',
+    'u_scheduler.credit_count\[5\]$_DFF_P_',
+    'u_scheduler.credit_count\[7\]$_DFF_P_',
+]
 # end of the written except list
-reason = "the ECO removes the cells of the changed registers' old fan-in cones that nothing reads any more, once their rebuilt cones (eco_*) and the tile enable register's flops are in"
+reason = "the ECO removes the released gates that its new logic (eco_*) leaves without loads, and legalization moves the released cells that repair resized on the new logic's paths; the stage lists both in 5_eco_changed.txt"
 
 # Targets of the tile enable register's bench runs: one quad every 60/k cycles with k tiles enabled
 [[goal]]
