@@ -100,3 +100,13 @@ $(EQUIV_BUILD)/eco/synth.v: $(EQUIV_BUILD)/eco/synth.inputs
 equiv-eco: $(EQUIV_BUILD)/eco/synth.v
 	$(call equiv_check,eco,bary_top,$(ECO_TOP)/synth.v $(ECO_TOP)/6_final.v,$(ECO_TOP)/6_final.v,$(ECO_RTL), \
 	    --blackbox bary_tile,$(EQUIV_LIBS),bary_tile/scan_in)
+
+# Picture of the top's logic strip around the scheduler, with the ECO's cells in red
+.PHONY: picture-eco
+picture-eco: $(ECO_TOP)/bary_top_eco.png
+
+$(ECO_TOP)/bary_top_eco.png: $(ECO_TOP)/6_final.odb $(TOP_FLOW)/picture_eco.py
+	@echo "picture-eco: layout picture of the ECO"
+	ECO_DEF=$(abspath $(ECO_TOP)/6_final.def) RELEASED_DEF=$(abspath $(TOP_BUILD)/6_final.def) \
+	    TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) ECO_WINDOW="0 110 80 210" ECO_PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) \
+	    klayout -zz -r $(TOP_FLOW)/picture_eco.py > $(ECO_TOP)/picture.log 2>&1 || { tail -20 $(ECO_TOP)/picture.log; exit 1; }
