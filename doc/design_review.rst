@@ -452,17 +452,27 @@ ports. A broadcast to 0x01 reaches the tiles' tables and leaves the register as
 it is. The credit loop of about 22 cycles against 60 cycles of evaluation keeps
 each enabled tile busy at k = 15 and at k = 8.
 
-Where the findings stand after the first runs:
+Where the findings stand after the bench and ECO runs of release 1.1:
 
-- E1: the RTL patch already sets the ring copy to all ones only when it sends the reload with its crossing idle,
-  which is the fix asked for. The bench found a nearby case that the review did not: a read within about two ring
-  cycles of a core reset that came while the crossing was idle returns done with the old value (run
-  ``enable_reset_core``, a listed miss). The RTL is not yet changed.
-- E2: not taken. Either reset returns both copies to all ones, as the interface states, so that the value after
-  power-up is defined whatever the order of the two resets. The interface tells you to hold ``quad_valid`` low
-  after a reset until a read of 0x01 confirms the rewritten mask.
-- E3: the ECO runs bear it out. On the flow's extraction the rebuilt pick path (the credit counters and the
-  launcher's destination stage) read -111 ps after the first route of run E8, before repair.
-- E8: measured at the limit, 4.000 cycles per quad at k = 15 and 7.500 at k = 8 (run ``enable_one_off``).
-- E11: the seven ``enable_*`` runs exist; six pass.
-- E4 to E7, E9 and E10 are open.
+- E1: the bench found a nearby case that the review did not. A read within about two ring cycles of a core reset
+  that came while the crossing was idle returned done with the old value while the scheduler already had all ones.
+  The rule was changed instead of the window being documented: a core reset now keeps the register, clears the
+  scheduler's copy to no tile and reloads it from the ring copy, so a read that returns done always bounds the
+  tiles that get quads. The ``reset_core``, ``reset_both`` and ``ring`` runs check it.
+- E2: not taken. A ring reset still sets the register to all ones, because it is the only reset that gives the
+  register a defined value at power-up now that a core reset keeps it. To keep a tile idle across a ring reset,
+  you hold ``quad_valid`` low until a read confirms the rewritten mask (interface, section Tile enable register).
+- E3: borne out by the ECO runs. The first ECO runs rebuilt the pick for every counter and missed by 111 ps. From
+  run E10 the patch enters the released pick at its first gates and keeps the rest. In run E21 the credit
+  counters' worst setup slack at SS is +24.1 ps, against +61.9 ps in P14, and sign-off's setup check passes (runs
+  README, section Tile enable ECO).
+- E4: the ECO places only the new and resized cells, hangs the new flops on existing leaf nets and routes the
+  changed nets; the released cells that it removed or moved are listed in the sign-off's frozen table. The plan
+  has no ECO section yet.
+- E5: the figures after the ECO are in the README's release 1.1 table.
+- E6: open. The new flops are not on scan chains.
+- E7: open. No run can reach a write that meets a pending refresh.
+- E8: measured at the limit, 4.000 cycles per quad at k = 15 and 7.500 at k = 8 (``workload`` run).
+- E9: fixed by the rule of E1, since a disabled tile now stays idle across a core reset.
+- E10: open, as a note.
+- E11: the tile enable sequences are folded into the twelve release 1.0 runs of the release 1.1 bench and pass.

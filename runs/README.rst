@@ -691,4 +691,84 @@ corners and routing. It failed:
   were created without the escaped brackets that the database keeps, so the extracted SPEF did not match the
   netlist. From E5 on the names are escaped and cones read the buffered port nets.
 
-No ECO layout has yet given a whole sign-off, so the before-and-after table against P14 is open.
+Runs E10 to E21 (commit of this section and its parents, 4 threads each) change how the patch is made. The cone
+copies of E1 to E9 rebuilt the scheduler's pick for every counter from unsized synthesis, and the pick path
+missed by 111 ps. From E10 the patch script simulates the new netlist and P14's netlist under 2,048 random
+patterns with the registers, macro outputs and ports as shared sources, and reuses every net whose values the
+layout already has. A new net that differs, but equals a released net with the core copy of the tile enable
+register at all ones, is where the change enters the released logic (50 such nets, at the credit counters' outputs
+and the pick's first gates). The script drives that net's loads from a copy of the new gate, gives the released
+net back to the loads that need no change (from E11), copies new logic only for the inputs that still differ, and
+checks every register, macro and port input of the patched layout against the new netlist on two more seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - run
+     - change
+     - outcome
+   * - E10
+     - functional patch: 469 cells, 236 moved inputs
+     - first route -91.4 ps, at the counters; the router did not converge after the second routed repair
+       (stopped). The patch had also rewired the tiles' scan inputs, which the new netlist leaves open
+   * - E11
+     - scan pins left out of the comparison; released nets given back where no change is needed: 450 cells,
+       38 moved inputs
+     - -29.2 ps after the first route, on a path of 12 copied gates from the core copy to a credit counter
+       (stopped there to read the paths)
+   * - E12
+     - placed repair aims 50 ps over the target; routed repair only sizes, moves no cell
+     - routed clean, -0.8 ps at the ``res_ready`` ports, but the routed hold repair strung 2,870 buffers onto 12
+       ``res_ready`` endpoints to meet the flow's tile margins
+   * - E13
+     - released cells off the new logic's paths held during every repair
+     - -32.8 ps placed, -129.4 ps routed (stopped)
+   * - E14
+     - as E12 without giving released nets back (469 cells)
+     - -24.9 ps at first route, -4.4 ps of hold at ``res_ready`` at the end
+   * - E15
+     - as E13 with the whole fan-in of the new logic free
+     - -25.6 ps placed (stopped)
+   * - E16
+     - as E12, with the released cells held in the routed rounds only
+     - routed clean: the flow's -0.7 ps setup and -0.5 ps hold, both at ``res_ready``. Sign-off's slack and
+       electrical checks passed on it, but repair had swapped 2,300 released cells to SLVT (33.3% of cells)
+   * - E17
+     - as E16 with released cells held in the placed repair too
+     - -26.0 ps after the first routed repair (stopped)
+   * - E18
+     - as E16 with the tie cells' nets named apart from the cells (the netlist reader refused the clash)
+     - stopped for E19
+   * - E19
+     - placed repair aims 30 ps over the target
+     - routed clean: -1.3 ps at first route, the flow's final -0.5 ps setup and +2.5 ps hold, both at
+       ``res_ready``, SLVT 19.8%. Sign-off passed slack, frozen, parasitics, LVS and 14 other checks, but the
+       equivalence and RTL checks found 51 registers of the ring node and the new holding register that differ
+       from the patched RTL, and five bench runs failed on the final netlist at writes of 0x01. The patch had
+       matched nets of the node's new address decode by their values under random patterns, in which that
+       decode never fired
+   * - E20
+     - patterns in chunks of different densities of ones over three seeds, and no constant taken from them
+     - the patch script's own check on two more seeds still found 9 inputs that differ (stopped before layout)
+   * - E21
+     - a net that reads the new registers matches only nets that do too, a net that seldom toggles matches
+       nothing, copies of new logic are found by name: 528 cells, 83 moved inputs
+     - routed clean: -1.0 ps at first route, the flow's final -1.0 ps setup and +1.1 ps hold, at ``res_ready``
+       and the ring input. 191 released cells removed and 32 moved, 9,485 cells, SLVT 25.7%. ``make equiv-eco``
+       proved the final netlist equivalent to the patched RTL in 4.2 s, and sign-off follows below
+
+The placed repair of every run from E12 on swaps the threshold of about 2,900 to 4,400 cells, most of them
+released cells whose paths have less than the margin, because repair on placed wires cannot be held to the new logic
+without leaving the copied counters' paths short (E13, E15, E17).
+
+Sign-off of E21 (``signoff run signoff/bary_top_eco.toml -j 8``, commit of this section, 91 minutes) gave
+SIGNOFF FAIL on two checks. ``levels`` found no sign-off run of the tile's GDS, because the tile's own run was
+still going when this one began (run alone afterwards it passes), and ``record`` found no row for the ECO in
+``runs/signoff.csv``, since no run with ``--record`` was made. It passed DRC (320 of 1,598 windows), lock, design, bench (the twelve runs of the release 1.1 bench on the patched RTL), coverage,
+mutants (28 of 30, the survivors on the same expressions as those of release 1.0), gatesim (the same runs on the
+synthesized and the final netlist), equiv and rtl (the final netlist against the patched RTL), frozen (with the
+223 cells of the except list), crossings, structure, placement, size, macros, grid, routing, parasitics, slack,
+clocks, electrical, corners, sdc, constrained, exceptions, power, ir and LVS. Excerpts are in
+``runs/eco_E21_signoff.txt``. ``make check-all-eco`` passed every project check on the same
+layout, among them flat timing at SS and FF in both modes (func: setup +3.81 ps, hold +3.23 ps).

@@ -80,41 +80,76 @@ sign-off reports. What is open:
 Release 1.1 adds a tile enable register at the top's ring node (address 0x01, bit t enables tile t), so that a tile
 that fails production test can be fused off and the driver can run a block on fewer tiles. Its behaviour at
 writes, reads, resets and mask changes is in [doc/interface.rst](doc/interface.rst) (section Tile enable
-register), and the reference model has it. The architecture review of the change is in
-[doc/design_review.rst](doc/design_review.rst) (section Tile enable register review).
+register), and the reference model has it. A ring reset enables every tile, while a core reset keeps the register
+and stops dispatch until the scheduler's copy has been reloaded from it, so a disabled tile stays idle across a
+core reset. The architecture review of the change is in [doc/design_review.rst](doc/design_review.rst) (section
+Tile enable register review).
 
 The change is made as a functional ECO on the signed-off top of release 1.0, whose tile, SRAMs, floorplan and build
-stay as they are: `make signoff` still rebuilds release 1.0 first.
+stay as they are: `make signoff` still rebuilds release 1.0 first, and then the ECO on it.
 
 - The RTL and bench changes are patches in `eco/`, which `make eco-src` applies to a copy in `build/eco/src`.
-- `make eco` synthesizes the patched RTL and finds, with `flow/bary_top/eco_cones.py`, the registers and SRAM
-  inputs whose fan-in reads the new flops. It builds their cones into run P14's database by register name, sweeps
-  the old logic that nothing reads, places only the new cells with the released ones locked, and routes the
-  changes. It then repairs timing on extracted wires and swaps thresholds on sign-off's own parasitics before the
-  GDS.
-- `signoff/bary_top_eco.toml` includes the locked top limits unchanged. It adds a `[frozen]` table against P14,
-  the new crossings and goals on the bench figures at 15 and 8 enabled tiles. `make equiv-eco` proves the ECO's
-  netlist against the patched RTL.
+  The bench of release 1.1 folds the tile enable sequences into the twelve runs of release 1.0
+  ([tests/README.rst](tests/README.rst)).
+- `make eco` synthesizes the patched RTL, and `flow/bary_top/eco_cones.py` compares the new netlist with run P14's
+  by simulation, register by register. The patch enters the released logic where the new netlist first differs
+  from it (the credit counters' outputs and the pick's first gates), reuses every released net that still
+  computes what the new logic needs, and copies new logic only where the inputs of registers, SRAMs and tiles
+  still differ. The stage places the new and resized cells with the others locked, routes the changed nets,
+  repairs on the flow's extraction, and swaps thresholds on sign-off's own parasitics before the GDS.
+- `signoff/bary_top_eco.toml` includes the locked top limits unchanged and adds a `[frozen]` table against P14
+  (the 223 released cells that the ECO removed or moved are listed under except, written by
+  `flow/bary_top/frozen_except.py`), the new crossings and goals on the bench figures at 15 and 8 enabled tiles.
+  `make equiv-eco` proves the ECO's netlist equal to the patched RTL.
 
-Release 1.1 is not signed off. What was seen:
+The ECO of run E21 (runs E10 to E21 in [runs/README.rst](runs/README.rst)) against P14, from the sign-off runs
+`signoff run signoff/bary_top.toml --only slack` (P14) and `signoff run signoff/bary_top_eco.toml` (E21), and from
+`make check-all` and `make check-all-eco`:
 
-- Bench (`signoff run signoff/bary_top_eco_bench.toml --only design,bench`): the twelve runs of release 1.0 and six
-  of the seven new runs pass on the patched RTL. With 15 tiles enabled the workload gives 4.000 cycles per quad
-  against 60/15 = 4.0, and with 8 tiles 7.500 against 7.5, with no margin at either. The run `enable_reset_core`
-  fails. After a core reset, a read of 0x01 can return done with the old value while the scheduler's copy is
-  already all ones, because the ring side learns of the reset only through a two-flop synchronizer. The bench's
-  19 runs also exceed sign-off's limit of 12. Both stand in [signoff/pending](signoff/pending).
-- Layout: of nine ECO runs (E1 to E9 in [runs/README.rst](runs/README.rst)), E3 routed clean. Its sign-off passed
-  crossings, equivalence with the patched RTL, the release 1.0 benches on the ECO's netlist (gatesim), routing,
-  grid and 14 other checks. `make equiv-eco` proved E3's final netlist equivalent to the patched RTL, and gatesim
-  ran the twelve release 1.0 runs on it and on its synthesized netlist, all passing, which shows with every tile
-  enabled the behaviour of release 1.0 (excerpts in [runs/eco_E3_signoff.txt](runs/eco_E3_signoff.txt)). It failed slack (-2.88 ps at `res_ready[8]`), frozen, parasitics, electrical, power
-  and ir, for the causes in the runs table. The scripts were changed for each, but no later run has yet routed
-  clean through its repairs at the mouth of the central channel. So the before-and-after table against P14,
-  the hand-off from the ECO and `signoff run --release` on `bary_top_eco` are open.
-- The standalone shift-mode SDCs now agree with sign-off within 0.03 ps at SS, FF and TT at both levels (runs
-  README, section Standalone SDCs in shift). The hand-off folder must be written again to carry them.
-- The interface's proposed rules are settled or listed as open in the interface (section Open rules).
+| figure | P14 | E21 |
+|---|---|---|
+| setup, func, SS | +2.95 ps (`res_ready[6]`) | +2.08 ps (`res_ready[6]`) |
+| setup, func, TT | +120.0 ps | +116.6 ps |
+| setup, func, FF | +179.9 ps | +168.0 ps |
+| setup, shift, SS / TT / FF | +805 / +859 / +888 ps | +472 / +542 / +585 ps (the enable acknowledge's synchronizer) |
+| hold, func and shift, SS / TT / FF | +19.3 / +10.9 / +2.86 ps | +16.3 / +10.9 / +2.70 ps |
+| setup of the pick (credit counters), func, SS | +61.9 ps | +24.1 ps |
+| flat timing, SS setup and FF hold, both modes | +14.09 ps, +5.74 ps | func +3.81 ps, +3.23 ps; shift +42.3 ps, +3.23 ps |
+| top cells, SLVT share | 8,989, 9.5% | 9,485, 25.7% |
+| hold buffers | 4.24% of cell area | 4.46% |
+| top region utilization | 62.7% | 63.0% |
+| static IR drop, VSS and VDD | 1.71%, 1.07% | 1.44%, 0.85% |
+| top cell area | 1,181 um2 | 1,242 um2 |
+
+![The top's logic strip and the central channel around the scheduler after the ECO: the cells that the ECO added
+in red, released logic in blue, flops in orange, SRAMs in grey](doc/images/bary_top_eco.png)
+
+The picture is written by `make picture-eco` from the final DEF of run E21.
+
+The SLVT share rose because repair on placed wires swapped the threshold of about 2,900 released cells whose
+paths had less than its 30 ps margin; held to the new logic's paths alone, repair left the copied counters' paths
+25 ps short (runs E13, E15 and E17).
+
+Each run's IR drop comes from its own bench's workload activity. Sign-off's power figure for E21 reads 52.6 mW
+against P14's 383.3 mW, which counted the 16 tiles at 20.6 mW each. The cause of the difference was not found, so
+no power comparison is given.
+
+Release 1.1 is not signed off yet. The ECO's sign-off of run E21 passed 29 checks, DRC, LVS, frozen, slack, equiv,
+gatesim and the goals at 15 and 8 tiles among them (excerpts in
+[runs/eco_E21_signoff.txt](runs/eco_E21_signoff.txt)), and `make check-all-eco` passed every project check, but
+the whole run gave SIGNOFF FAIL on two checks. `levels` found no sign-off run of the tile's own GDS, because the
+tile's run was still going when the ECO's run began; run alone afterwards, it passes. `record` needs a run with
+`--record` that writes the ECO's row into [runs/signoff.csv](runs/signoff.csv). A whole run takes 90 minutes,
+and neither was repeated in time. What else stands:
+
+- The new flops are not on scan chains (design review, finding E6), and no run can reach a write that meets a
+  pending refresh (finding E7).
+- `make handoff` now takes the top's views from the ECO's database and its sign-off report. Its views and SDCs
+  were written, but its gate needs a report that says SIGNOFF PASS, so no hand-off of release 1.1 exists yet.
+- From a clean checkout, `make signoff`, `make handoff` and `signoff run --release` on the three configurations
+  have not been run for release 1.1, so it has no release record yet.
+- The standalone shift-mode SDCs agree with sign-off within 0.03 ps at SS, FF and TT at both levels (runs README,
+  section Standalone SDCs in shift).
 
 ## Building and testing
 
