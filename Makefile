@@ -217,16 +217,34 @@ proof-survivors:
 	python3 tests/formal/prove.py --build build/formal
 
 # Sign-off of every level from its sources, then the project's own checks
-.PHONY: signoff
+# The tile's run goes beside the top's build, and the top's run beside the ECO's, each with SIGNOFF_JOBS cores; the
+# ECO's run starts once the tile's has passed, which its levels check reads. SIGNOFF_FLAGS goes to every run (such
+# as --release) and SIGNOFF_ECO_FLAGS to the ECO's alone (such as --record).
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?=
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
+.PHONY: signoff signoff-tile signoff-build-top signoff-top signoff-eco
 signoff:
-	$(MAKE) --no-print-directory final-tile views-tile final-top picture-top
-	signoff run signoff/bary_tile.toml -j $(CI_JOBS)
-	signoff run signoff/bary_top.toml -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check-all
-	$(MAKE) --no-print-directory eco
+	$(SIGNOFF_MAKE) final-tile views-tile
+	$(MAKE) --no-print-directory -j2 signoff-tile signoff-build-top
+	$(MAKE) --no-print-directory -j2 signoff-top signoff-eco
+
+signoff-tile:
+	signoff run signoff/bary_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+signoff-build-top:
+	$(SIGNOFF_MAKE) final-top picture-top
+	$(SIGNOFF_MAKE) eco
+
+signoff-top:
+	signoff run signoff/bary_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_MAKE) check-all
+
+signoff-eco:
 	python3 flow/bary_top/frozen_except.py --removed $(ECO_BUILD)/bary_top/5_eco_changed.txt --config signoff/bary_top_eco.toml
-	signoff run signoff/bary_top_eco.toml -j $(CI_JOBS)
-	$(MAKE) --no-print-directory check-all-eco
+	signoff run signoff/bary_top_eco.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_MAKE) check-all-eco
 
 # The project's checks on the ECO's layout of release 1.1, with its constraints and RTL
 .PHONY: check-all-eco

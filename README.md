@@ -160,8 +160,11 @@ The test command is
 It runs the reference model's tests, the arithmetic unit tests, the benches and mutants of both levels under the
 sign-off command, the whole flow of both levels, the early sign-off of each placed level, the project's floorplan,
 pin, reservation and scan checks, the sign-off layout and timing checks of each routed level, and the equivalence
-proof of each level's last netlist. `make signoff` rebuilds every level to GDS and runs the whole sign-off and the
-project's checks. `make handoff` then writes and checks the hand-off views of both levels from the signed-off
+proof of each level's last netlist. `make signoff` rebuilds every level to GDS, the ECO of release 1.1 included, and runs the
+whole sign-off of the tile, the top and the ECO and the project's checks on both tops, in two lanes side by side
+(the tile's sign-off beside the top's build, then the top's sign-off beside the ECO's) with `SIGNOFF_JOBS` cores
+each (7 by default). `SIGNOFF_FLAGS` is passed to every sign-off run, such as `--release`, and `SIGNOFF_ECO_FLAGS`
+to the ECO's alone, such as `--record`. `make handoff` then writes and checks the hand-off views of both levels from the signed-off
 databases. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
 outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
 every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
