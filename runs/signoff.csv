@@ -33,3 +33,24 @@ bary_top,setup_slack_ns,0.002945
 bary_top,synth_cells,4547
 bary_top,timed_endpoints,19612
 bary_top,wire_length_um,154994
+bary_top_eco,bench_cycles_per_quad,3.75
+bary_top_eco,bench_cycles_per_quad_after_empty,3.77
+bary_top_eco,bench_cycles_per_quad_k15,4
+bary_top_eco,bench_cycles_per_quad_k8,7.5
+bary_top_eco,bench_header_latency_tile0,14
+bary_top_eco,bench_header_latency_tile15,21
+bary_top_eco,bench_header_latency_tile7,21
+bary_top_eco,bench_header_latency_tile8,14
+bary_top_eco,cell_area_um2,1241.97
+bary_top_eco,core_area_um2,148925
+bary_top_eco,die_area_um2,156585
+bary_top_eco,excepted_endpoints,236
+bary_top_eco,exceptions,19
+bary_top_eco,hold_slack_ns,0.002701
+bary_top_eco,max_delays_ns,0.694
+bary_top_eco,period_ns,0.694
+bary_top_eco,power_mw,382.905
+bary_top_eco,setup_slack_ns,0.002077
+bary_top_eco,synth_cells,4740
+bary_top_eco,timed_endpoints,19730
+bary_top_eco,wire_length_um,163251
