@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--run-name", help="the name of that configuration's runs, when it is not the level's")
     parser.add_argument("--report", required=True, help="the report.json of the level's sign-off run")
     parser.add_argument("--build", action="append", default=[], metavar="CONFIGURED=ACTUAL",
                         help="a build folder as the configuration names it, and the folder handed over")
@@ -44,29 +45,42 @@ def main():
         return 1
     run = next((str(report[key]) for key in ("run", "run_id", "id") if key in report), "none recorded")
     print("%s: sign-off %s of %s, verdict %s, run id %s" % (args.name, version, report.get("name"), verdict, run))
-    if report.get("name") != args.level:
-        failures.append("the report is of %s, not %s" % (report.get("name"), args.level))
+    run_name = args.run_name or args.level
+    if report.get("name") != run_name:
+        failures.append("the report is of %s, not %s" % (report.get("name"), run_name))
+    if report.get("top") != args.level:
+        failures.append("the report's design is %s, not %s" % (report.get("top"), args.level))
     if verdict != "PASS":
         failures.append("the verdict is %s, not PASS" % verdict)
     if report.get("not_run"):
         failures.append("checks were not run: %s" % ", ".join(report["not_run"]))
 
-    # Name the files that the hand-off takes from this run: the level's layout, and the views of its blocks
-    files = config.get("files", {})
+    # Name the files that the hand-off takes from this run: the level's layout, and the views of its blocks, with the
+    # configuration's [vars] put in as sign-off puts them in a run without -D
+    variables = config.get("vars", {})
+
+    def expand(path):
+        if not isinstance(path, str):
+            return path
+        for key in sorted(variables, key=len, reverse=True):
+            path = path.replace("$" + key, str(variables[key]))
+        return path
+
+    files = {key: expand(value) for key, value in config.get("files", {}).items()}
     taken = [("DEF", files.get("def")), ("GDS", files.get("gds"))]
     for macro in config.get("macro", []):
         for kind in ("lef", "gds"):
             if kind in macro:
-                taken.append(("%s %s" % (macro["name"], kind.upper()), macro[kind]))
+                taken.append(("%s %s" % (macro["name"], kind.upper()), expand(macro[kind])))
         for corner, path in sorted(macro.get("lib", {}).items()):
-            taken.append(("%s Liberty %s" % (macro["name"], corner), path))
+            taken.append(("%s Liberty %s" % (macro["name"], corner), expand(path)))
     if not files.get("def"):
         failures.append("the configuration names no DEF")
 
     # Compare each with the checksum that the report lists among its inputs
     folders = [entry.split("=", 1) for entry in args.build]
-    lines = ["# sign-off of %s: signoff %s, verdict %s, run id %s, report %s (sha256 %s)" % (
-        args.level, version, verdict, run, os.path.abspath(args.report), sha256(args.report))]
+    lines = ["# sign-off of %s (%s): signoff %s, verdict %s, run id %s, report %s (sha256 %s)" % (
+        args.level, run_name, version, verdict, run, os.path.abspath(args.report), sha256(args.report))]
     for label, configured in taken:
         if not configured:
             continue
