@@ -8,6 +8,8 @@ HANDOFF_TOP_REPORT ?= build/signoff/bary_top_eco/report.json
 # The top of release 1.1 is the ECO's database, which its sign-off configuration names under this folder
 HANDOFF_TOP_CONFIG ?= signoff/bary_top_eco.toml
 HANDOFF_TOP_KEY ?= build/eco/bary_top
+# and the name of that configuration's runs, which its report carries
+HANDOFF_TOP_RUN ?= bary_top_eco
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
@@ -70,7 +72,7 @@ handoff-gate:
 	python3 handoff/signoff_runs.py --name gate-bary_tile --level bary_tile --config signoff/bary_tile.toml \
 	    --report $(HANDOFF_TILE_REPORT) --build build/bary_tile=$(HANDOFF_TILE_BUILD) \
 	    --manifest $(HANDOFF_WORK)/signoff_bary_tile.txt
-	python3 handoff/signoff_runs.py --name gate-bary_top --level bary_top --config $(HANDOFF_TOP_CONFIG) \
+	python3 handoff/signoff_runs.py --name gate-bary_top --level bary_top --config $(HANDOFF_TOP_CONFIG) --run-name $(HANDOFF_TOP_RUN) \
 	    --report $(HANDOFF_TOP_REPORT) --build build/bary_tile=$(HANDOFF_TILE_BUILD) \
 	    --build $(HANDOFF_TOP_KEY)=$(HANDOFF_TOP_BUILD) --manifest $(HANDOFF_WORK)/signoff_bary_top.txt
 
