@@ -468,8 +468,10 @@ Where the findings stand after the bench and ECO runs of release 1.1:
   README, section Tile enable ECO).
 - E4: the ECO places only the new and resized cells, hangs the new flops on existing leaf nets and routes the
   changed nets; the released cells that it removed or moved are listed in the sign-off's frozen table. The plan
-  has no ECO section yet.
-- E5: the figures after the ECO are in the README's release 1.1 table.
+  now has an ECO section (plan, section Release 1.1 ECO), and the release run of the ECO passed frozen and slack
+  with +2.08 ps of setup at SS and +2.70 ps of hold at FF against P14's +2.95 and +2.86 ps.
+- E5: the plan now says how the utilization target is read (within 3 points), and the figures after the ECO are
+  in the overview's release 1.1 table: 63.0% in the top region, 9,485 cells and 1,242 um2 of cell area.
 - E6: open. The new flops are not on scan chains.
 - E7: open. No run can reach a write that meets a pending refresh.
 - E8: measured at the limit, 4.000 cycles per quad at k = 15 and 7.500 at k = 8 (``workload`` run).

@@ -10,6 +10,13 @@ plane coefficients from triangle setup on its west edge and returns results on
 16 ports along its north and south edges. Its ports and their behaviour are
 specified in Ports and registers, and its design in the plan.
 
+Release 1.1 hands over the top of ECO run E21, a functional ECO on top run P14
+that adds the tile enable register (Ports and registers, section Tile enable
+register). The outline, pins, LEF, power grid, SRAMs and tiles are those of P14,
+and the sign-off's frozen check holds them so. Figures below name the run that
+they come from: E21 for the block's timing, clocks, power and views, and P14
+where the ECO cannot change a figure (outline, pins, supplies).
+
 You place ``bary_top`` alone. The tile's views come with it because the top's
 netlist instantiates ``bary_tile`` and the top's GDS holds the tile's layout, so
 you need them only for flat timing or a check of the tile itself.
@@ -91,7 +98,7 @@ registers at the block's ports see the clock at the same time as the block's
 registers, that is earlier at the block's clock pin by the figures below. The
 timing models give each clock's insertion delay as its clock tree path.
 
-.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of top run P14 and tile run T8)
+.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of ECO run E21 and tile run T8)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -102,14 +109,14 @@ timing models give each clock's insertion delay as its clock tree path.
      - FF
    * - ``bary_top``
      - ``clk``
-     - 511.2 ps
-     - 377.3 ps
-     - 299.8 ps
+     - 513.6 ps
+     - 378.8 ps
+     - 300.9 ps
    * - ``bary_top``
      - ``ring_clk``
-     - 341.9 ps
-     - 259.1 ps
-     - 212.6 ps
+     - 351.9 ps
+     - 266.4 ps
+     - 218.1 ps
    * - ``bary_tile``
      - ``clk``
      - 275.4 ps
@@ -160,11 +167,12 @@ carry 5 fF.
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF,
 with 21 ps of setup and 8 ps of hold uncertainty. The specification limits the
 flat clock skew inside the block to 120 ps. Both levels meet these at sign-off.
-The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +2.9 ps at
-the top (top run P14), and the worst hold slack at FF is +10.0 ps in the tile
-and +2.9 ps at the top. The project's flat timing check, which times both
-levels' netlists together, meets setup by 14.09 ps at SS and hold by 5.74 ps at
-FF, with 19.6 ps of flat clock skew at SS and 24.4 ps at FF (top run P14).
+The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +2.08 ps
+at the top (ECO run E21, at ``res_ready[6]``), and the worst hold slack at FF is
++10.0 ps in the tile and +2.70 ps at the top. The project's flat timing check,
+which times both levels' netlists together, meets setup by 3.81 ps at SS and
+hold by 3.23 ps at FF, with 20.3 ps of flat clock skew at SS and 24.7 ps at FF
+(ECO run E21).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each path from them is bounded
 to one core period. ``scan_en`` and ``test_mode`` are static in each mode. The
@@ -203,8 +211,10 @@ The block has 18 chains from ``scan_in[17:0]`` on the west edge to
 clock that feed row r and then chain c of the row's eight tiles, west to east.
 Chains 8 and 17 are clocked by ``ring_clk`` and the others by ``clk``. Each tile
 chain holds 827 or 828 flops, or 116 on chains 8 and 17 (tile run T8), and the
-block's chains hold 969 to 6,717 flops each (top run P14). ASAP7's scan flop has
-only an inverted output, so every flop inverts the bit it passes on.
+block's chains hold 969 to 6,717 flops each (top run P14; ECO run E21 keeps
+them). ASAP7's scan flop has only an inverted output, so every flop inverts the
+bit it passes on. The 59 sequential cells that the ECO of release 1.1 adds, the
+tile enable register among them, are on no chain, so scan does not test them.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -250,7 +260,7 @@ layer alone. The drop was analysed only with the block fed on M9.
 The specification allows a static drop of 2.5% per rail from the bumps, which
 the levels share because their drops add.
 
-.. list-table:: Static drop per rail (sign-off of tile run T8 and top run P14)
+.. list-table:: Static drop per rail (sign-off of tile run T8 and ECO run E21, the same as top run P14)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -264,7 +274,8 @@ the levels share because their drops add.
      - 1.9%
      - 1.07% on VDD, 1.71% on VSS
 
-The block takes 383.3 mW at the workload at TT (top run P14). Each SRAM is counted
+The block takes 382.9 mW at the workload at TT (ECO run E21; 383.3 mW in top run
+P14), each tile counted with the 20.65 mW of its own sign-off. Each SRAM is counted
 at 2 mW from its abstract power model, so the drop and power figures are
 estimates.
 
@@ -379,10 +390,10 @@ hand-off netlist, SPEF and the corner's libraries, and compares the worst setup
 and hold slack, at internal endpoints and at output ports apart, with the slack
 items of the sign-off report. It fails on a difference over 1 ps. The table gives
 the worst of each at internal endpoints, from the SDCs written again from tile run
-T8 and top run P14 after the clock gate fix. Output ports were compared in the
-same runs.
+T8 after the clock gate fix and from the hand-off of release 1.1 for the top (ECO
+run E21). Output ports were compared in the same runs.
 
-.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T8, top run P14)
+.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T8, ECO run E21)
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -438,48 +449,48 @@ same runs.
    * - ``bary_top``
      - func
      - SS
-     - 2.95
-     - 2.94
-     - 19.34
-     - 19.34
+     - 2.08
+     - 2.08
+     - 16.30
+     - 16.30
    * - ``bary_top``
      - func
      - FF
-     - 179.94
-     - 179.95
-     - 2.85
-     - 2.85
+     - 168.00
+     - 168.00
+     - 2.70
+     - 2.70
    * - ``bary_top``
      - func
      - TT
-     - 119.96
-     - 119.96
-     - 10.90
-     - 10.90
+     - 116.58
+     - 116.58
+     - 10.86
+     - 10.86
    * - ``bary_top``
      - shift
      - SS
-     - 2435.00
-     - 2435.03
-     - 19.34
-     - 19.34
+     - 472.20
+     - 472.20
+     - 16.30
+     - 16.30
    * - ``bary_top``
      - shift
      - FF
-     - 2701.60
-     - 2701.59
-     - 2.85
-     - 2.85
+     - 584.77
+     - 584.77
+     - 2.70
+     - 2.70
    * - ``bary_top``
      - shift
      - TT
-     - 2610.40
-     - 2610.41
-     - 10.90
-     - 10.90
+     - 542.41
+     - 542.41
+     - 10.86
+     - 10.86
 
 Every slack, output ports included, now agrees within 0.03 ps in both modes at
-both levels. Before the fix the tile's worst setup in ``shift`` lacked the
+both levels (within 0.01 ps at the top of release 1.1). Before the fix the tile's worst setup in ``shift`` lacked the
 bounded crossing from ``u_ring_node.hold_address[3]`` to the D pin of
 ``u_table.gen_pixel[3].order[26]``, a register behind a clock gate, and read
 130.86 ps against sign-off's 49.83 ps at SS (81.03 ps apart, 65.39 at FF and
@@ -498,15 +509,15 @@ in a wrapper of its own ports, and once as its netlist with its SPEF. Both get
 the clocks, drivers, loads, derates and ``func`` case analysis of the standalone
 SDC, a zero delay at every port and no exception, so each port's slack gives its
 input setup, input hold or clock-to-output arc. The table gives the model's arc
-less the netlist's, as mean and range, from the hand-off of tile run T8 and top
-run P14. A positive setup, hold or late clock-to-output difference is
+less the netlist's, as mean and range, from the hand-off of release 1.1 (tile
+run T8 and ECO run E21). A positive setup, hold or late clock-to-output difference is
 pessimistic, and a positive early clock-to-output difference is optimistic for
 hold at your receiving register. The tile has 248 timed inputs and 378 outputs,
 and the top 268 timed inputs and 2,133 outputs. ``rst_n`` and ``ring_rst_n`` are
 left out of the table and discussed below. The 25 reserved quad bits have no arc
 in the top's model and reach no cell in its netlist.
 
-.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, top run P14)
+.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, ECO run E21)
    :header-rows: 1
    :widths: 14 8 20 20 19 19
 
@@ -536,22 +547,22 @@ in the top's model and reach no cell in its netlist.
      - 3.2 (0.1 to 5.6)
    * - ``bary_top``
      - SS
-     - 0.1 (-0.6 to 6.3)
-     - 0.1 (-2.9 to 0.8)
-     - 1.5 (0.9 to 6.5)
-     - 0.0 (-0.4 to 0.7)
+     - -0.0 (-0.6 to 3.4)
+     - 0.3 (-2.8 to 0.8)
+     - 1.3 (0.9 to 6.6)
+     - 0.2 (-0.4 to 0.7)
    * - ``bary_top``
      - FF
-     - 0.0 (-0.5 to 2.7)
-     - 0.1 (-2.3 to 0.6)
-     - 1.0 (0.6 to 6.1)
-     - 0.3 (-0.8 to 0.6)
+     - -0.1 (-0.5 to 2.7)
+     - 0.2 (-2.3 to 0.6)
+     - 1.0 (0.7 to 6.2)
+     - 0.3 (-0.9 to 0.4)
    * - ``bary_top``
      - TT
-     - 0.1 (-0.5 to 4.1)
-     - 0.1 (-2.7 to 0.6)
-     - 1.2 (0.6 to 5.5)
-     - 0.4 (0.0 to 0.6)
+     - -0.1 (-0.6 to 3.0)
+     - 0.2 (-2.6 to 0.6)
+     - 1.1 (0.8 to 5.6)
+     - 0.5 (-0.9 to 0.7)
 
 The tile's models were written from the flow's own SPEF, whose wire capacitance
 is 11% above sign-off's, so their clock-to-output arcs are late by up to 11.5 ps
@@ -559,13 +570,13 @@ at SS and 4.5 ps at FF. That is pessimistic for setup and optimistic for hold at
 the receiving register by the same amount. The top's sign-off times its tiles by
 these models, so the hops between tiles rest on them there. The project's flat
 timing check, which times the hops on both netlists, met hold across the hierarchy
-by 5.74 ps (top run P14). In a trial on the layout of tile run T6, a tile SS model
+by 3.23 ps (ECO run E21). In a trial on the layout of tile run T6, a tile SS model
 written again from the sign-off parasitics was late by 5.5 ps on average
 and 6.8 ps at most, so the views step of the tile should read the parasitics
 extracted as sign-off extracts them. That trial was not repeated on tile run T8.
-The top's models, written from those parasitics, stay within 1.8 ps of the
+The top's models, written from those parasitics, stay within 1.81 ps of the
 netlist on every clock-to-output arc except those of ``quad_ready`` and
-``coef_ready``, which are up to 6.5 ps late at SS.
+``coef_ready``, which are up to 6.6 ps late at SS (ECO run E21).
 
 Where a model leaves out an exception or the mode's case analysis, it times the
 path more tightly than the constraints:
@@ -575,9 +586,12 @@ path more tightly than the constraints:
   ``set_max_delay -ignore_clock_latency`` and, in ``func``, check no hold from
   them. The models were written with ``test_mode`` free, so their ``rst_n``
   setup arc also covers the synchronizer bypass to every register: 358.5 ps
-  above the functional paths in the tile at SS and 300.3 ps at the top. For
-  ``ring_rst_n`` the excess is 83.4 ps in the tile and 116.2 ps at the top. The
-  hold arcs of both reset pins stay within 2.4 ps of the netlist's.
+  above the functional paths in the tile at SS and 293.2 ps at the top. For
+  ``ring_rst_n`` the excess is 83.4 ps in the tile and 137.5 ps at the top. The
+  hold arcs of both reset pins stay within 2.4 ps of the netlist's in the tile,
+  and at the top they are up to 12.0 ps (``rst_n``) and 8.6 ps
+  (``ring_rst_n``) longer than the netlist's at SS, which is pessimistic (ECO
+  run E21).
 * The tile's model has arcs from ``rst_n`` and ``test_mode`` to ``res_valid``
   through the reset bypass, which the top's constraints cut with
   ``set_false_path -through`` the tile reset pins ``-to res_valid[*]``.
@@ -634,14 +648,13 @@ the failure that the damage causes.
      - the comparison of section Timing models runs; it judges no figure
      -
 
-On the hand-off of tile run T8 and top run P14 every check passed but the SDC
-check in ``shift`` at both levels. After the clock gate fix (section Standalone
-constraints) the SDCs of both levels were written again from the same layouts and
-``check-handoff-sdc`` passed on them. The other checks of the table were not run
-again, and the hand-off folder of that run still holds the earlier shift SDCs,
-so run ``make handoff`` again before you take the views.
+On the hand-off of release 1.0 (tile run T8 and top run P14) every check passed
+but the SDC check in ``shift`` at both levels, which the clock gate fix (section
+Standalone constraints) closed after that release. On the hand-off of release
+1.1 (tile run T8 and ECO run E21), written by ``make handoff`` from a clean
+checkout, every check passed.
 
-.. list-table:: View checks on the hand-off of tile run T8 and top run P14
+.. list-table:: View checks on the hand-off of release 1.1 (tile run T8, ECO run E21)
    :header-rows: 1
    :widths: 24 38 38
 
@@ -650,25 +663,25 @@ so run ``make handoff`` again before you take the views.
      - ``bary_top``
    * - ``check-handoff-gate``
      - SIGNOFF PASS, DEF and GDS as sign-off read them
-     - SIGNOFF PASS, DEF, GDS and the tile's LEF, GDS and three models as
-       sign-off read them
+     - SIGNOFF PASS of ``bary_top_eco``, DEF, GDS and the tile's LEF, GDS
+       and three models as sign-off read them
    * - ``check-handoff-lef``
      - 691 shapes of 634 pins
      - 2,547 shapes of 2,434 pins, 115 of them M9 supply shapes
    * - ``check-handoff-netlist``
      - 33,270 instances, 34,508 nets, 138,335 pins
-     - 9,013 instances, 15,864 nets, 43,610 pins
+     - 9,509 instances, 16,373 nets, 45,149 pins
    * - ``check-handoff-spef``
      - 34,472 nets with parasitics, 36 single-pin nets without
-     - 15,494 nets with parasitics, 370 single-pin nets without
+     - 15,975 nets with parasitics, 398 single-pin nets without
    * - ``check-handoff-sdc``
      - within 0.01 ps in both modes (81.03 ps apart in ``shift`` before the
        clock gate fix)
-     - within 0.03 ps in both modes (2.45 ps apart in ``shift`` before the
-       clock gate fix)
+     - within 0.01 ps in both modes (2.45 ps apart in ``shift`` at release
+       1.0, before the clock gate fix)
 
 The netlist counts leave out the 29,161 fill, decap and tap instances of the
-tile and the 34,530 of the top, which have no signal pins. Sign-off's LVS on
+tile and the 34,785 of the top, which have no signal pins. Sign-off's LVS on
 ASAP7 traces the GDS's metal and vias to the cells' pins and extracts no device,
 and it takes the SRAMs as their LEF pins and the tiles as traced to their pins
 (notes of the top's report), so the netlist check inherits those limits. The LEF
@@ -691,14 +704,20 @@ the report of the sign-off run that read it, from these make variables:
      - ``build/bary_tile``
      - the tile's ``6_final.def``, ``6_final.gds`` and ``views/``
    * - ``HANDOFF_TOP_BUILD``
-     - ``build/bary_top``
-     - the top's ``6_final.def`` and ``6_final.gds``
+     - ``build/eco/bary_top``
+     - the top's ``6_final.def`` and ``6_final.gds``, from the ECO of
+       release 1.1
    * - ``HANDOFF_TILE_REPORT``
      - ``build/signoff/bary_tile/report.json``
      - the tile's sign-off report, as ``make signoff`` writes it
    * - ``HANDOFF_TOP_REPORT``
-     - ``build/signoff/bary_top/report.json``
-     - the top's sign-off report
+     - ``build/signoff/bary_top_eco/report.json``
+     - the top's sign-off report, from the ECO's configuration
+   * - ``HANDOFF_TOP_CONFIG``, ``HANDOFF_TOP_RUN``, ``HANDOFF_TOP_KEY``
+     - ``signoff/bary_top_eco.toml``, ``bary_top_eco``,
+       ``build/eco/bary_top``
+     - the top's sign-off configuration, the name its runs carry, and the
+       build folder as it names it
    * - ``HANDOFF``, ``HANDOFF_WORK``
      - ``build/handoff``, ``build/handoff_work``
      - the views, and the sessions' logs and check results
@@ -706,7 +725,9 @@ the report of the sign-off run that read it, from these make variables:
 It fails before it writes anything when a report's verdict is not PASS or a file
 that it hands over differs from the one its sign-off read. On tile run T8 and top
 run P14 it took 16 minutes on four threads, most of it in the 24 timer sessions
-that write and compare the standalone SDCs.
+that write and compare the standalone SDCs. For release 1.1 the views were
+written first by ``make handoff-views`` (45 minutes on four threads, beside the
+sign-off runs), and ``make handoff`` then took 10 minutes.
 
 Limits you must respect
 -----------------------

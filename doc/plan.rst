@@ -642,3 +642,43 @@ report, a review finding or a failing test, named in the commit. Coverage runs
 in CI from the freeze on. Each level's last netlist is proved equal to the RTL
 with scan held off, and sign-off's equivalence and RTL checks pass at both
 levels.
+
+The RTL of release 1.1 stands as ``eco/rtl.patch`` on the frozen RTL, and
+``rtl/`` keeps release 1.0 (section Release 1.1 ECO).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the tile enable register (Ports and registers, section Tile
+enable register) after sign-off, as a functional ECO on the routed top of run
+P14. The tile, the SRAMs, the floorplan, the pins, the power grid and the clock
+trees stay as released, and ``make signoff`` rebuilds release 1.0 before it
+builds the ECO on that database. The stage is ``make eco``:
+
+- Logic. The patched RTL is synthesized on its own. The patch enters the
+  released netlist where the new netlist first differs from it (the credit
+  counters' outputs and the pick's first gates), reuses every released net that
+  still computes what the new logic needs, and copies new logic only where the
+  inputs of registers, SRAMs and tiles still differ. The equivalence proof of
+  the ECO's netlist against the patched RTL is the gate; the patch script's own
+  comparison is random simulation.
+- Placement. Only the new and resized cells are legalized, with every released
+  cell locked. They land in the top's logic strip around the scheduler and the
+  ring node. The released cells that the ECO removes, because the new logic
+  leaves them without loads, or that legalization moves next to a resized cell,
+  are listed under the except list of the ECO's frozen table.
+- Clocks. The new flops join existing leaf nets of ``clk`` and ``ring_clk``
+  next to their logic. No tree is rebuilt or rebalanced.
+- Routing. Only the new and changed nets are routed again.
+- Timing. Repair runs on sign-off's own parasitics. Placed repair works to a
+  30 ps margin and moves no cell, and the routed rounds only size cells within
+  their footprint and swap thresholds. Every endpoint is compared with P14 at
+  sign-off, the ``res_ready`` ports among them.
+- Utilization. The requirements' 62% for the top region is read as a target
+  that the project's floorplan check holds within 3 points. P14 stood at 62.7%
+  and the ECO at 63.0%.
+- Scan. The new flops are not on scan chains in release 1.1, so full scan
+  misses them. This is open (design review, finding E6).
+
+The figures after the ECO, against P14, are in the Vitoria-BARY overview
+(section Release 1.1), and the ECO runs E1 to E21 in the table of runs.

@@ -772,3 +772,14 @@ synthesized and the final netlist), equiv and rtl (the final netlist against the
 clocks, electrical, corners, sdc, constrained, exceptions, power, ir and LVS. Excerpts are in
 ``runs/eco_E21_signoff.txt``. ``make check-all-eco`` passed every project check on the same
 layout, among them flat timing at SS and FF in both modes (func: setup +3.81 ps, hold +3.23 ps).
+That run's power figure, 52.6 mW, and its drop, 1.44% on VSS, counted the tiles from their timing view alone,
+because the tile's own run was missing when power ran. With the tile's run in place, sign-off counts each tile
+with the 20.65 mW of that run: 382.9 mW and 1.71% on VSS.
+
+The release runs of E21 (commits f8f656f, fb1452e and e74fa8e, which differ only in ``runs/signoff.csv``, the
+hand-off gate and the docs) came from a clean checkout with an empty build folder. ``make signoff`` rebuilt the
+tile, the top and the ECO to the same DEFs as T8, P14 and E21 (sha256 b9aff3f3..., 98f2c8a2... and
+cb62ddb0...). ``signoff run --release`` gave SIGNOFF PASS on ``bary_tile`` (28 checks), ``bary_top`` (30) and,
+once the ECO's figures had been recorded by a run of their own, ``bary_top_eco`` (31, frozen, levels, goals and
+record among them, 96 minutes on 7 cores beside the top's run). ``make check-all``, ``make check-all-eco`` and
+``make handoff`` passed every check. Excerpts are in ``runs/release_1.1.txt``.

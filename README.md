@@ -15,6 +15,9 @@ The picture is written by `make picture-top` from the final DEFs of the top and 
 
 ## Targets and results
 
+This section and the next give release 1.0. Release 1.1, which adds the tile enable register as an ECO on the same
+top and is the present hand-off, has its own table in section Release 1.1.
+
 The figures come from the layouts of commit 3df8047: the tile of run T8 and the top of run P14 (the table of runs is
 in [runs/README.rst](runs/README.rst)). The project's own checks ran on the same layouts in `make check-all`.
 
@@ -75,18 +78,19 @@ sign-off reports. What is open:
   SRAMs are empty cells in the GDS.
 - Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
 
-## Release 1.1 (open)
+## Release 1.1
 
-Release 1.1 adds a tile enable register at the top's ring node (address 0x01, bit t enables tile t), so that a tile
-that fails production test can be fused off and the driver can run a block on fewer tiles. Its behaviour at
-writes, reads, resets and mask changes is in [doc/interface.rst](doc/interface.rst) (section Tile enable
-register), and the reference model has it. A ring reset enables every tile, while a core reset keeps the register
-and stops dispatch until the scheduler's copy has been reloaded from it, so a disabled tile stays idle across a
-core reset. The architecture review of the change is in [doc/design_review.rst](doc/design_review.rst) (section
-Tile enable register review).
+Release 1.1 is commit e74fa8e. It adds a tile enable register at the top's ring node (address 0x01, bit t enables
+tile t), so that a tile that fails production test can be fused off and the driver can run a block on fewer tiles.
+Its behaviour at writes, reads, resets and mask changes is in [doc/interface.rst](doc/interface.rst) (section Tile
+enable register), and the reference model has it. A ring reset enables every tile, while a core reset keeps the
+register and stops dispatch until the scheduler's copy has been reloaded from it, so a disabled tile stays idle
+across a core reset. The architecture review of the change is in [doc/design_review.rst](doc/design_review.rst)
+(section Tile enable register review), and the ECO's plan in [doc/plan.rst](doc/plan.rst) (section Release 1.1
+ECO).
 
 The change is made as a functional ECO on the signed-off top of release 1.0, whose tile, SRAMs, floorplan and build
-stay as they are: `make signoff` still rebuilds release 1.0 first, and then the ECO on it.
+stay as they are: `make signoff` still rebuilds release 1.0 first, to the same DEFs, and then the ECO on it.
 
 - The RTL and bench changes are patches in `eco/`, which `make eco-src` applies to a copy in `build/eco/src`.
   The bench of release 1.1 folds the tile enable sequences into the twelve runs of release 1.0
@@ -96,14 +100,47 @@ stay as they are: `make signoff` still rebuilds release 1.0 first, and then the 
   from it (the credit counters' outputs and the pick's first gates), reuses every released net that still
   computes what the new logic needs, and copies new logic only where the inputs of registers, SRAMs and tiles
   still differ. The stage places the new and resized cells with the others locked, routes the changed nets,
-  repairs on the flow's extraction, and swaps thresholds on sign-off's own parasitics before the GDS.
+  repairs on sign-off's own parasitics and writes the GDS. In ECO run E21, sign-off counts 687 cells added, 191
+  removed, 3,197 resized (most of them threshold swaps), 32 moved and 2,643 nets routed again.
 - `signoff/bary_top_eco.toml` includes the locked top limits unchanged and adds a `[frozen]` table against P14
   (the 223 released cells that the ECO removed or moved are listed under except, written by
   `flow/bary_top/frozen_except.py`), the new crossings and goals on the bench figures at 15 and 8 enabled tiles.
   `make equiv-eco` proves the ECO's netlist equal to the patched RTL.
+- That the ECO design does what release 1.0 does with every tile enabled is shown by simulation, not by a proof:
+  each of the twelve runs of the release 1.1 bench first makes every check of its release 1.0 part with every
+  tile enabled, and sign-off's gatesim runs them on the ECO's final netlist. The one difference from release 1.0
+  is the rule change above, in the cycles after a core reset.
 
-The ECO of run E21 (runs E10 to E21 in [runs/README.rst](runs/README.rst)) against P14, from the sign-off runs
-`signoff run signoff/bary_top.toml --only slack` (P14) and `signoff run signoff/bary_top_eco.toml` (E21), and from
+### Targets and results of release 1.1
+
+The figures come from the release runs of the tile of run T8 and the ECO of run E21 on the top of run P14
+(section Release record below), and from `make check-all-eco` on the same layouts.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 694 ps | setup +21.6 ps (tile), +2.08 ps (top, `res_ready[6]`), SS with 5% OCV | T8, E21 |
+| hold at SS and FF | met | +10.0 ps (tile), +2.70 ps (top) at FF | T8, E21 |
+| flat timing across the hierarchy | met at SS and FF | func: setup +3.81 ps, hold +3.23 ps; shift: setup +42.34 ps, hold +3.23 ps | E21 |
+| flat clock skew | 120 ps | 20.3 ps at SS, 24.7 ps at FF; neighbour tiles within 0.5 ps | E21 |
+| sustained workload | one quad every 4 cycles | 3.75 cycles per quad | bench run `workload` |
+| workload with 15 tiles enabled | one quad every 60/15 = 4 cycles | 4.000 cycles per quad | bench run `workload` |
+| workload with 8 tiles enabled | one quad every 60/8 = 7.5 cycles | 7.500 cycles per quad | bench run `workload` |
+| last beat at the last tile | within 16 cycles | cycle 14 | bench run `latency` |
+| tile outline | at most 8,200 um2 | 50.544 by 162.0 um, 8,188 um2 | T8 |
+| die | at most 159,000 um2 | 463.584 by 337.770 um, 156,585 um2 | E21 |
+| utilization | tile 68%, top 62% | tile 67.9%, top region 63.0% | T8, E21 |
+| SLVT share | at most 35% of cells | 12.6% (tile), 25.7% (top) | T8, E21 |
+| hold buffers | under 7% of cell area | 4.79% (tile), 4.46% (top) | T8, E21 |
+| channels between tiles | at most 10 um | 3.456 um, central 5.400 um | E21 |
+| tile pins on neighbour's track | every pin | 3,458 hops on their twin's track | E21 |
+| M7 reservation | every third track free | 2,415 of 2,415 blocked, no wire on them | E21 |
+| static IR drop | 0.6% tile, 1.9% top | tile 0.47% (VSS) and 0.36% (VDD); top 1.71% (VSS) and 1.07% (VDD) | T8, E21 |
+| power at the workload | | 382.9 mW (16 tiles at 20.65 mW, 8 SRAMs counted at 2 mW) | E21 |
+| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized; top 4,740 synthesized, 9,485 placed | T8, E21 |
+
+### Before and after
+
+The ECO of run E21 against P14, from the release runs of `bary_top` (P14) and `bary_top_eco` (E21), and from
 `make check-all` and `make check-all-eco`:
 
 | figure | P14 | E21 |
@@ -111,14 +148,15 @@ The ECO of run E21 (runs E10 to E21 in [runs/README.rst](runs/README.rst)) again
 | setup, func, SS | +2.95 ps (`res_ready[6]`) | +2.08 ps (`res_ready[6]`) |
 | setup, func, TT | +120.0 ps | +116.6 ps |
 | setup, func, FF | +179.9 ps | +168.0 ps |
-| setup, shift, SS / TT / FF | +805 / +859 / +888 ps | +472 / +542 / +585 ps (the enable acknowledge's synchronizer) |
+| setup, shift, SS / TT / FF | +805 / +859 / +888 ps | +472 / +542 / +585 ps (the enable acknowledge's synchronizer and the enable's holding register) |
 | hold, func and shift, SS / TT / FF | +19.3 / +10.9 / +2.86 ps | +16.3 / +10.9 / +2.70 ps |
 | setup of the pick (credit counters), func, SS | +61.9 ps | +24.1 ps |
-| flat timing, SS setup and FF hold, both modes | +14.09 ps, +5.74 ps | func +3.81 ps, +3.23 ps; shift +42.3 ps, +3.23 ps |
+| flat timing, SS setup and FF hold | func +14.09 ps, +5.74 ps; shift +42.34 ps, +5.74 ps | func +3.81 ps, +3.23 ps; shift +42.34 ps, +3.23 ps |
 | top cells, SLVT share | 8,989, 9.5% | 9,485, 25.7% |
 | hold buffers | 4.24% of cell area | 4.46% |
 | top region utilization | 62.7% | 63.0% |
-| static IR drop, VSS and VDD | 1.71%, 1.07% | 1.44%, 0.85% |
+| static IR drop, VSS and VDD | 1.71%, 1.07% | 1.71%, 1.07% |
+| power at the workload, TT | 383.3 mW | 382.9 mW |
 | top cell area | 1,181 um2 | 1,242 um2 |
 
 ![The top's logic strip and the central channel around the scheduler after the ECO: the cells that the ECO added
@@ -128,28 +166,36 @@ The picture is written by `make picture-eco` from the final DEF of run E21.
 
 The SLVT share rose because repair on placed wires swapped the threshold of about 2,900 released cells whose
 paths had less than its 30 ps margin; held to the new logic's paths alone, repair left the copied counters' paths
-25 ps short (runs E13, E15 and E17).
+25 ps short (runs E13, E15 and E17). The power and drop figures count each tile with the power of the tile's own
+sign-off run. An earlier whole run of E21, begun while the tile's run was still going, counted the tiles from
+their timing view alone and read 52.6 mW and a drop of 1.44% (VSS); those figures are not the ECO's.
 
-Each run's IR drop comes from its own bench's workload activity. Sign-off's power figure for E21 reads 52.6 mW
-against P14's 383.3 mW, which counted the 16 tiles at 20.6 mW each. The cause of the difference was not found, so
-no power comparison is given.
+### Release record
 
-Release 1.1 is not signed off yet. The ECO's sign-off of run E21 passed 29 checks, DRC, LVS, frozen, slack, equiv,
-gatesim and the goals at 15 and 8 tiles among them (excerpts in
-[runs/eco_E21_signoff.txt](runs/eco_E21_signoff.txt)), and `make check-all-eco` passed every project check, but
-the whole run gave SIGNOFF FAIL on two checks. `levels` found no sign-off run of the tile's own GDS, because the
-tile's run was still going when the ECO's run began; run alone afterwards, it passes. `record` needs a run with
-`--record` that writes the ECO's row into [runs/signoff.csv](runs/signoff.csv). A whole run takes 90 minutes,
-and neither was repeated in time. What else stands:
+From a clean checkout of commit f8f656f with an empty build folder, `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_ECO_FLAGS=--record` rebuilt the tile and the top to the DEFs of release 1.0 and the ECO to the DEF of
+E21 (sha256 cb62ddb0...), ran `signoff run --release` on `bary_tile` (SIGNOFF PASS) and on `bary_top` (SIGNOFF PASS,
+with `make check-all` passing), and stopped in the ECO's lane, because sign-off takes no `--record` in a release
+run. The ECO's figures were then recorded in a run of their own (`signoff run signoff/bary_top_eco.toml --record
+--only bench,size,placement,routing,power,slack,constrained,exceptions`, the checks that give the recorded
+figures) and committed as fb1452e, and on that commit `make signoff-eco SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+for `bary_top_eco` (31 checks passed, frozen, DRC, LVS, levels, goals and record among them) and `make
+check-all-eco` passed every project check. `make handoff` then failed its gate on the ECO's report, whose name is
+`bary_top_eco`; with the gate fixed (commit e74fa8e) it wrote the views of both levels from the signed-off
+databases, the top's from the ECO's, 28 files with their manifest, and passed every view check (the standalone
+SDCs within 0.01 ps of sign-off at the top). The excerpts are in
+[runs/release_1.1.txt](runs/release_1.1.txt). Between f8f656f and e74fa8e only `runs/signoff.csv`, the hand-off
+gate and the docs changed, so every build input is the same.
 
-- The new flops are not on scan chains (design review, finding E6), and no run can reach a write that meets a
-  pending refresh (finding E7).
-- `make handoff` now takes the top's views from the ECO's database and its sign-off report. Its views and SDCs
-  were written, but its gate needs a report that says SIGNOFF PASS, so no hand-off of release 1.1 exists yet.
-- From a clean checkout, `make signoff`, `make handoff` and `signoff run --release` on the three configurations
-  have not been run for release 1.1, so it has no release record yet.
-- The standalone shift-mode SDCs agree with sign-off within 0.03 ps at SS, FF and TT at both levels (runs README,
-  section Standalone SDCs in shift).
+What is open in release 1.1:
+
+- The new flops are not on scan chains, so full scan misses them (design review, finding E6).
+- No run can reach a write that meets a pending refresh (finding E7), and nothing on the ring shows when a tile
+  disabled in mid-traffic has returned its last records (finding E10).
+- The patch script's own comparison of the netlists is random simulation; the equivalence proof is the gate.
+- The top meets timing by +2.08 ps of setup at `res_ready[6]` and +2.70 ps of hold at FF.
+- The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
+  SRAMs are empty cells in the GDS. Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
 
 ## Building and testing
 
