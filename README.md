@@ -101,7 +101,7 @@ stay as they are: `make signoff` still rebuilds release 1.0 first, to the same D
   computes what the new logic needs, and copies new logic only where the inputs of registers, SRAMs and tiles
   still differ. The stage places the new and resized cells with the others locked, routes the changed nets,
   repairs on sign-off's own parasitics and writes the GDS. In ECO run E21, sign-off counts 687 cells added, 191
-  removed, 3,197 resized (most of them threshold swaps), 32 moved and 2,643 nets routed again.
+  removed, 3,197 resized, 32 moved and 2,643 nets routed again.
 - `signoff/bary_top_eco.toml` includes the locked top limits unchanged and adds a `[frozen]` table against P14
   (the 223 released cells that the ECO removed or moved are listed under except, written by
   `flow/bary_top/frozen_except.py`), the new crossings and goals on the bench figures at 15 and 8 enabled tiles.
@@ -125,7 +125,7 @@ The figures come from the release runs of the tile of run T8 and the ECO of run 
 | sustained workload | one quad every 4 cycles | 3.75 cycles per quad | bench run `workload` |
 | workload with 15 tiles enabled | one quad every 60/15 = 4 cycles | 4.000 cycles per quad | bench run `workload` |
 | workload with 8 tiles enabled | one quad every 60/8 = 7.5 cycles | 7.500 cycles per quad | bench run `workload` |
-| last beat at the last tile | within 16 cycles | cycle 14 | bench run `latency` |
+| last beat at the last tile | within 16 cycles | cycle 14: the lone quad's header leaves tiles 7 and 15 at cycle 21, less the tile's header delay of 7 cycles | bench runs `latency` (top) and `tile_basic` (tile) |
 | tile outline | at most 8,200 um2 | 50.544 by 162.0 um, 8,188 um2 | T8 |
 | die | at most 159,000 um2 | 463.584 by 337.770 um, 156,585 um2 | E21 |
 | utilization | tile 68%, top 62% | tile 67.9%, top region 63.0% | T8, E21 |
@@ -140,8 +140,8 @@ The figures come from the release runs of the tile of run T8 and the ECO of run 
 
 ### Before and after
 
-The ECO of run E21 against P14, from the release runs of `bary_top` (P14) and `bary_top_eco` (E21), and from
-`make check-all` and `make check-all-eco`:
+The ECO of run E21 against P14, from the release runs of `bary_top` (P14) and `bary_top_eco` (E21), the pick's row
+from the slack tables of their timing at SS, and from `make check-all` and `make check-all-eco`:
 
 | figure | P14 | E21 |
 |---|---|---|
