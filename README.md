@@ -181,11 +181,12 @@ run. The ECO's figures were then recorded in a run of their own (`signoff run si
 figures) and committed as fb1452e, and on that commit `make signoff-eco SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
 for `bary_top_eco` (31 checks passed, frozen, DRC, LVS, levels, goals and record among them) and `make
 check-all-eco` passed every project check. `make handoff` then failed its gate on the ECO's report, whose name is
-`bary_top_eco`; with the gate fixed (commit e74fa8e) it wrote the views of both levels from the signed-off
+`bary_top_eco`; with the gate fixed (commit e74fa8e) it took the views and SDCs that `make handoff-views` had written beside
+the sign-off runs, on f8f656f, and wrote the hand-off of both levels from the signed-off
 databases, the top's from the ECO's, 28 files with their manifest, and passed every view check (the standalone
 SDCs within 0.01 ps of sign-off at the top). The excerpts are in
-[runs/release_1.1.txt](runs/release_1.1.txt). Between f8f656f and e74fa8e only `runs/signoff.csv`, the hand-off
-gate and the docs changed, so every build input is the same.
+[runs/release_1.1.txt](runs/release_1.1.txt). Between f8f656f and e74fa8e only `runs/signoff.csv` and the hand-off
+gate changed, and after e74fa8e only the docs, so every build input is the same.
 
 What is open in release 1.1:
 
