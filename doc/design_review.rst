@@ -473,7 +473,7 @@ Where the findings stand after the bench and ECO runs of release 1.1:
 - E5: the plan now says how the utilization target is read (within 3 points), and the figures after the ECO are
   in the overview's release 1.1 table: 63.0% in the top region, 9,485 cells and 1,242 um2 of cell area.
 - E6: open. The new flops are not on scan chains.
-- E7: open. No run can reach a write that meets a pending refresh.
+- E7: open. No run can reach a write that meets a pending refresh; the interface lists the rule under Open rules.
 - E8: measured at the limit, 4.000 cycles per quad at k = 15 and 7.500 at k = 8 (``workload`` run).
 - E9: fixed by the rule of E1, since a disabled tile now stays idle across a core reset.
 - E10: open, as a note.

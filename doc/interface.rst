@@ -1001,6 +1001,13 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   measured only in release 1.1 and only after a long core reset, so the table
   First cycles after a reset ends gives no count for release 1.0 or for a short
   reset.
+* A write of 0x01 that meets a pending refresh is taken and sent instead of the
+  refresh (tables Tile enable register and Where requests meet). No run reaches
+  that case, and the review found none that can (design review, finding E7):
+  after a ring reset alone the first idle cycle of the crossing is ring cycle 3,
+  and a frame taken then reaches the node in cycle 4, after the refresh has
+  started; with both resets the reload makes the write busy. The rule stands
+  as the RTL behaves.
 * The bench of release 1.1 checks the tile enable register's values, the quads'
   tiles against it, and its busy windows after a write and after a ring reset.
   Its other cycle counts, the first dispatch after a core reset among them, are
