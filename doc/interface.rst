@@ -1002,7 +1002,7 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   First cycles after a reset ends gives no count for release 1.0 or for a short
   reset.
 * A write of 0x01 that meets a pending refresh is taken and sent instead of the
-  refresh (tables Tile enable register and Where requests meet). No run reaches
+  refresh (sections Tile enable register and Where requests meet). No run reaches
   that case, and the review found none that can (design review, finding E7):
   after a ring reset alone the first idle cycle of the crossing is ring cycle 3,
   and a frame taken then reaches the node in cycle 4, after the refresh has
