@@ -154,6 +154,17 @@ def ring_reset(args):
     return 1
 
 
+def frozen_list(args):
+    """One cell name added to an ECO stage's list of changed cells."""
+    text = open(args.input).read()
+    if "damage_added_cell" in text.split():
+        return 0
+    if text and not text.endswith("\n"):
+        text += "\n"
+    open(args.output, "w").write(text + "damage_added_cell\n")
+    return 1
+
+
 DAMAGES = {
     "cellmix": cellmix,
     "utilization": utilization,
@@ -163,6 +174,7 @@ DAMAGES = {
     "cut-scan-link": lambda args: scan_links(args, False),
     "inverted-scan-link": lambda args: scan_links(args, True),
     "ring-reset": ring_reset,
+    "frozen-list": frozen_list,
 }
 
 

@@ -70,15 +70,13 @@ reason = "held still by the ring node from before the request rises until the ac
 start = "build/bary_top/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
-# except: written by flow/bary_top/frozen_except.py from the ECO's list of removed and moved cells
+# except: the released cells that the ECO is meant to remove or move, edited by hand and grouped by reason.
+# make check-frozen-list compares it with the ECO stage's own list of changed cells (5_eco_changed.txt).
 except = [
-    '_09450_',
-    '_09465_',
+    # removed: released cells that are missing from the ECO's final layout (run E21).
     '_09469_',
     '_09477_',
-    '_09490_',
     '_09491_',
-    '_09590_',
     '_09591_',
     '_09603_',
     '_09604_',
@@ -114,15 +112,10 @@ except = [
     '_10032_',
     '_10047_',
     '_10048_',
-    '_10050_',
-    '_10183_',
-    '_10377_',
     '_10666_',
     '_10669_',
     '_10670_',
-    '_10681_',
     '_10686_',
-    '_10687_',
     '_10692_',
     '_10693_',
     '_10694_',
@@ -159,8 +152,6 @@ except = [
     '_10746_',
     '_10747_',
     '_10751_',
-    '_10988_',
-    '_10989_',
     '_11778_',
     '_11781_',
     '_11782_',
@@ -272,10 +263,22 @@ except = [
     '_11988_',
     'hold3459',
     'hold3740',
-    'hold3928',
-    'hold4710',
     'load_slew4161',
     'load_slew4504',
+    # moved: released cells that stand at another location in run E21's final layout than in P14's.
+    '_09450_',
+    '_09465_',
+    '_09490_',
+    '_09590_',
+    '_10050_',
+    '_10183_',
+    '_10377_',
+    '_10681_',
+    '_10687_',
+    '_10988_',
+    '_10989_',
+    'hold3928',
+    'hold4710',
     'output2408',
     'output2409',
     'output2416',
@@ -296,7 +299,6 @@ except = [
     'u_scheduler.credit_count\[5\]$_DFF_P_',
     'u_scheduler.credit_count\[7\]$_DFF_P_',
 ]
-# end of the written except list
 reason = "the ECO removes the released gates that its new logic (eco_*) leaves without loads, and legalization moves the released cells that repair resized on the new logic's paths; the stage lists both in 5_eco_changed.txt"
 
 # Targets of the tile enable register's bench runs: one quad every 60/k cycles with k tiles enabled
