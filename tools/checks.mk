@@ -148,6 +148,14 @@ check-reset:
 	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_SRAM_MODEL) -v $(CHECK_GATE_MODEL) checks/reset_x_tb.sv --top reset_x_tb \
 	    --cache $(CHECK_BUILD)/reset/cache
 
+# ECO stage's list of changed cells against the committed except list, release 1.1 by default
+FROZEN_LIST ?= build/eco/bary_top/5_eco_changed.txt
+FROZEN_CONFIG ?= signoff/bary_top_eco.toml
+.PHONY: check-frozen-list check-bad-frozen-list
+check-frozen-list:
+	python3 checks/frozen_list.py --list $(FROZEN_LIST) --config $(FROZEN_CONFIG) \
+	    --name frozen-$(basename $(notdir $(FROZEN_CONFIG)))
+
 # Damaged inputs: each check must fail on its copy, with the failure that the damage causes
 CHECK_DAMAGED := $(CHECK_BUILD)/damaged
 comma := ,
@@ -165,7 +173,7 @@ endef
 check-bad-all:
 	@failed=""; \
 	for target in check-bad-cellmix check-bad-util check-bad-pins check-bad-m7 check-bad-flat check-bad-scan \
-	    check-bad-reset; do \
+	    check-bad-reset check-bad-frozen-list; do \
 	    $(CHECK_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-bad-all:$$failed"; exit 1; fi; \
@@ -218,3 +226,8 @@ check-bad-reset:
 	$(call check_must_fail,bad-reset,ring_out_valid,$(CHECK_SIM) $(patsubst rtl/%,$(CHECK_DAMAGED)/rtl/%,$(CHECK_RTL)) \
 	    $(CHECK_SRAM_MODEL) -v $(CHECK_GATE_MODEL) checks/reset_x_tb.sv --top reset_x_tb \
 	    --cache $(CHECK_DAMAGED)/reset_cache)
+
+check-bad-frozen-list:
+	python3 checks/damage.py frozen-list $(FROZEN_LIST) $(CHECK_DAMAGED)/frozen_list.txt
+	$(call check_must_fail,bad-frozen-list,only in the build list: damage_added_cell,python3 checks/frozen_list.py \
+	    --list $(CHECK_DAMAGED)/frozen_list.txt --config $(FROZEN_CONFIG) --name frozen-damaged)
