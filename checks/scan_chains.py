@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Scan chains of a netlist, and the shift testbench that flushes them."""
+"""Scan chains and sequential cells of a netlist, and the shift testbench that flushes the chains."""
 
 import argparse
 import glob
+import gzip
 import os
 import re
 
@@ -10,6 +11,8 @@ import layout
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_TYPE = re.compile(r"^SDF")
+SEQUENTIAL_NAME = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
 REPEATER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 TILE = "bary_tile"
@@ -186,6 +189,94 @@ def macro_ports(paths):
     return ports
 
 
+def liberty_classes(paths):
+    """Class of every Liberty cell: flop, latch, state table, clock gate or None."""
+    classes = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(layout.readable(path), "rt") as handle:
+            text = handle.read()
+        starts = [(found.start(), found.group(1))
+                  for found in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)]
+        if not starts:
+            raise layout.CheckError("no cells in %s" % path)
+        for number, (start, cell) in enumerate(starts):
+            end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
+            body = text[start:end]
+            storage = re.search(r"^\s*(ff|ff_bank|latch|latch_bank|statetable)\s*\(", body, re.M)
+            if re.search(r"^\s*clock_gating_integrated_cell\s*:", body, re.M):
+                classes[cell] = "clock gate"
+            elif storage:
+                classes[cell] = {"ff": "flop", "ff_bank": "flop", "latch": "latch", "latch_bank": "latch",
+                                 "statetable": "state table"}[storage.group(1)]
+            else:
+                classes[cell] = None
+    return classes
+
+
+def read_unchained(path):
+    """Rows of the list of sequential cells left off the chains: level, instance and reason."""
+    rows = {}
+    for number, line in enumerate(open(layout.readable(path)), 1):
+        words = line.split("#", 1)[0].split(None, 2)
+        if not words:
+            continue
+        if len(words) < 3 or words[0] not in (TILE, "bary_top"):
+            raise layout.CheckError("%s line %d: a level, an instance and a reason expected" % (path, number))
+        if (words[0], words[1]) in rows:
+            raise layout.CheckError("%s line %d: %s listed twice" % (path, number, words[1]))
+        rows[(words[0], words[1])] = words[2].strip()
+    return rows
+
+
+def sequential_cells(module, classes, skip):
+    """Flops, latches and clock gates of a module, as (name, cell) by class."""
+    found = {"flop": [], "latch": [], "state table": [], "clock gate": []}
+    for cell, name, _ in module.instances:
+        if cell in skip:
+            continue
+        kit = re.sub(r"_ASAP7_75t_(L|SL|R)$", "_ASAP7_75t_R", cell)
+        if kit not in classes:
+            raise layout.CheckError("no Liberty cell for %s" % cell)
+        kind = classes[kit]
+        if (kind is not None) != bool(SEQUENTIAL_NAME.match(cell)):
+            raise layout.CheckError("%s is %s in the Liberty, unlike its name" % (cell, kind or "combinational"))
+        if kind:
+            found[kind].append((name, cell))
+    return found
+
+
+def count_level(name, level, module, chains, classes, skip, listed, copies=1):
+    """Print the sequential cells of a module, and return those on no chain and the list's wrong rows."""
+    cells = sequential_cells(module, classes, skip)
+    elements = sorted(cells["flop"] + cells["latch"] + cells["state table"])
+    on_chain = {stage[0] for chain in chains for stage in chain.stages if stage[1] != TILE}
+    rows = {instance: reason for (row_level, instance), reason in listed.items() if row_level == level}
+    present = {instance for instance, _ in elements}
+    wrong = ["%s %s is listed but is no sequential cell" % (level, instance) for instance in sorted(rows)
+             if instance not in present]
+    wrong += ["%s %s is listed but is on a chain" % (level, instance) for instance in sorted(rows)
+              if instance in on_chain]
+    missed = [(instance, cell) for instance, cell in elements if instance not in on_chain and instance not in rows]
+    scan = sum(1 for _, cell in cells["flop"] if SCAN_TYPE.match(cell))
+    each = " in each of %d copies" % copies if copies > 1 else ""
+    print("%s: %s holds %d flops (%d scan, %d plain), %d latches and %d other state cells%s"
+          % (name, level, len(cells["flop"]), scan, len(cells["flop"]) - scan, len(cells["latch"]),
+             len(cells["state table"]), each))
+    chained = sum(1 for instance in present if instance in on_chain)
+    excused = sum(1 for instance in rows if instance in present and instance not in on_chain)
+    print("%s: %s: %d on its chains, %d listed as left off, %d on no chain"
+          % (name, level, chained, excused, len(missed)))
+
+    # Clock gates hold their enable for half a cycle and no design state, so they are counted apart, never chained
+    print("%s: %s: %d clock gates, not chain elements" % (name, level, len(cells["clock gate"])))
+    for instance, cell in missed:
+        print("%s: on no chain: %s %s (%s)" % (name, level, instance, cell))
+    for row in wrong:
+        print("%s: %s" % (name, row))
+    return missed, wrong
+
+
 def escaped(name):
     return "\\%s " % name if re.search(r"[^A-Za-z0-9_]", name) else name
 
@@ -199,9 +290,15 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the testbench and its files")
     parser.add_argument("--name", required=True, help="name of the check in its last line")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--liberty", action="append", help="the kit's Liberty files, RVT names")
+    parser.add_argument("--unchained", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                            "scan_unchained.txt"),
+                        help="sequential cells allowed off the chains, each with its reason")
     args = parser.parse_args()
 
-    model_folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+    model_folder = os.path.join(platform, "verilog/stdcell")
+    liberty = args.liberty or [os.path.join(platform, "lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*")]
     for path in args.netlist:
         print("%s: reading %s" % (args.name, path))
     design = netlist.Netlist(args.netlist)
@@ -245,16 +342,52 @@ def main():
             faults.append("chain %d: its flops are on %s" % (chain.index, " and ".join(sorted(chain.clocks))))
     on_chains = sum(1 for chain in chains for stage in chain.stages if stage[1] != TILE)
     print("%s: %d of the %d scan flops of %s are on a chain" % (args.name, on_chains, flops, args.top))
-    if faults:
-        layout.finish(args.name, False, "; ".join(faults[:3]))
 
-    # Flops left off the chains fail the check too, after the chains have been flushed
-    left_off = ""
-    if on_chains != flops:
-        left_off = "%d scan flops of %s on no chain" % (flops - on_chains, args.top)
-        print("%s: %s, first %s" % (args.name, left_off, ", ".join(sorted(
-            name for cell, name, _ in design.modules[args.top].instances
-            if SCAN_FLOP.match(cell) and name not in {stage[0] for chain in chains for stage in chain.stages})[:3])))
+    # Count every sequential cell of the level, scan or not, and the tiles' at the top
+    print("%s: reading %s and %s" % (args.name, " ".join(liberty), args.unchained))
+    classes = liberty_classes(layout.expand(liberty))
+    listed = read_unchained(args.unchained)
+    skip = set(design.modules) | set(macros)
+    count_faults = []
+    if args.top != TILE:
+        tiles = sorted(name for cell, name, _ in design.modules[args.top].instances if cell == TILE)
+        missed, wrong = count_level(args.name, TILE, design.modules[TILE], tile_chains.values(), classes, skip,
+                                    listed, len(tiles))
+        if missed:
+            count_faults.append("%d sequential cells of %s on no chain, in each of %d tiles: %s"
+                             % (len(missed), TILE, len(tiles), ", ".join(name for name, _ in missed)))
+        count_faults += wrong
+
+        # Follow each chain of each tile into the top's chains
+        per_tile = sum(chain.length for chain in tile_chains.values())
+        through = sum(stage[2] for chain in chains for stage in chain.stages if stage[1] == TILE)
+        threaded = {(stage[0], stage[3]) for chain in chains for stage in chain.stages if stage[1] == TILE}
+        unthreaded = ["%s chain %d" % (tile, bit) for tile in tiles for bit in sorted(tile_chains)
+                      if (tile, bit) not in threaded]
+        print("%s: %d tiles x %d flops on the %d chains of %s = %d flops, %d of them on the chains of %s"
+              % (args.name, len(tiles), per_tile, len(tile_chains), TILE, len(tiles) * per_tile, through, args.top))
+        if unthreaded:
+            count_faults.append("%d tile chains on no chain of %s: %s"
+                                % (len(unthreaded), args.top, ", ".join(unthreaded)))
+    missed, wrong = count_level(args.name, args.top, design.modules[args.top], chains, classes, skip, listed)
+    if missed:
+        count_faults.append("%d sequential cells of %s on no chain: %s"
+                         % (len(missed), args.top, ", ".join(name for name, _ in missed)))
+    count_faults += wrong
+    if args.top != TILE:
+        print("%s: %d flops on the %d chains of %s, %d of its own and %d in its tiles"
+              % (args.name, sum(chain.length for chain in chains), len(chains), args.top, on_chains, through))
+    macro_count = sum(1 for cell, _, _ in design.modules[args.top].instances if cell in macros)
+    if macro_count:
+        print("%s: %d macros (%s) outside the count" % (args.name, macro_count, ", ".join(sorted(macros))))
+
+    # Stop on a broken chain, whose flops past the break the count above reports as on no chain
+    if faults:
+        extra = ["the count of sequential cells fails too"] if count_faults else []
+        layout.finish(args.name, False, "; ".join(faults[:3] + extra))
+
+    # Fail on the count whatever the simulation gives, because a cell on no chain is never shifted
+    left_off = "the count of sequential cells fails" if count_faults else ""
 
     # Write the testbench, its models and its file list
     os.makedirs(args.out, exist_ok=True)
@@ -274,6 +407,8 @@ def main():
         handle.write("%s\n" % os.path.join(args.out, "scan_tb.sv"))
     print("%s: testbench written to %s, %d chains of up to %d flops"
           % (args.name, args.out, len(chains), max(chain.length for chain in chains)))
+    if count_faults:
+        layout.finish(args.name, False, "; ".join(count_faults))
 
 
 def write_flavours(path, used, models):
