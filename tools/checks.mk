@@ -8,6 +8,7 @@ CHECK_SIM_EXE ?= poppy
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHECK_TILE_BUILD ?= build/bary_tile
 CHECK_TOP_BUILD ?= build/bary_top
+CHECK_ECO_TOP_BUILD ?= build/eco/bary_top
 
 # Views and models read by the checks
 CHECK_CELL_LEFS := $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef
@@ -47,7 +48,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-all check-cellmix check-util check-pins check-m7 check-flat check-scan check-reset
 .PHONY: check-bad-all check-bad-cellmix check-bad-util check-bad-pins check-bad-m7 check-bad-flat check-bad-scan \
-    check-bad-reset check-netlists
+    check-bad-reset check-bad-scan-eco check-netlists
 
 # Every check, each run even when an earlier one fails
 check-all:
@@ -220,6 +221,15 @@ check-bad-scan: check-netlists
 	    --out $(abspath $(CHECK_DAMAGED))/scan_inverted --name scan-damaged
 	$(call check_must_fail,bad-scan-inverted,first wrong probe,$(CHECK_SIM) \
 	    -f $(CHECK_DAMAGED)/scan_inverted/files.f --top scan_tb --cache $(CHECK_DAMAGED)/scan_inverted/cache)
+
+# Release 1.1's ECO netlist, whose plain flops are on no chain, run on its own after the ECO's build
+check-bad-scan-eco:
+	@mkdir -p $(CHECK_DAMAGED)
+	$(call check_must_fail,bad-scan-eco,of bary_top on no chain: u_ring.awake,python3 checks/scan_chains.py \
+	    --netlist $(CHECK_ECO_TOP_BUILD)/6_final.v --netlist $(CHECK_TILE_BUILD)/6_final.v --model $(CHECK_SRAM_MODEL) \
+	    --top bary_top --chains 18 --out $(abspath $(CHECK_DAMAGED))/scan_eco --name scan-eco)
+	@grep '^FAIL' $(CHECK_DAMAGED)/bad-scan-eco.log | grep -qF 'u_tile_enable.tile_enable[15]' \
+	    || { echo "FAIL bad-scan-eco: the flops of u_tile_enable were not named"; exit 1; }
 
 check-bad-reset:
 	python3 checks/damage.py ring-reset rtl $(CHECK_DAMAGED)/rtl
