@@ -10,6 +10,7 @@ ECO_SRC := $(ECO_BUILD)/src
 -include tools/equiv.mk
 -include tools/handoff.mk
 -include tools/eco.mk
+-include tools/scan_eco.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
@@ -182,10 +183,11 @@ ci-bench-top:
 ci-bench-eco: eco-src
 	signoff run signoff/bary_top_eco_bench.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_BUILD)/bench_eco
 
-# Both levels through the whole flow
+# Both levels through the whole flow, and the functional ECO of release 1.1 on the top
 ci-flow:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco
 
 # Constraints on each placed level
 ci-early-tile:
@@ -201,6 +203,7 @@ ci-targets:
 	$(LISTED) $(MAKE) --no-print-directory check-pins
 	$(LISTED) $(MAKE) --no-print-directory check-m7
 	$(LISTED) $(MAKE) --no-print-directory check-scan
+	$(MAKE) --no-print-directory check-bad-scan-eco
 
 # Placement, grid, routing and timing of each routed level; misses must stand in signoff/pending
 ci-layout-tile:
@@ -216,40 +219,72 @@ ci-layout-top:
 proof-survivors:
 	python3 tests/formal/prove.py --build build/formal
 
-# Sign-off of every level from its sources, then the project's own checks
-# The tile's run goes beside the top's build, and the top's run beside the ECO's, each with SIGNOFF_JOBS cores; the
-# ECO's run starts once the tile's has passed, which its levels check reads. SIGNOFF_FLAGS goes to every run (such
-# as --release) and SIGNOFF_ECO_FLAGS to the ECO's alone (such as --record).
+# Sign-off of the tile and of the top that is handed off, from their sources
+# The tile's run goes beside the builds of the released tops and the test ECO, each with SIGNOFF_JOBS cores. The
+# test ECO's run starts once the tile's has passed, which its levels check reads. SIGNOFF_FLAGS goes to every run
+# (such as --release) and SIGNOFF_SCAN_FLAGS to the test ECO's alone (such as --record). The tops of releases 1.0 and
+# 1.1 are rebuilt on the way, and their DEFs compared with the released ones; signoff-top and signoff-eco sign them
+# off again, each in a run of its own.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_SCAN_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
-.PHONY: signoff signoff-tile signoff-build-top signoff-top signoff-eco
+.PHONY: signoff signoff-tile signoff-build signoff-top signoff-eco signoff-scan check-released check-bad-released
 signoff:
 	$(SIGNOFF_MAKE) final-tile views-tile
-	$(MAKE) --no-print-directory -j2 signoff-tile signoff-build-top
-	$(MAKE) --no-print-directory -j2 signoff-top signoff-eco
+	$(MAKE) --no-print-directory -j2 signoff-tile signoff-build
+	$(SIGNOFF_MAKE) signoff-scan
 
 signoff-tile:
 	signoff run signoff/bary_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-build-top:
+signoff-build:
 	$(SIGNOFF_MAKE) final-top picture-top
 	$(SIGNOFF_MAKE) eco
+	$(SIGNOFF_MAKE) check-released
+	$(SIGNOFF_MAKE) scan-eco picture-scan
 
+signoff-scan:
+	$(SIGNOFF_MAKE) check-frozen-list FROZEN_LIST=$(SCAN_TOP)/5_scan_changed.txt FROZEN_CONFIG=$(SCAN_CONFIG)
+	signoff run $(SCAN_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_SCAN_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_MAKE) check-all-scan
+
+# Sign-off of the tops of releases 1.0 and 1.1, after make signoff has built them
 signoff-top:
 	signoff run signoff/bary_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_MAKE) check-all
 
 signoff-eco:
-	python3 flow/bary_top/frozen_except.py --removed $(ECO_BUILD)/bary_top/5_eco_changed.txt --config signoff/bary_top_eco.toml
+	$(SIGNOFF_MAKE) check-frozen-list
 	signoff run signoff/bary_top_eco.toml $(SIGNOFF_FLAGS) $(SIGNOFF_ECO_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_MAKE) check-all-eco
+
+# Released DEFs, rebuilt from the sources of their releases
+RELEASED_DEFS := runs/released_defs.sha256
+check-released:
+	@sha256sum --check --strict $(RELEASED_DEFS) && echo "PASS released: the tile and the tops of releases 1.0 and 1.1 rebuild to their released DEFs" \
+	    || { echo "FAIL released: a rebuilt DEF differs from its release"; exit 1; }
+
+check-bad-released:
+	@mkdir -p build/checks_bad
+	sed '1s/^./0/; 1s/^00/01/' $(RELEASED_DEFS) > build/checks_bad/released_defs.sha256
+	@if sha256sum --check --strict build/checks_bad/released_defs.sha256; then \
+	    echo "FAIL bad-released: a wrong digest passed"; exit 1; \
+	else echo "PASS bad-released: the check failed on a wrong digest as it must"; fi
 
 # The project's checks on the ECO's layout of release 1.1, with its constraints and RTL
 .PHONY: check-all-eco
 check-all-eco: eco-src
 	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(ECO_BUILD)/bary_top CHECK_BUILD=build/checks_eco \
+	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_RTL="$(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# The project's checks on the test ECO's layout of release 1.2, with the constraints and RTL of release 1.1
+.PHONY: check-all-scan
+check-all-scan: eco-src
+	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(SCAN_TOP) CHECK_BUILD=build/checks_scan \
 	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_RTL="$(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))"

@@ -11,6 +11,7 @@ import layout
 REASONS = {
     "removed": "the released cell is missing from the ECO's layout",
     "moved": "the released cell stands at another location in the ECO's layout",
+    "scan": "the released flop is a scan flop in the ECO's layout, legalized beside its place",
 }
 
 TABLE = re.compile(r"^\s*\[\s*([^\[\]]+?)\s*\]\s*(#.*)?$")

@@ -53,12 +53,18 @@ for cell in top.each_cell():
         cell.move(outline, logic)
 
 # Mark the cells that the ECO added, found as the placed cells of its DEF that the released DEF lacks
+# With ECO_MARK_REPLACED set, a cell that became another kind of cell under its name (a flop that became a scan
+# flop) counts as added too.
 released = components(os.environ["RELEASED_DEF"])
+replaced = os.environ.get("ECO_MARK_REPLACED") == "1"
 added = top.layer("ADDED")
 sizes = {cell.name: cell.bbox() for cell in top.each_cell()}
 count = 0
 for name, (master, x, y, orient) in components(os.environ["ECO_DEF"]).items():
-    if name in released or master.startswith(("FILLER", "DECAP", "TAPCELL")) or master not in sizes:
+    if master.startswith(("FILLER", "DECAP", "TAPCELL")) or master not in sizes:
+        continue
+    if name in released and not (replaced and re.sub(r"x\w+_ASAP7_75t_\w+$", "", released[name][0]) !=
+                                 re.sub(r"x\w+_ASAP7_75t_\w+$", "", master)):
         continue
     box = sizes[master]
     top.top_cell().shapes(added).insert(pya.Box(x, y, x + box.width(), y + box.height()))
