@@ -686,7 +686,9 @@ it is enabled again. The top never launches a packet to a disabled tile.
    * - power-up, both resets for their minimum lengths, in any order
      - 0xFFFF, from the ring reset
      - 0 from the core reset until the reload or the refresh has crossed, then
-       0xFFFF, so every tile is enabled as in release 1.0
+       0xFFFF, so every tile is enabled as in release 1.0. If the core reset
+       ends before the ring reset reaches the top's node, the core copy can
+       hold the holding register's power-up value in between instead of 0.
    * - ring reset alone
      - 0xFFFF from the second cycle of the reset at the top's node. After the
        reset the node sends it across as a refresh.
@@ -739,6 +741,79 @@ in acceptance order, none is lost or reordered, and ``quad_ready`` falls once th
 queue and its input register are full. A setup write to the slot of a waiting
 quad waits behind it (section Where requests meet), so ``coef_ready`` can fall
 too. Writing a nonzero value resumes dispatch with the oldest quad.
+
+After a scan test
+~~~~~~~~~~~~~~~~~
+
+A scan test leaves both copies of the register at whatever the last pattern
+shifted in or captured, so you must treat them as unknown. The same holds for
+the crossing between them. The request, the acknowledge, the reload level, the
+refresh flag and the synchronizer stages can show a transfer that appears open,
+and the holding register need not equal either copy. The coefficient slots and
+the sample-position tables are unknown as after power-up and must be written
+before use.
+
+You give the block a known mask with this sequence.
+
+1. Set ``scan_en`` and ``test_mode`` to 0, run ``clk`` at 694 ps and
+   ``ring_clk`` at 10 ns, and hold ``ring_in_valid`` low.
+2. Pull ``rst_n`` and ``ring_rst_n`` low together. Hold both low for at least
+   3 ``ring_clk`` cycles (30 ns), which also covers the core reset's minimum,
+   and release them together.
+3. Send a read of 0x01 (count 0) into ``ring_in`` in ``ring_clk`` cycle 8 or
+   later, counted from the first edge that samples ``ring_rst_n`` high. It
+   returns done with 0xFFFF on ``ring_out`` 35 cycles after it enters. If it
+   returns busy, send it again.
+
+The node sends 0xFFFF across as a reload at the edge that ends ring cycle 3, the
+core copy loads it at the third or fourth ``clk`` edge after that, and the node
+answers reads of 0x01 from cycle 9. A read that enters in cycle 8 leaves
+``ring_out`` in cycle 43, about 47 ``ring_clk`` cycles (470 ns) after the resets
+began. From the core reset until it loads 0xFFFF the core copy is 0, so quads
+that you send meanwhile wait in the queue. To use another mask, write it after
+the done read and hold ``quad_valid`` low until a read of 0x01 returns that
+value done.
+
+From any state that a pattern can leave, the two copies are equal once the
+sequence has run, so a captured pattern cannot leave the scheduler masking a
+tile that the ring copy enables. This follows from the RTL.
+
+* The ring reset drops the request at its first edge and keeps it low for at
+  least 2 ``ring_clk`` cycles at the node. The core side's synchronized request
+  falls within 3 ``clk`` cycles and the acknowledge one cycle later, because the
+  acknowledge stays high only while the synchronized request does. The core
+  side is held in reset meanwhile and serves nothing.
+* The node trusts its acknowledge synchronizer only from the cycle after its
+  reset ends, when both stages have sampled the low acknowledge, so the first
+  transfer after the reset meets an idle core side.
+* The ring reset sets the ring copy to 0xFFFF and the refresh flag, so the node
+  starts a transfer in its first idle cycle in any case, the reload because it
+  sees the core reset's reload level, or else the refresh. Either one loads the
+  holding register from the ring copy and replaces what the pattern left there.
+* The core side loads the core copy only when it serves a request. After the
+  resets the only request is that transfer, so the core copy takes 0xFFFF and
+  the reload level falls. A read returns done only when no transfer, reload or
+  refresh is pending, so the done read also shows that the copies agree.
+
+The sequence is bound by these rules.
+
+* Both resets are needed. After a core reset alone, an open request that the
+  pattern left counts as the reload, so the core copy can take the holding
+  register's leftover value while reads of 0x01 return the ring copy done. A
+  ring reset alone restores the register but leaves the rest of the core logic
+  unknown.
+* Hold ``rst_n`` low over the whole ring reset, as in step 2. If the core reset
+  ends before the ring reset has reached the top's node, the core side can
+  serve an open request that the pattern left, and the core copy then holds the
+  holding register's leftover value instead of 0 until the transfer after the
+  ring reset arrives. The end state is the same.
+* If the core reset begins after ``ring_rst_n`` has risen, the node can take up
+  to 3 ``ring_clk`` cycles after the top's core logic enters reset to see it,
+  and a read that the node answers before then returns done while the core
+  copy is 0 (section Where requests meet).
+* Run the sequence at the functional clock periods, because the ring reset's
+  minimum length assumes that the core side settles within one ``ring_clk``
+  cycle (the plan, section Resets).
 
 Latency and throughput
 ----------------------
@@ -1012,6 +1087,9 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   tiles against it, and its busy windows after a write and after a ring reset.
   Its other cycle counts, the first dispatch after a core reset among them, are
   derived from the RTL at the specification's clock periods, not measured.
+* The state after a scan test and the sequence that restores the tile enable
+  register (section Tile enable register, After a scan test) are derived from
+  the RTL. No testbench run starts from a scan state or runs the sequence.
 
 Release 1.1
 -----------

@@ -298,6 +298,66 @@ gate wrapper. Shift runs both clocks at 200 MHz. The flow's constraints leave
 (the chain links between tiles among them), and only the sign-off modes hold
 them by case analysis.
 
+Release 1.2 puts the 59 flops of the tile enable register (Ports and registers,
+section Tile enable register) on chains 7 and 8 as SDFHx1 scan flops, which
+invert like every other stage. They go at the head of each chain, between its
+scan input and its first released flop, and every other chain link stays as
+released.
+
+.. list-table:: Chains that change in release 1.2
+   :header-rows: 1
+   :widths: 10 12 54 24
+
+   * - chain
+     - clock
+     - flops added at the head
+     - flops in release 1.1 and 1.2
+   * - 7
+     - ``clk``
+     - 20 of the core side ``u_tile_enable``: the core copy
+       ``tile_enable[15:0]``, ``ack``, ``reload`` and the synchronizer
+       ``u_request_sync``
+     - 6,703 and 6,723
+   * - 8
+     - ``ring_clk``
+     - 39 of the top's node ``u_ring``: the ring copy ``tile_enable[15:0]``,
+       the holding register ``enable_hold[15:0]``, ``awake``,
+       ``enable_request``, ``refresh`` and the synchronizers
+       ``u_enable_ack_sync`` and ``u_enable_reload_sync``
+     - 990 and 1,029
+
+The node's flops stand at y = 133 to 146 µm, south of the die's middle at
+168.9 µm, so they join the south row's ring chain. They are linked in serpentine
+order of location, and the two stages of each synchronizer are linked together,
+first stage then second, so no chain ends on a first stage. The core side's
+flops have their centroid at (34, 168.7) µm, also south of the middle. Chain 7
+takes them because its head flop is the nearest among the south row's core
+chains and it was the shortest core chain. It becomes the longest chain, while
+the other core chains keep 6,709 to 6,717 flops and chain 17 keeps 969. The
+released lengths are those of top run P14, which the ECO runs keep.
+
+In capture ``scan_en`` is 0 and ``test_mode`` stays 1, so each level's reset
+follows its pin, and each new flop takes its functional next state from the
+shifted-in values. With ``ring_rst_n`` low the node captures its reset state
+(ring copy 0xFFFF, refresh pending, no request, not awake), and with ``rst_n``
+low the core copy captures 0 and ``reload`` 1. Otherwise the handshake takes one
+step from the shifted-in state, which need not be one that operation reaches.
+The core side loads ``enable_hold`` into the core copy whenever its synchronized
+request is high and ``ack`` is low, and the node starts a transfer whenever it
+looks idle with a refresh, a reload or a write of 0x01 at its input.
+
+Four captures cross between the clocks: the first stages of ``u_request_sync``
+(from ``enable_request``), ``u_enable_ack_sync`` (from ``ack``) and
+``u_enable_reload_sync`` (from ``reload``), and the core copy, which loads
+``enable_hold``. Paths between the clocks have no hold check (section Timing
+budgets), so a capture that pulses both clocks on one edge makes these captures
+untimed. Patterns therefore pulse one clock in each capture cycle. The other
+clock's flops then hold still, and every crossing is an ordinary static path. A
+pattern that pulses both clocks must mask the four captures, and likewise every
+other capture across the clocks, the tiles' table crossings among them. After a
+scan test you give the register a known value with the sequence in Ports and
+registers (section Tile enable register, After a scan test).
+
 Floorplan
 ---------
 
