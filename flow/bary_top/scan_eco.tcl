@@ -365,6 +365,9 @@ while {[gets $def line] >= 0} {
 }
 close $def
 set cone [functional_eco_cone $block $new_flops]
+set cone_file [open $::env(RESULTS_DIR)/5_scan_cone.txt w]
+puts $cone_file [join [lsort [dict keys $cone]] \n]
+close $cone_file
 set sized 0
 set kept 0
 foreach inst [$block getInsts] {

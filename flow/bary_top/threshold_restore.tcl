@@ -86,12 +86,25 @@ report_changed read $released
 report_thresholds read
 report_repair read
 
-# Give every released cell back its threshold voltage of release 1.0
-# A swap keeps the cell's footprint, pins and wires, so the parasitics stay valid.
+# Read release 1.1's logic and its paths, as the ECO stage found them
+set cone {}
+set cone_file [open $::env(TOP_SCAN_CONE)]
+foreach name [split [read $cone_file] \n] {
+    if {$name ne ""} {
+        dict set cone $name 1
+    }
+}
+close $cone_file
+puts "threshold restore: [dict size $cone] cells on release 1.1's logic and its paths keep their thresholds"
+
+# Give every released cell off those paths back its threshold voltage of release 1.0
+# A swap keeps the cell's footprint, pins and wires, so the parasitics stay valid. The new logic's paths keep
+# release 1.1's thresholds: with release 1.0's, flat timing on the flow's extraction missed the credit counters
+# by 18 ps (run S10), where sign-off's own timing left them 1.9 ps.
 set restored 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![is_logic $inst] || ![dict exists $released $name]} {
+    if {![is_logic $inst] || ![dict exists $released $name] || [dict exists $cone $name]} {
         continue
     }
     set now [[$inst getMaster] getName]
