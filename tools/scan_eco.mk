@@ -26,7 +26,7 @@ $(SCAN_TOP)/5_scan.odb: $(SCAN_TOP)/layout.inputs
 	@mkdir -p $(SCAN_RESULTS)
 	cp $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.sdc $(SCAN_RESULTS)/
 	$(SCAN_LAYOUT) RUN_SCRIPT=$(abspath $(TOP_FLOW)/scan_eco.tcl) RUN_LOG_NAME_STEM=5_6_scan_eco run
-	cp $(SCAN_RESULTS)/5_scan.sdc $(SCAN_RESULTS)/5_scan_changed.txt $(SCAN_TOP)/
+	cp $(SCAN_RESULTS)/5_scan.sdc $(SCAN_RESULTS)/5_scan_changed.txt $(SCAN_RESULTS)/5_scan_cone.txt $(SCAN_TOP)/
 	cp $(SCAN_RESULTS)/5_scan.odb $@
 
 # Sign-off's parasitics of the routed ECO, and release 1.0's thresholds restored on them
@@ -38,14 +38,15 @@ $(SCAN_TOP)/signoff_parasitics/report.json: $(SCAN_TOP)/5_scan.def
 	signoff run $(SCAN_CONFIG) --only parasitics -D stage=5_scan -j $(CI_JOBS) --out $(@D)
 
 $(SCAN_TOP)/threshold.inputs: $(SCAN_TOP)/signoff_parasitics/report.json FORCE
-	$(call stamp,$(SCAN_TOP)/5_scan.odb $(SCAN_TOP)/signoff_parasitics/parasitics/SS.spef \
+	$(call stamp,$(SCAN_TOP)/5_scan.odb $(SCAN_TOP)/5_scan_cone.txt $(SCAN_TOP)/signoff_parasitics/parasitics/SS.spef \
 	    $(SCAN_TOP)/signoff_parasitics/parasitics/FF.spef $(TOP_BUILD)/6_final.def $(TOP_FLOW)/threshold_restore.tcl \
 	    $(TOP_FLOW)/scan_eco.mk constraints/bary_top_eco.sdc,$(LAYOUT_VERSION))
 
 $(SCAN_TOP)/5_scan_signoff.odb: $(SCAN_TOP)/threshold.inputs
 	@echo "scan-eco: release 1.0 thresholds restored on sign-off's parasitics"
 	$(SCAN_LAYOUT) RUN_SCRIPT=$(abspath $(TOP_FLOW)/threshold_restore.tcl) RUN_LOG_NAME_STEM=5_8_threshold_restore run \
-	    TOP_SCAN_SIGNOFF_PARASITICS=$(abspath $(SCAN_TOP)/signoff_parasitics/parasitics)
+	    TOP_SCAN_SIGNOFF_PARASITICS=$(abspath $(SCAN_TOP)/signoff_parasitics/parasitics) \
+	    TOP_SCAN_CONE=$(abspath $(SCAN_TOP)/5_scan_cone.txt)
 	cp $(SCAN_RESULTS)/5_scan_signoff.sdc $(SCAN_RESULTS)/5_scan_resized.txt $(SCAN_TOP)/
 	cp $(SCAN_RESULTS)/5_scan_signoff.odb $@
 
