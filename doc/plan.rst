@@ -738,7 +738,90 @@ builds the ECO on that database. The stage is ``make eco``:
   that the project's floorplan check holds within 3 points. P14 stood at 62.7%
   and the ECO at 63.0%.
 - Scan. The new flops are not on scan chains in release 1.1, so full scan
-  misses them. This is open (design review, finding E6).
+  misses them (design review, finding E6). Release 1.2 puts them on chains.
 
 The figures after the ECO, against P14, are in the Vitoria-BARY overview
 (section Release 1.1), and the ECO runs E1 to E21 in the table of runs.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 puts the 59 flops of release 1.1 on scan chains (section Test) as a
+test ECO on the released top of release 1.1, ECO run E21. It starts from E21's
+routed database rather than building the functional ECO again on P14 with scan
+in. E21 is what was signed off and handed over, and a test change to it should
+touch only the new flops, their links and what their paths need. Rebuilding on
+P14 would place and route the 528-cell functional patch again and reopen the
+timing closure that took runs E10 to E21. The frozen check therefore compares
+with E21, and a second run of it against P14 gives the change of releases 1.1
+and 1.2 together. ``make signoff`` rebuilds T8, P14 and E21, checks their DEFs
+against the released ones by sha256, builds the test ECO on E21, and signs off
+the tile and the test ECO. ``make signoff-top`` and ``make signoff-eco`` sign off
+the tops of releases 1.0 and 1.1 once those are built. The stage is ``make
+scan-eco``:
+
+- Flops. Each of the 59 DFFHQNx1 flops becomes an SDFHx1 of its threshold
+  voltage, under its name and at its place. SDFHx1 is wider, so the new flops
+  are legalized with every other cell locked.
+- Chains. The new flops go at the heads of chains 7 and 8 as section Test
+  gives. Three BUFx4 buffers give them scan enable, at most 32 flops each, each
+  from the nearest released scan enable net, so a released net gains one load.
+- Sizes. Release 1.1's placed repair resized released cells for margin on
+  placed wires. Off the new logic's paths (release 1.1's cells and the new
+  flops with their fan-in and fan-out, 1,121 cells) the released cells get
+  their sizes of release 1.0 back wherever these fit in place (207 cells). The
+  83 resized cells on those paths keep release 1.1's sizes. Given back as
+  well, they left the credit counters 12.1 ps short after repair (run S11).
+- Routing. Only the nets whose pins changed are routed again.
+- Repair. On the flow's extraction only the new flops, their enable buffers
+  and what the new flops feed may change, sizes within their footprint and
+  thresholds. Hold repair runs only where hold misses. With the released hold
+  margin of 2 ps it strung 493 buffers onto the ``res_ready`` ports, which meet
+  hold at sign-off (run S1).
+- Thresholds. On sign-off's own parasitics every released cell off the new
+  logic's paths gets its threshold voltage of release 1.0 back (2,774 cells),
+  and swaps then mend only the paths that miss by the flow's timing, with a
+  3 ps margin. The new logic's paths keep release 1.1's thresholds. With those
+  given back too, sign-off's timing still met but flat timing on the flow's
+  extraction missed the credit counters by 18 ps (run S10).
+- Except list. The stage writes the released cells that it moves or removes,
+  each with its reason, to ``5_scan_changed.txt`` in the build folder. ``make
+  check-frozen-list`` fails unless that list equals the except list of the
+  ECO's sign-off configuration, group by group, and ``make signoff`` runs it
+  before sign-off. No make target writes a committed file.
+
+.. list-table:: Goals on sign-off's frozen figures, set before sign-off, and run S12
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - figure
+     - goal against E21
+     - run S12 against E21
+     - run S12 against P14
+   * - ``cells_added``
+     - at most 10
+     - 4 (three enable buffers, one hold buffer)
+     - 691
+   * - ``cells_removed``
+     - 0
+     - 0
+     - 191
+   * - ``cells_moved``
+     - at most 61
+     - 61 (the 59 flops and two gates of release 1.1)
+     - 32
+   * - ``cells_resized``
+     - at most 3,300
+     - 3,021 (mostly thresholds and sizes of release 1.0 given back)
+     - 261
+
+The goals bound the change against E21, the database that the ECO starts from.
+Most of ``cells_resized`` against E21 is release 1.0's thresholds and sizes
+coming back, so the figure against P14 is the one that shows what release 1.1's
+repair still holds: 261 released cells, 178 on another threshold voltage and
+83 of another size, all on the paths of release 1.1's logic. Each is listed
+with the endpoint of its worst path in the runs folder, and most of them lie on
+the credit counters' paths through the pick (195) and the quad queue's ready
+register (22). The SLVT share of the top's cells falls from 25.8% in E21 to
+10.4% (9.5% in P14).
+

@@ -783,3 +783,61 @@ cb62ddb0...). ``signoff run --release`` gave SIGNOFF PASS on ``bary_tile`` (28 c
 once the ECO's figures had been recorded by a run of their own, ``bary_top_eco`` (31, frozen, levels, goals and
 record among them, 96 minutes on 7 cores beside the top's run). ``make check-all``, ``make check-all-eco`` and
 ``make handoff`` passed every check. Excerpts are in ``runs/release_1.1.txt``.
+
+Scan for the tile enable register (release 1.2)
+-----------------------------------------------
+
+Runs S1 to S12 build the test ECO of release 1.2 on the final database of ECO run E21 with ``make scan-eco``
+(commit of this section and its parents), 4 threads each. Slack figures are the flow's on its own extraction,
+except where sign-off or flat timing is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - run
+     - change
+     - outcome
+   * - S1
+     - 59 flops swapped for scan flops and linked at the heads of chains 7 and 8, three enable buffers; repair
+       may change only the new flops and the first cells they drive, with the released hold margin of 2 ps
+     - -46.8 ps at first route on the credit counters, -7.5 ps after repair; hold repair strung 493 buffers onto
+       ``res_ready`` paths that met hold already
+   * - S2
+     - everything that the new flops feed is free in repair, hold margin 0; release 1.0's thresholds back on
+       sign-off's parasitics
+     - -1.1 ps after repair; sign-off's slack +1.87 ps setup, +2.08 ps hold; 87 hold buffers on result outputs
+       that met hold, 90 cells added. The threshold step also swapped fill cells (10,599 counted)
+   * - S3
+     - hold repair only where hold misses; fill, decap and tap cells left out of the threshold step
+     - no buffer added; stopped for S4
+   * - S4
+     - released cells off release 1.1's logic and its paths back to their release 1.0 sizes (207 of 290)
+     - 101 released cells moved: a swap in a flipped row moves the cell's lower left corner
+   * - S5, S6
+     - cells no wider than before stay locked (S5), cells wider in release 1.0 keep their size (S6)
+     - 96 moved still, from the same corner shift
+   * - S7
+     - each swapped cell put back on its lower left corner
+     - 61 moved (the 59 flops and two gates of release 1.1), +0.1 ps setup, -0.2 ps hold
+   * - S8
+     - S7 in the main build folder, over the files of an earlier run
+     - the router took another course from pass 5 and had not converged after 15 minutes (stopped); the stage
+       now starts from an empty results folder
+   * - S9
+     - S7 again
+     - the same result as S7
+   * - S10
+     - S9 to GDS with its threshold step
+     - sign-off: setup +1.93 ps, hold +2.49 ps, frozen passed. Flat timing missed the credit counters by
+       18.09 ps at SS, because the threshold step had given their launching flops back release 1.0's RVT
+   * - S11
+     - as S7 with the sizes on release 1.1's paths given back too (290)
+     - -98.6 ps at first route, -12.1 ps after repair (stopped)
+   * - S12
+     - as S10 with release 1.1's logic and its paths keeping their thresholds
+     - sign-off: setup +1.44 ps (``res_ready[6]``), hold +2.51 ps, frozen passed; flat timing +0.53 ps setup at
+       SS; ``make check-all-scan`` passed every check; SLVT 10.4%
+
+Run S12 is the top of release 1.2. The released cells that it still holds at another size or threshold than P14 are
+listed in ``runs/release_1.2_resized.txt``.
