@@ -80,3 +80,11 @@ $(SCAN_TOP)/bary_top_scan.png: $(SCAN_TOP)/6_final.odb $(TOP_FLOW)/picture_eco.p
 equiv-scan: $(EQUIV_BUILD)/eco/synth.v
 	$(call equiv_check,scan,bary_top,$(ECO_TOP)/synth.v $(SCAN_TOP)/6_final.v,$(SCAN_TOP)/6_final.v,$(ECO_RTL), \
 	    --blackbox bary_tile,$(EQUIV_LIBS),bary_tile/scan_in)
+
+# Leakage of the top's cells at TT in releases 1.0, 1.1 and 1.2
+.PHONY: leakage-top
+leakage-top:
+	@$(foreach run,P14:$(TOP_BUILD) E21:$(ECO_TOP) S12:$(SCAN_TOP),\
+	    TOP_LEAKAGE_NAME=$(word 1,$(subst :, ,$(run))) TOP_LEAKAGE_NETLIST=$(word 2,$(subst :, ,$(run)))/6_final.v \
+	    TOP_TILE_TYPICAL_LIB=$(TOP_TILE_VIEWS)/bary_tile_tt.lib FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_EXE) -no_init -no_splash -threads 1 -exit $(TOP_FLOW)/leakage.tcl 2>&1 | grep -E '^leakage|Error' &&) true
