@@ -183,11 +183,14 @@ ci-bench-top:
 ci-bench-eco: eco-src
 	signoff run signoff/bary_top_eco_bench.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_BUILD)/bench_eco
 
-# Both levels through the whole flow, and the functional ECO of release 1.1 on the top
+# Both levels through the whole flow, the functional ECO of release 1.1 on the top and the test ECO of release 1.2
+# on that, and the released DEFs of releases 1.0 and 1.1 compared with the rebuilt ones
 ci-flow:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory check-released
+	$(MAKE) --no-print-directory scan-eco
 
 # Constraints on each placed level
 ci-early-tile:
@@ -196,7 +199,8 @@ ci-early-tile:
 ci-early-top:
 	signoff run signoff/bary_top.toml --early $(TOP_BUILD)/3_place.def -j $(CI_JOBS) --out $(CI_BUILD)/early_top
 
-# Floorplan, pin, reservation, utilization and scan targets
+# Floorplan, pin, reservation, utilization and scan targets, the scan check on the test ECO of release 1.2 and its
+# except list
 ci-targets:
 	$(LISTED) $(MAKE) --no-print-directory check-top
 	$(LISTED) $(MAKE) --no-print-directory check-util
@@ -204,6 +208,9 @@ ci-targets:
 	$(LISTED) $(MAKE) --no-print-directory check-m7
 	$(LISTED) $(MAKE) --no-print-directory check-scan
 	$(MAKE) --no-print-directory check-bad-scan-eco
+	$(LISTED) $(MAKE) --no-print-directory check-scan CHECK_TOP_BUILD=$(SCAN_TOP) CHECK_BUILD=$(CI_BUILD)/checks_scan
+	$(MAKE) --no-print-directory check-frozen-list FROZEN_LIST=$(SCAN_TOP)/5_scan_changed.txt FROZEN_CONFIG=$(SCAN_CONFIG)
+	$(MAKE) --no-print-directory check-bad-frozen-list check-bad-released
 
 # Placement, grid, routing and timing of each routed level; misses must stand in signoff/pending
 ci-layout-tile:
