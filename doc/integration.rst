@@ -210,11 +210,66 @@ The block has 18 chains from ``scan_in[17:0]`` on the west edge to
 9 to 17 through the north row. Chain 9r+c passes the top's own flops of its
 clock that feed row r and then chain c of the row's eight tiles, west to east.
 Chains 8 and 17 are clocked by ``ring_clk`` and the others by ``clk``. Each tile
-chain holds 827 or 828 flops, or 116 on chains 8 and 17 (tile run T8), and the
-block's chains hold 969 to 6,717 flops each (top run P14; ECO run E21 keeps
-them). ASAP7's scan flop has only an inverted output, so every flop inverts the
-bit it passes on. The 59 sequential cells that the ECO of release 1.1 adds, the
-tile enable register among them, are on no chain, so scan does not test them.
+chain holds 827 or 828 flops, or 116 on chains 8 and 17 (tile run T8). In
+release 1.1 the 59 flops that its ECO adds, the tile enable register among them,
+are on no chain, so scan does not test them. Release 1.2 puts them at the heads
+of chains 7 and 8 (test ECO run S12).
+
+ASAP7's scan flop has only an inverted output, so every flop inverts the bit that
+it passes on, and some links hold inverters as well. A chain with an odd number
+of inverting stages, link inverters included, delivers the complement of what
+was shifted in. Every chain has an even number of inverters on its links (16 to
+384), so a chain delivers the complement exactly when its flop count is odd.
+Chain 8 delivers what was shifted in up to release 1.1 and its complement in
+release 1.2, so a chain description or pattern set of release 1.1 fails on it.
+Lengths and link inverters are those that the project's scan check traces in
+top run P14, ECO run E21 (the same as P14) and test ECO run S12, and its scan
+shift simulation checks each chain's unload against this polarity.
+
+.. list-table:: Chain lengths and unload
+   :header-rows: 1
+   :widths: 18 14 20 20 28
+
+   * - chains
+     - clock
+     - flops, releases 1.0 and 1.1
+     - flops, release 1.2
+     - unload
+   * - 0 to 6
+     - ``clk``
+     - 6,712
+     - 6,712
+     - as shifted in
+   * - 7
+     - ``clk``
+     - 6,703
+     - 6,723
+     - complement
+   * - 8
+     - ``ring_clk``
+     - 990
+     - 1,029
+     - as shifted in up to release 1.1, complement in release 1.2
+   * - 9, 11, 13, 15
+     - ``clk``
+     - 6,716
+     - 6,716
+     - as shifted in
+   * - 10, 12, 14
+     - ``clk``
+     - 6,717
+     - 6,717
+     - complement
+   * - 16
+     - ``clk``
+     - 6,709
+     - 6,709
+     - complement
+   * - 17
+     - ``ring_clk``
+     - 969
+     - 969
+     - complement
 
 .. list-table:: Modes
    :header-rows: 1
@@ -232,6 +287,10 @@ tile enable register among them, are on no chain, so scan does not test them.
      - 1
      - 1, which bypasses the reset synchronizers
      - both at 5 ns (200 MHz), in phase
+
+A capture cycle pulses one clock only, and after a scan test a sequence of
+resets restores the tile enable register. Both are given in Ports and registers
+(section Tile enable register, After a scan test).
 
 Reserved tracks
 ---------------

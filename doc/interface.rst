@@ -736,6 +736,13 @@ A ring reset sets the register to 0xFFFF and so enables every tile. To keep a
 tile idle across a ring reset, hold ``quad_valid`` low after it until a read of
 0x01 has returned done with the value that you wrote after it.
 
+A ring reset also raises the node's refresh flag. The first transfer that the
+node starts after the reset clears the flag, whether it is a write, a reload or
+the refresh, because each carries the ring copy as it then stands. The node's
+acknowledge and reload synchronizers have no reset and go on sampling the core
+side through a ring reset, and the node acts on the reload level only while its
+crossing is idle.
+
 With no tile enabled the scheduler sends nothing. Quads wait in the top's queue
 in acceptance order, none is lost or reordered, and ``quad_ready`` falls once the
 queue and its input register are full. A setup write to the slot of a waiting
@@ -753,43 +760,61 @@ and the holding register need not equal either copy. The coefficient slots and
 the sample-position tables are unknown as after power-up and must be written
 before use.
 
+While a scan test runs, each capture cycle pulses one clock only, once or for a
+launch and a capture. The other clock stays low for the whole capture cycle,
+launch and capture included, from the last shift edge, at least one shift period
+(5 ns) before the first capture pulse, to the next shift edge. The flops that
+capture across the clocks, in this register's crossing and in each tile's table
+crossing, then see static paths (the plan, section Test). A capture cycle that
+pulses both clocks can leave them at either value, and masking them at unload
+does not help.
+
 You give the block a known mask with this sequence.
 
-1. Set ``scan_en`` and ``test_mode`` to 0, run ``clk`` at 694 ps and
-   ``ring_clk`` at 10 ns, and hold ``ring_in_valid`` low.
-2. Pull ``rst_n`` and ``ring_rst_n`` low together. Hold both low for at least
-   3 ``ring_clk`` cycles (30 ns), which also covers the core reset's minimum,
-   and release them together.
+1. Keep ``test_mode`` at 1, set ``scan_en`` to 0, and hold ``ring_in_valid``,
+   ``quad_valid``, ``coef_valid`` and ``res_ready`` low until the resets end.
+   Pull ``rst_n`` and ``ring_rst_n`` low. The reset synchronizers are bypassed,
+   so both resets take effect at once. Give each clock at least 3 pulses, one
+   clock at a time as in a capture cycle, so that the reset synchronizers of
+   both levels and the top's reset registers for the tiles hold the resets.
+2. Set ``test_mode`` to 0, run ``clk`` at 694 ps and ``ring_clk`` at 10 ns,
+   and hold both resets low for at least 3 more ``ring_clk`` cycles (30 ns),
+   which also covers the core reset's minimum. Release them together.
 3. Send a read of 0x01 (count 0) into ``ring_in`` in ``ring_clk`` cycle 8 or
    later, counted from the first edge that samples ``ring_rst_n`` high. It
    returns done with 0xFFFF on ``ring_out`` 35 cycles after it enters. If it
    returns busy, send it again.
 
-The node sends 0xFFFF across as a reload at the edge that ends ring cycle 3, the
+Until the pulses of step 1, ``ring_out_valid`` and the tiles' ``res_valid`` can
+show what the pattern left, and they carry nothing. The resets end with
+``test_mode`` at 0, so the counts after them are those of section Resets. The
+node sends 0xFFFF across as a reload at the edge that ends ring cycle 3, the
 core copy loads it at the third or fourth ``clk`` edge after that, and the node
 answers reads of 0x01 from cycle 9. A read that enters in cycle 8 leaves
-``ring_out`` in cycle 43, about 47 ``ring_clk`` cycles (470 ns) after the resets
-began. From the core reset until it loads 0xFFFF the core copy is 0, so quads
-that you send meanwhile wait in the queue. To use another mask, write it after
-the done read and hold ``quad_valid`` low until a read of 0x01 returns that
-value done.
+``ring_out`` in cycle 43, about 47 ``ring_clk`` cycles (470 ns) after the
+functional clocks start in step 2. From the core reset until it loads 0xFFFF the
+core copy is 0, so quads that you send meanwhile wait in the queue. To use
+another mask, write it after the done read and hold ``quad_valid`` low until a
+read of 0x01 returns that value done.
 
 From any state that a pattern can leave, the two copies are equal once the
 sequence has run, so a captured pattern cannot leave the scheduler masking a
 tile that the ring copy enables. This follows from the RTL.
 
-* The ring reset drops the request at its first edge and keeps it low for at
-  least 2 ``ring_clk`` cycles at the node. The core side's synchronized request
+* The ring reset drops the request at the first ``ring_clk`` pulse of step 1
+  and keeps it low until the resets end. The core side's synchronized request
   falls within 3 ``clk`` cycles and the acknowledge one cycle later, because the
   acknowledge stays high only while the synchronized request does. The core
   side is held in reset meanwhile and serves nothing.
-* The node trusts its acknowledge synchronizer only from the cycle after its
-  reset ends, when both stages have sampled the low acknowledge, so the first
-  transfer after the reset meets an idle core side.
-* The ring reset sets the ring copy to 0xFFFF and the refresh flag, so the node
-  starts a transfer in its first idle cycle in any case, the reload because it
-  sees the core reset's reload level, or else the refresh. Either one loads the
-  holding register from the ring copy and replaces what the pattern left there.
+* By the end of step 2 the node's acknowledge and reload synchronizers, which
+  have no reset, have sampled the low acknowledge and the high reload level of
+  the core reset. The node trusts its acknowledge synchronizer only from the
+  cycle after its reset ends, so the first transfer after the reset meets an
+  idle core side.
+* The ring reset sets the ring copy to 0xFFFF and the refresh flag. The node
+  starts the reload in its first idle cycle, and the reload loads the holding
+  register from the ring copy, replaces what the pattern left there and clears
+  the refresh flag.
 * The core side loads the core copy only when it serves a request. After the
   resets the only request is that transfer, so the core copy takes 0xFFFF and
   the reload level falls. A read returns done only when no transfer, reload or
@@ -811,9 +836,13 @@ The sequence is bound by these rules.
   to 3 ``ring_clk`` cycles after the top's core logic enters reset to see it,
   and a read that the node answers before then returns done while the core
   copy is 0 (section Where requests meet).
-* Run the sequence at the functional clock periods, because the ring reset's
-  minimum length assumes that the core side settles within one ``ring_clk``
-  cycle (the plan, section Resets).
+* The counts of step 3 hold at the functional clock periods. At other periods,
+  the 5 ns shift period on both clocks among them, the copies still end equal
+  if step 2 holds both resets for each one's minimum and for at least 4 ``clk``
+  cycles plus 2 ``ring_clk`` cycles, so that the acknowledge has fallen and the
+  node's synchronizer shows it before the ring reset ends. The reload then takes
+  more ring cycles to cross, and a read of cycle 8 can return busy, so you
+  repeat it until it returns done.
 
 Latency and throughput
 ----------------------

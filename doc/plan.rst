@@ -306,18 +306,20 @@ released.
 
 .. list-table:: Chains that change in release 1.2
    :header-rows: 1
-   :widths: 10 12 54 24
+   :widths: 8 10 46 18 18
 
    * - chain
      - clock
      - flops added at the head
      - flops in release 1.1 and 1.2
+     - unload in release 1.1 and 1.2
    * - 7
      - ``clk``
      - 20 of the core side ``u_tile_enable``: the core copy
        ``tile_enable[15:0]``, ``ack``, ``reload`` and the synchronizer
        ``u_request_sync``
      - 6,703 and 6,723
+     - inverted in both
    * - 8
      - ``ring_clk``
      - 39 of the top's node ``u_ring``: the ring copy ``tile_enable[15:0]``,
@@ -325,38 +327,59 @@ released.
        ``enable_request``, ``refresh`` and the synchronizers
        ``u_enable_ack_sync`` and ``u_enable_reload_sync``
      - 990 and 1,029
+     - as shifted in, then inverted
 
-The node's flops stand at y = 133 to 146 µm, south of the die's middle at
-168.9 µm, so they join the south row's ring chain. They are linked in serpentine
-order of location, and the two stages of each synchronizer are linked together,
-first stage then second, so no chain ends on a first stage. The core side's
-flops have their centroid at (34, 168.7) µm, also south of the middle. Chain 7
-takes them because its head flop is the nearest among the south row's core
-chains and it was the shortest core chain. It becomes the longest chain, while
-the other core chains keep 6,709 to 6,717 flops and chain 17 keeps 969. The
-released lengths are those of top run P14, which the ECO runs keep.
+In the final layout of ECO run E21 the node's flops stand at y = 133 to 146 µm,
+south of the die's middle at 168.9 µm, so they join the south row's ring chain.
+They are linked in serpentine order of location, and the two stages of each
+synchronizer are linked together, first stage then second, so no chain ends on a
+first stage. The core side's flops have their centroid at (34, 168.7) µm in E21,
+at the mouth of the central channel just east of the top region, and also south
+of the middle. The test ECO of run S12 legalizes each new scan flop beside its
+place in E21. Chain 7 takes them because its head flop is the nearest among the
+south row's core chains and it was the shortest core chain. It becomes the
+longest chain, while the other core chains keep 6,709 to 6,717 flops and chain
+17 keeps 969. The lengths of release 1.1 are those of top run P14, which ECO run
+E21 keeps, and those of release 1.2 are those of run S12, as the project's scan
+check traces them.
+
+Every scan flop inverts, and every chain has an even number of inverters on its
+links (runs P14, E21 and S12), so a chain unloads the complement of what was
+shifted in when its flop count is odd. Chain 8 goes from 990 to 1,029 flops and
+so inverts in release 1.2, where it did not before. The polarity of every chain
+is in the integration notes (section Scan chains and the shift mode), and the
+scan shift simulation compares each chain's unload with it.
 
 In capture ``scan_en`` is 0 and ``test_mode`` stays 1, so each level's reset
 follows its pin, and each new flop takes its functional next state from the
 shifted-in values. With ``ring_rst_n`` low the node captures its reset state
 (ring copy 0xFFFF, refresh pending, no request, not awake), and with ``rst_n``
-low the core copy captures 0 and ``reload`` 1. Otherwise the handshake takes one
-step from the shifted-in state, which need not be one that operation reaches.
-The core side loads ``enable_hold`` into the core copy whenever its synchronized
-request is high and ``ack`` is low, and the node starts a transfer whenever it
-looks idle with a refresh, a reload or a write of 0x01 at its input.
+low the core copy captures 0 and ``reload`` 1. The holding register, ``ack`` and
+the three synchronizers have no reset and always take their functional next
+state. Otherwise the handshake takes one step from the shifted-in state, which
+need not be one that operation reaches. The core side loads ``enable_hold`` into
+the core copy whenever its synchronized request is high and ``ack`` is low, and
+the node starts a transfer whenever it looks idle with a refresh, a reload or a
+write of 0x01 at its input.
 
 Four captures cross between the clocks: the first stages of ``u_request_sync``
 (from ``enable_request``), ``u_enable_ack_sync`` (from ``ack``) and
 ``u_enable_reload_sync`` (from ``reload``), and the core copy, which loads
-``enable_hold``. Paths between the clocks have no hold check (section Timing
-budgets), so a capture that pulses both clocks on one edge makes these captures
-untimed. Patterns therefore pulse one clock in each capture cycle. The other
-clock's flops then hold still, and every crossing is an ordinary static path. A
-pattern that pulses both clocks must mask the four captures, and likewise every
-other capture across the clocks, the tiles' table crossings among them. After a
-scan test you give the register a known value with the sequence in Ports and
-registers (section Tile enable register, After a scan test).
+``enable_hold``. Each tile's table crossing has four more: the first stages of
+its request and acknowledge synchronizers, the table entry that the core side
+writes from the held address and data, and the fetched data that the ring side
+takes from the held read value. Paths between the clocks are bounded only in
+delay and have no hold check (section Timing budgets), so these captures are
+defined only while the launching clock holds still. A capture cycle therefore
+pulses one clock only, once or for a launch and a capture. The other clock stays
+low for the whole capture cycle, launch and capture included, from the last
+shift edge, at least one shift period (5 ns) before the first capture pulse, to
+the next shift edge. Every crossing is then a static path. Masking the crossing
+captures at unload does not make a cycle that pulses both clocks safe, because a
+second pulse carries a masked first stage on into the second stage, ``ack`` and
+the core copy. Ports and registers give the rule (section Tile enable register,
+After a scan test), and also the sequence that gives the register a known value
+after a scan test.
 
 Floorplan
 ---------
@@ -673,7 +696,8 @@ the testbenches.
      -
      - tile 827 to 828 flops on each of its 8 ``clk`` chains and 116 on its
        ``ring_clk`` chain (tile run T8); the top's 18 chains hold 969 to 6,717
-       flops each, its own 1,546 flops at their heads (top run P14)
+       flops each, its own 1,546 flops at their heads (top run P14), and 969
+       to 6,723 with 1,605 of its own in release 1.2 (test ECO run S12)
 
 Tile runs T4 to T8 are the tile's sign-off runs, on extracted parasitics in both
 modes at every corner. Runs T6 and T8 gave SIGNOFF PASS, T8 in the outline of
@@ -723,10 +747,13 @@ builds the ECO on that database. The stage is ``make eco``:
   the ECO's netlist against the patched RTL is the gate; the patch script's own
   comparison is random simulation.
 - Placement. Only the new and resized cells are legalized, with every released
-  cell locked. They land in the top's logic strip around the scheduler and the
-  ring node. The released cells that the ECO removes, because the new logic
-  leaves them without loads, or that legalization moves next to a resized cell,
-  are listed under the except list of the ECO's frozen table.
+  cell locked. Most land in the top's logic strip around the scheduler and the
+  ring node. The core side of the tile enable register stands just east of the
+  strip, at the mouth of the central channel (centroid x = 34 µm, where the top
+  region is 31.584 µm wide), as ECO run E21 placed it. The released cells
+  that the ECO removes, because the new logic leaves them without loads, or that
+  legalization moves next to a resized cell, are listed under the except list
+  of the ECO's frozen table.
 - Clocks. The new flops join existing leaf nets of ``clk`` and ``ring_clk``
   next to their logic. No tree is rebuilt or rebalanced.
 - Routing. Only the new and changed nets are routed again.
