@@ -11,6 +11,7 @@ ECO_SRC := $(ECO_BUILD)/src
 -include tools/handoff.mk
 -include tools/eco.mk
 -include tools/scan_eco.mk
+-include tools/scan_restore.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
@@ -153,7 +154,7 @@ CI_BUILD := build/ci
 CI_JOBS ?= 8
 LISTED := python3 checks/listed.py --pending signoff/pending --
 CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-flow ci-early-tile ci-early-top ci-targets \
-    ci-layout-tile ci-layout-top equiv-tile equiv-top
+    ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore
 
 .PHONY: ci $(CI_STEPS)
 ci:
