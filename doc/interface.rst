@@ -1116,9 +1116,19 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   tiles against it, and its busy windows after a write and after a ring reset.
   Its other cycle counts, the first dispatch after a core reset among them, are
   derived from the RTL at the specification's clock periods, not measured.
-* The state after a scan test and the sequence that restores the tile enable
-  register (section Tile enable register, After a scan test) are derived from
-  the RTL. No testbench run starts from a scan state or runs the sequence.
+* The restore sequence after a scan test (section Tile enable register, After a
+  scan test) is run by the restore test from random start states of every flop
+  and memory word of the top and its tiles, at the functional periods with both
+  resets together. Other reset orders and lengths, the shift periods and the
+  release 1.2 netlist are not run.
+* A ring reset does not drop every frame that is in the ring (section Where
+  requests meet). In the restore test a frame that the start state left in the
+  return stage of tile 8, the last tile of the ring, left ``ring_out`` with
+  ``ring_out_valid`` high in ring cycle 3 after the reset pins rose (6 of 400
+  start states). The top's output register has left reset when that tile's
+  return stage, still in reset, passes the frame on. By the RTL, a frame sent
+  in operation shortly before a ring reset can leave the same way, which no run
+  checks. Ignore ``ring_out`` for 4 ring cycles after a ring reset.
 
 Release 1.1
 -----------
