@@ -1128,7 +1128,8 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   start states). The top's output register has left reset when that tile's
   return stage, still in reset, passes the frame on. By the RTL, a frame sent
   in operation shortly before a ring reset can leave the same way, which no run
-  checks. Ignore ``ring_out`` for 4 ring cycles after a ring reset.
+  checks. Until it is fixed, ignore any frame on ``ring_out`` that answers no
+  request sent after the ring reset.
 
 Release 1.1
 -----------
