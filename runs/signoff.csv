@@ -54,3 +54,24 @@ bary_top_eco,setup_slack_ns,0.002077
 bary_top_eco,synth_cells,4740
 bary_top_eco,timed_endpoints,19730
 bary_top_eco,wire_length_um,163251
+bary_top_scan,bench_cycles_per_quad,3.75
+bary_top_scan,bench_cycles_per_quad_after_empty,3.77
+bary_top_scan,bench_cycles_per_quad_k15,4
+bary_top_scan,bench_cycles_per_quad_k8,7.5
+bary_top_scan,bench_header_latency_tile0,14
+bary_top_scan,bench_header_latency_tile15,21
+bary_top_scan,bench_header_latency_tile7,21
+bary_top_scan,bench_header_latency_tile8,14
+bary_top_scan,cell_area_um2,1243.83
+bary_top_scan,core_area_um2,148925
+bary_top_scan,die_area_um2,156585
+bary_top_scan,excepted_endpoints,236
+bary_top_scan,exceptions,19
+bary_top_scan,hold_slack_ns,0.002506
+bary_top_scan,max_delays_ns,0.694
+bary_top_scan,period_ns,0.694
+bary_top_scan,power_mw,382.902
+bary_top_scan,setup_slack_ns,0.00144
+bary_top_scan,synth_cells,4740
+bary_top_scan,timed_endpoints,19848
+bary_top_scan,wire_length_um,163800
