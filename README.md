@@ -16,7 +16,8 @@ The picture is written by `make picture-top` from the final DEFs of the top and 
 ## Targets and results
 
 This section and the next give release 1.0. Release 1.1, which adds the tile enable register as an ECO on the same
-top and is the present hand-off, has its own table in section Release 1.1.
+top, and release 1.2, which puts that register's flops on scan chains as a test ECO on release 1.1's top and is the
+present hand-off, have their own tables in sections Release 1.1 and Release 1.2.
 
 The figures come from the layouts of commit 3df8047: the tile of run T8 and the top of run P14 (the table of runs is
 in [runs/README.rst](runs/README.rst)). The project's own checks ran on the same layouts in `make check-all`.
@@ -103,8 +104,9 @@ stay as they are: `make signoff` still rebuilds release 1.0 first, to the same D
   repairs on sign-off's own parasitics and writes the GDS. In ECO run E21, sign-off counts 687 cells added, 191
   removed, 3,197 resized, 32 moved and 2,643 nets routed again.
 - `signoff/bary_top_eco.toml` includes the locked top limits unchanged and adds a `[frozen]` table against P14
-  (the 223 released cells that the ECO removed or moved are listed under except, written by
-  `flow/bary_top/frozen_except.py`), the new crossings and goals on the bench figures at 15 and 8 enabled tiles.
+  (the 223 released cells that the ECO removed or moved are listed under except; in release 1.1 a make target
+  rewrote that list from the ECO's own, and since release 1.2 `make check-frozen-list` compares the two instead),
+  the new crossings and goals on the bench figures at 15 and 8 enabled tiles.
   `make equiv-eco` proves the ECO's netlist equal to the patched RTL.
 - That the ECO design does what release 1.0 does with every tile enabled is shown by simulation, not by a proof:
   each of the twelve runs of the release 1.1 bench first makes every check of its release 1.0 part with every
@@ -190,11 +192,135 @@ gate changed, and after e74fa8e only the docs, so every build input is the same.
 
 What is open in release 1.1:
 
-- The new flops are not on scan chains, so full scan misses them (design review, finding E6).
+- The new flops are not on scan chains, so full scan misses them (design review, finding E6). Release 1.2 puts them
+  on chains. The project's scan check counted only scan flops at the time, so `make check-all-eco` passed on E21;
+  since release 1.2 it counts every flop and fails on E21's 59, and CI keeps that failure as a must-fail test
+  (`make check-bad-scan-eco`).
 - No run can reach a write that meets a pending refresh (finding E7), and nothing on the ring shows when a tile
   disabled in mid-traffic has returned its last records (finding E10).
 - The patch script's own comparison of the netlists is random simulation; the equivalence proof is the gate.
 - The top meets timing by +2.08 ps of setup at `res_ready[6]` and +2.70 ps of hold at FF.
+- The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
+  SRAMs are empty cells in the GDS. Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE_COMMIT. It puts the 59 flops of the tile enable register on scan chains, which release
+1.1 had left off, so that production test reaches the register that fuses off a failing tile (design review,
+finding E6). The change is a test ECO on the released top of release 1.1 (ECO run E21): no function changes, and
+the tile, SRAMs, floorplan, pins, power grid and clock trunks stay as released. The plan gives the chains in section
+Test and the ECO in section Release 1.2 ECO of [doc/plan.rst](doc/plan.rst), and the interface gives the sequence
+that gives the register a known value after a scan test ([doc/interface.rst](doc/interface.rst), section Tile
+enable register, After a scan test). The review of the test change is in
+[doc/design_review.rst](doc/design_review.rst) (section Release 1.2 test change review).
+
+- The 20 flops of the core side go at the head of chain 7 (6,703 to 6,723 flops) and the 39 of the ring node at
+  the head of chain 8 (990 to 1,029), each synchronizer's stages together. Every other chain link stays as
+  released. Chain 8 now holds an odd number of inverting stages, so its unload is the complement of what was
+  shifted in (integration notes, section Scan chains and the shift mode).
+- `make scan-eco` swaps the 59 flops for scan flops and links them, gives them scan enable from three buffers of
+  their own, places and routes only what changed, and repairs only the new flops' paths. It also gives the
+  released cells that release 1.1's repair had resized for margin their sizes and thresholds of release 1.0 back,
+  wherever the paths of release 1.1's new logic don't need them, which takes the top's SLVT share from 25.8% back
+  to 10.4%.
+- `signoff/bary_top_scan.toml` includes the locked top limits unchanged and adds a `[frozen]` table against E21
+  with `clock_tree` kept, its except list grouped by reason (the 59 flops, and two gates of release 1.1 that repair
+  resized), release 1.1's crossings, the bench goals at 15 and 8 enabled tiles and goals on the ECO's footprint.
+  `make check-frozen-list` fails unless the ECO stage's own list of moved and removed cells equals that except
+  list; no make target writes a committed file.
+- The project's scan check now counts every flop and latch of each level, scan or not, and each tile's chains, and
+  names every one on no chain ([checks/README.rst](checks/README.rst)). T8 and P14 have none, so release 1.0 had
+  no such miss. E21 has the 59, which CI keeps as a must-fail test.
+- `make signoff` now rebuilds the tile, P14 and E21, checks the rebuilt DEFs of T8, P14 and E21 against the
+  released ones by sha256 (`runs/released_defs.sha256`), builds the test ECO, and signs off the tile and the test
+  ECO, the top that is handed off. `make signoff-top` and `make signoff-eco` sign off the tops of releases 1.0 and
+  1.1 again.
+- A test that starts the patched RTL from random flop states, as a scan pattern leaves them, checks the restore
+  sequence of the interface (`make test-scan-restore`, [tests/scan_restore/README.rst](tests/scan_restore/README.rst)).
+
+![The top's logic strip and the central channel around the scheduler in release 1.2: the scan flops that replace
+release 1.1's flops and the cells that changed kind in red, logic in blue, flops in orange, SRAMs in
+grey](doc/images/bary_top_scan.png)
+
+The picture is written by `make picture-scan` from the final DEF of run S12 against that of E21.
+
+### Targets and results of release 1.2
+
+The figures come from the release runs of the tile of run T8 and of the test ECO of run S12 (section Release
+record below), and from `make check-all-scan` on the same layouts. Rows that the ECO cannot change, such as the
+tile's, the die and the bench, are as in release 1.1.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 694 ps | setup +21.6 ps (tile), +1.44 ps (top, `res_ready[6]`), SS with 5% OCV | T8, S12 |
+| hold at SS and FF | met | +10.0 ps (tile), +2.51 ps (top, `res_ready[7]`) at FF | T8, S12 |
+| flat timing across the hierarchy | met at SS and FF | func: setup +0.53 ps, hold +5.72 ps; shift: setup +42.34 ps, hold +5.72 ps | S12 |
+| flat clock skew | 120 ps | 21.2 ps at SS, 24.2 ps at FF; neighbour tiles within 0.5 ps | S12 |
+| scan | all flops on chains | every flop of both levels on a chain: 18 chains of 969 to 6,723 flops shift through | S12 |
+| shift at 200 MHz | met at every corner | setup +446.5 ps, hold +2.51 ps (FF) | S12 |
+| sustained workload | one quad every 4 cycles | 3.75 cycles per quad; 4.000 with 15 tiles, 7.500 with 8 | bench run `workload` |
+| utilization | tile 68%, top 62% | tile 67.9%, top region 63.0% | T8, S12 |
+| SLVT share | at most 35% of cells | 12.6% (tile), 10.4% (top) | T8, S12 |
+| hold buffers | under 7% of cell area | 4.79% (tile), 4.46% (top) | T8, S12 |
+| static IR drop | 0.6% tile, 1.9% top | tile 0.47% (VSS) and 0.36% (VDD); top 1.71% (VSS) and 1.07% (VDD) | T8, S12 |
+| power at the workload | | 382.9 mW (16 tiles at 20.65 mW, 8 SRAMs counted at 2 mW) | S12 |
+| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized; top 4,740 synthesized, 9,489 placed | T8, S12 |
+
+### Before and after
+
+P14, E21 and S12, from the release runs of `bary_top` (P14), `bary_top_eco` (E21) and `bary_top_scan` (S12), the
+slack tables of their timing at SS for the pick, `make check-all`, `check-all-eco` and `check-all-scan`, the frozen
+check of S12's run against E21 and of a run of it against P14 (`-D frozen_start=build/bary_top/6_final.def`), and
+`make leakage-top`:
+
+| figure | P14 | E21 | S12 |
+|---|---|---|---|
+| setup, func, SS | +2.95 ps (`res_ready[6]`) | +2.08 ps (`res_ready[6]`) | +1.44 ps (`res_ready[6]`) |
+| setup, func, TT / FF | +120.0 / +179.9 ps | +116.6 / +168.0 ps | +113.0 / +165.3 ps |
+| setup, shift, SS / TT / FF | +805 / +859 / +888 ps | +472 / +542 / +585 ps | +447 / +522 / +567 ps (the holding register into the core copy) |
+| hold, func and shift, SS / TT / FF | +19.3 / +10.9 / +2.86 ps | +16.3 / +10.9 / +2.70 ps | +15.8 / +10.9 / +2.51 ps (`res_ready[7]` at FF) |
+| setup of the pick (credit counters), func, SS | +61.9 ps | +24.1 ps | +16.7 ps (from the core copy, whose outputs now also drive the chain links) |
+| flat timing, SS setup and FF hold | func +14.09, +5.74 ps; shift +42.34, +5.74 ps | func +3.81, +3.23 ps; shift +42.34, +3.23 ps | func +0.53, +5.72 ps; shift +42.34, +5.72 ps |
+| cells added / removed / resized / moved against P14 | | 687 / 191 / 3,197 / 32 | 691 / 191 / 261 / 32 |
+| the same against E21 | | | 4 / 0 / 3,021 / 61 |
+| top cells, SLVT share | 8,989, 9.5% | 9,485, 25.7% | 9,489, 10.4% |
+| hold buffers | 4.24% of cell area | 4.46% | 4.46% |
+| top cell area | 1,181 um2 | 1,242 um2 | 1,244 um2 |
+| top region utilization | 62.7% | 63.0% | 63.0% |
+| static IR drop, VSS and VDD | 1.71%, 1.07% | 1.71%, 1.07% | 1.71%, 1.07% |
+| power at the workload, TT | 383.3 mW | 382.9 mW | 382.9 mW |
+| leakage of the top's cells at TT (SRAMs apart) | 6.88 uW | 11.39 uW | 8.74 uW |
+| chain lengths | 0-6: 6,712; 7: 6,703; 8: 990; 9-15: 6,716-6,717; 16: 6,709; 17: 969 | as P14 (59 flops on no chain) | as P14 but 7: 6,723 and 8: 1,029 |
+
+The frozen figures against E21 are mostly release 1.0's thresholds (2,774 cells) and sizes (207) coming back. The
+figure against P14 shows what release 1.1's repair still holds: 261 released cells, 178 on another threshold and 83
+of another size, all on the paths of release 1.1's logic, most of them on the credit counters' paths through the
+pick and the quad queue's ready register. Each is listed with the endpoint of its worst path in
+[runs/release_1.2_resized.txt](runs/release_1.2_resized.txt). The sizes there stay because given back they left
+the credit counters 12.1 ps short (run S11), and the thresholds because given back they left flat timing 18 ps
+short on the same paths (run S10). Sign-off's power figure adds the SRAMs' leakage (1.03 mW) to the top's cells,
+so the leakage row gives the top's cells alone, from the kit's TT Liberty.
+
+### Release record
+
+RELEASE_RECORD
+
+What is open in release 1.2:
+
+- After a scan test the register needs both resets: a core reset alone can leave the scheduler's copy unequal to
+  the ring copy, as the restore test's must-fail case shows (design review, finding D6). A design fix is a
+  functional change, outside a test ECO.
+- A frame that a ring reset should drop can leave `ring_out` just after the reset (finding D10, found by the restore
+  test from random start states, 6 of 400). The restore test keeps those start states as listed misses.
+- The restore test runs both resets together at the functional periods on the RTL; other reset orders and lengths,
+  the shift periods and a captured pattern on the final netlist are not run (finding D1). No check holds a pattern
+  set to the capture rule, because the project writes no patterns (finding D4).
+- 261 released cells keep release 1.1's sizes or thresholds on the paths of its new logic
+  ([runs/release_1.2_resized.txt](runs/release_1.2_resized.txt)).
+- The top meets timing by +1.44 ps of setup at `res_ready[6]` and +2.51 ps of hold at FF, and flat timing by
+  +0.53 ps at the credit counters.
+- No run can reach a write that meets a pending refresh (finding E7), and nothing on the ring shows when a tile
+  disabled in mid-traffic has returned its last records (finding E10).
 - The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
   SRAMs are empty cells in the GDS. Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
 
@@ -207,11 +333,12 @@ The test command is
 It runs the reference model's tests, the arithmetic unit tests, the benches and mutants of both levels under the
 sign-off command, the whole flow of both levels, the early sign-off of each placed level, the project's floorplan,
 pin, reservation and scan checks, the sign-off layout and timing checks of each routed level, and the equivalence
-proof of each level's last netlist. `make signoff` rebuilds every level to GDS, the ECO of release 1.1 included, and runs the
-whole sign-off of the tile, the top and the ECO and the project's checks on both tops, in two lanes side by side
-(the tile's sign-off beside the top's build, then the top's sign-off beside the ECO's) with `SIGNOFF_JOBS` cores
-each (7 by default). `SIGNOFF_FLAGS` is passed to every sign-off run, such as `--release`, and `SIGNOFF_ECO_FLAGS`
-to the ECO's alone, such as `--record`. `make handoff` then writes and checks the hand-off views of both levels from the signed-off
+proof of each level's last netlist. `make signoff` rebuilds every level to GDS, the ECOs of releases 1.1 and 1.2
+included, checks that the tile and the tops of releases 1.0 and 1.1 rebuild to their released DEFs, and runs the
+whole sign-off of the tile and of the top of release 1.2 with the project's checks on it, the tile's run beside the
+builds of the tops, with `SIGNOFF_JOBS` cores each (7 by default). `SIGNOFF_FLAGS` is passed to every sign-off run,
+such as `--release`, and `SIGNOFF_SCAN_FLAGS` to the top's alone, such as `--record`. `make signoff-top` and `make
+signoff-eco` sign off the tops of releases 1.0 and 1.1 again once `make signoff` has built them. `make handoff` then writes and checks the hand-off views of both levels from the signed-off
 databases. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
 outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
 every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
