@@ -842,8 +842,8 @@ except where sign-off or flat timing is named.
 Run S12 is the top of release 1.2. The released cells that it still holds at another size or threshold than P14 are
 listed in ``runs/release_1.2_resized.txt``.
 
-Sign-off of S12 with ``--record`` (``signoff run signoff/bary_top_scan.toml --record -j 8``, commit 6cc4d30 with
-the configuration of 517881b, 106 minutes beside other runs) gave SIGNOFF PASS on 30 checks, among them frozen
+Sign-off of S12 with ``--record`` (``signoff run signoff/bary_top_scan.toml --record -j 8``, commit 58efc69,
+106 minutes beside other runs) gave SIGNOFF PASS on 30 checks, among them frozen
 (the 61 cells of the except list), goals (bench at 15 and 8 tiles and the four footprint goals), equiv and rtl
 (1,605 registers and 2,115 outputs proved, with ``scan_en`` and ``test_mode`` held at 0), crossings, bench and
 gatesim (the twelve runs of release 1.1's bench), mutants (28 of 30, the same survivors as release 1.1), slack,
