@@ -331,9 +331,12 @@ The test command is
     make ci
 
 It runs the reference model's tests, the arithmetic unit tests, the benches and mutants of both levels under the
-sign-off command, the whole flow of both levels, the early sign-off of each placed level, the project's floorplan,
-pin, reservation and scan checks, the sign-off layout and timing checks of each routed level, and the equivalence
-proof of each level's last netlist. `make signoff` rebuilds every level to GDS, the ECOs of releases 1.1 and 1.2
+sign-off command and release 1.1's bench on the patched RTL, the whole flow of both levels with the ECOs of
+releases 1.1 and 1.2 and the comparison of the rebuilt DEFs with the released ones, the early sign-off of each
+placed level, the project's floorplan, pin, reservation and scan checks (the scan check on release 1.2's top too,
+and its must-fail case on release 1.1's), the except list checks, the sign-off layout and timing checks of each
+routed level, the equivalence proof of each level's last netlist, and the restore test of the tile enable register
+from random start states with its must-fail case. `make signoff` rebuilds every level to GDS, the ECOs of releases 1.1 and 1.2
 included, checks that the tile and the tops of releases 1.0 and 1.1 rebuild to their released DEFs, and runs the
 whole sign-off of the tile and of the top of release 1.2 with the project's checks on it, the tile's run beside the
 builds of the tops, with `SIGNOFF_JOBS` cores each (7 by default). `SIGNOFF_FLAGS` is passed to every sign-off run,
