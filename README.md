@@ -227,7 +227,8 @@ enable register, After a scan test). The review of the test change is in
   with `clock_tree` kept, its except list grouped by reason (the 59 flops, and two gates of release 1.1 that repair
   resized), release 1.1's crossings, the bench goals at 15 and 8 enabled tiles and goals on the ECO's footprint.
   `make check-frozen-list` fails unless the ECO stage's own list of moved and removed cells equals that except
-  list; no make target writes a committed file.
+  list; no make target writes a committed file. `make equiv-scan` proves the final netlist equal to the patched RTL
+  with `scan_en` and `test_mode` at 0, as `make equiv-eco` does for release 1.1's.
 - The project's scan check now counts every flop and latch of each level, scan or not, and each tile's chains, and
   names every one on no chain ([checks/README.rst](checks/README.rst)). T8 and P14 have none, so release 1.0 had
   no such miss. E21 has the 59, which CI keeps as a must-fail test.
