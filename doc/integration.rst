@@ -10,12 +10,17 @@ plane coefficients from triangle setup on its west edge and returns results on
 16 ports along its north and south edges. Its ports and their behaviour are
 specified in Ports and registers, and its design in the plan.
 
-Release 1.1 hands over the top of ECO run E21, a functional ECO on top run P14
-that adds the tile enable register (Ports and registers, section Tile enable
-register). The outline, pins, LEF, power grid, SRAMs and tiles are those of P14,
-and the sign-off's frozen check holds them so. Figures below name the run that
-they come from: E21 for the block's timing, clocks, power and views, and P14
-where the ECO cannot change a figure (outline, pins, supplies).
+Release 1.2 hands over the top of test ECO run S12. It is built on the top of
+release 1.1, ECO run E21, a functional ECO on top run P14 that adds the tile
+enable register (Ports and registers, section Tile enable register). S12 puts the
+59 flops of that ECO on scan chains 7 and 8 (section Scan chains and the shift
+mode) and gives release 1.0's sizes and threshold voltages back to released
+cells off the new logic's paths (plan, section Release 1.2 ECO). The outline,
+pins, LEF, power grid, SRAMs and tiles are still those of P14 and the clock tree
+that of E21, and the sign-off's frozen check holds them so against E21. Figures
+below name the run that they come from: S12 for the block's timing, clocks,
+power and views, tile run T8 for the tile, and P14 where neither ECO can change
+a figure (outline, pins, supplies).
 
 You place ``bary_top`` alone. The tile's views come with it because the top's
 netlist instantiates ``bary_tile`` and the top's GDS holds the tile's layout, so
@@ -98,7 +103,7 @@ registers at the block's ports see the clock at the same time as the block's
 registers, that is earlier at the block's clock pin by the figures below. The
 timing models give each clock's insertion delay as its clock tree path.
 
-.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of ECO run E21 and tile run T8)
+.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of test ECO run S12 and tile run T8)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -109,14 +114,14 @@ timing models give each clock's insertion delay as its clock tree path.
      - FF
    * - ``bary_top``
      - ``clk``
-     - 513.6 ps
-     - 378.8 ps
-     - 300.9 ps
+     - 514.1 ps
+     - 379.1 ps
+     - 301.1 ps
    * - ``bary_top``
      - ``ring_clk``
-     - 351.9 ps
-     - 266.4 ps
-     - 218.1 ps
+     - 352.8 ps
+     - 267.0 ps
+     - 218.6 ps
    * - ``bary_tile``
      - ``clk``
      - 275.4 ps
@@ -167,12 +172,13 @@ carry 5 fF.
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF,
 with 21 ps of setup and 8 ps of hold uncertainty. The specification limits the
 flat clock skew inside the block to 120 ps. Both levels meet these at sign-off.
-The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +2.08 ps
-at the top (ECO run E21, at ``res_ready[6]``), and the worst hold slack at FF is
-+10.0 ps in the tile and +2.70 ps at the top. The project's flat timing check,
-which times both levels' netlists together, meets setup by 3.81 ps at SS and
-hold by 3.23 ps at FF, with 20.3 ps of flat clock skew at SS and 24.7 ps at FF
-(ECO run E21).
+The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +1.44 ps
+at the top (test ECO run S12, at ``res_ready[6]``), and the worst hold slack at
+FF is +10.0 ps in the tile and +2.51 ps at the top (at ``res_ready[7]``). The
+project's flat timing check, which times both levels' netlists together, meets
+setup by 0.53 ps at SS (at the scheduler's credit counters) and hold by 5.72 ps
+at FF, with 21.2 ps of flat clock skew at SS and 24.2 ps at FF (test ECO run
+S12).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each path from them is bounded
 to one core period. ``scan_en`` and ``test_mode`` are static in each mode. The
@@ -319,7 +325,7 @@ layer alone. The drop was analysed only with the block fed on M9.
 The specification allows a static drop of 2.5% per rail from the bumps, which
 the levels share because their drops add.
 
-.. list-table:: Static drop per rail (sign-off of tile run T8 and ECO run E21, the same as top run P14)
+.. list-table:: Static drop per rail (sign-off of tile run T8 and test ECO run S12, the same as ECO run E21 and top run P14)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -333,10 +339,10 @@ the levels share because their drops add.
      - 1.9%
      - 1.07% on VDD, 1.71% on VSS
 
-The block takes 382.9 mW at the workload at TT (ECO run E21; 383.3 mW in top run
-P14), each tile counted with the 20.65 mW of its own sign-off. Each SRAM is counted
-at 2 mW from its abstract power model, so the drop and power figures are
-estimates.
+The block takes 382.9 mW at the workload at TT (test ECO run S12, as in ECO run
+E21; 383.3 mW in top run P14), each tile counted with the 20.65 mW of its own
+sign-off. Each SRAM is counted at 2 mW from its abstract power model, so the
+drop and power figures are estimates.
 
 Reserved bits
 -------------
@@ -448,11 +454,11 @@ as at sign-off. The ``func`` SDCs hold no clock gate pin at 1 and are unchanged.
 hand-off netlist, SPEF and the corner's libraries, and compares the worst setup
 and hold slack, at internal endpoints and at output ports apart, with the slack
 items of the sign-off report. It fails on a difference over 1 ps. The table gives
-the worst of each at internal endpoints, from the SDCs written again from tile run
-T8 after the clock gate fix and from the hand-off of release 1.1 for the top (ECO
-run E21). Output ports were compared in the same runs.
+the worst of each at internal endpoints, from the hand-off of release 1.2 (tile
+run T8 and test ECO run S12). The tile's rows are those of release 1.1. Output
+ports were compared in the same runs.
 
-.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T8, ECO run E21)
+.. list-table:: Worst slack in ps, sign-off against the standalone SDC (tile run T8, test ECO run S12)
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -508,51 +514,51 @@ run E21). Output ports were compared in the same runs.
    * - ``bary_top``
      - func
      - SS
-     - 2.08
-     - 2.08
-     - 16.30
-     - 16.30
+     - 1.44
+     - 1.44
+     - 15.81
+     - 15.81
    * - ``bary_top``
      - func
      - FF
-     - 168.00
-     - 168.00
-     - 2.70
-     - 2.70
+     - 165.26
+     - 165.26
+     - 2.51
+     - 2.51
    * - ``bary_top``
      - func
      - TT
-     - 116.58
-     - 116.58
-     - 10.86
-     - 10.86
+     - 113.00
+     - 113.00
+     - 10.85
+     - 10.85
    * - ``bary_top``
      - shift
      - SS
-     - 472.20
-     - 472.20
-     - 16.30
-     - 16.30
+     - 446.47
+     - 446.47
+     - 15.81
+     - 15.81
    * - ``bary_top``
      - shift
      - FF
-     - 584.77
-     - 584.77
-     - 2.70
-     - 2.70
+     - 567.01
+     - 567.01
+     - 2.51
+     - 2.51
    * - ``bary_top``
      - shift
      - TT
-     - 542.41
-     - 542.41
-     - 10.86
-     - 10.86
+     - 522.45
+     - 522.45
+     - 10.85
+     - 10.85
 
-Every slack, output ports included, now agrees within 0.03 ps in both modes at
-both levels (within 0.01 ps at the top of release 1.1). Before the fix the tile's worst setup in ``shift`` lacked the
-bounded crossing from ``u_ring_node.hold_address[3]`` to the D pin of
-``u_table.gen_pixel[3].order[26]``, a register behind a clock gate, and read
-130.86 ps against sign-off's 49.83 ps at SS (81.03 ps apart, 65.39 at FF and
+In the hand-off of release 1.2 every slack, output ports included, agrees within
+0.01 ps in both modes at both levels. Before the fix the tile's worst setup in
+``shift`` lacked the bounded crossing from ``u_ring_node.hold_address[3]`` to the
+D pin of ``u_table.gen_pixel[3].order[26]``, a register behind a clock gate, and
+read 130.86 ps against sign-off's 49.83 ps at SS (81.03 ps apart, 65.39 at FF and
 70.71 at TT). Each ``shift`` file also counted the port delays of ``clk`` from
 another reference register than sign-off did (at FF in the top
 ``u_setup_queue.pending_slot[14]`` against ``u_setup_queue.in_data[126]``),
@@ -568,15 +574,16 @@ in a wrapper of its own ports, and once as its netlist with its SPEF. Both get
 the clocks, drivers, loads, derates and ``func`` case analysis of the standalone
 SDC, a zero delay at every port and no exception, so each port's slack gives its
 input setup, input hold or clock-to-output arc. The table gives the model's arc
-less the netlist's, as mean and range, from the hand-off of release 1.1 (tile
-run T8 and ECO run E21). A positive setup, hold or late clock-to-output difference is
-pessimistic, and a positive early clock-to-output difference is optimistic for
-hold at your receiving register. The tile has 248 timed inputs and 378 outputs,
+less the netlist's, as mean and range, from the hand-off of release 1.2 (tile
+run T8 and test ECO run S12). The tile's rows are those of release 1.1. A
+positive setup, hold or late clock-to-output difference is pessimistic, and a
+positive early clock-to-output difference is optimistic for hold at your
+receiving register. The tile has 248 timed inputs and 378 outputs,
 and the top 268 timed inputs and 2,133 outputs. ``rst_n`` and ``ring_rst_n`` are
 left out of the table and discussed below. The 25 reserved quad bits have no arc
 in the top's model and reach no cell in its netlist.
 
-.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, ECO run E21)
+.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, test ECO run S12)
    :header-rows: 1
    :widths: 14 8 20 20 19 19
 
@@ -606,22 +613,22 @@ in the top's model and reach no cell in its netlist.
      - 3.2 (0.1 to 5.6)
    * - ``bary_top``
      - SS
-     - -0.0 (-0.6 to 3.4)
-     - 0.3 (-2.8 to 0.8)
-     - 1.3 (0.9 to 6.6)
-     - 0.2 (-0.4 to 0.7)
+     - 0.1 (-0.6 to 6.2)
+     - 0.2 (-2.8 to 0.8)
+     - 1.5 (0.9 to 6.6)
+     - 0.0 (-0.4 to 0.7)
    * - ``bary_top``
      - FF
-     - -0.1 (-0.5 to 2.7)
-     - 0.2 (-2.3 to 0.6)
-     - 1.0 (0.7 to 6.2)
-     - 0.3 (-0.9 to 0.4)
+     - 0.0 (-0.5 to 2.7)
+     - 0.1 (-2.3 to 0.6)
+     - 1.0 (0.6 to 6.2)
+     - 0.3 (-0.8 to 0.4)
    * - ``bary_top``
      - TT
-     - -0.1 (-0.6 to 3.0)
-     - 0.2 (-2.6 to 0.6)
-     - 1.1 (0.8 to 5.6)
-     - 0.5 (-0.9 to 0.7)
+     - 0.1 (-0.5 to 4.0)
+     - 0.1 (-2.6 to 0.6)
+     - 1.2 (0.8 to 5.6)
+     - 0.4 (-0.9 to 0.6)
 
 The tile's models were written from the flow's own SPEF, whose wire capacitance
 is 11% above sign-off's, so their clock-to-output arcs are late by up to 11.5 ps
@@ -629,13 +636,15 @@ at SS and 4.5 ps at FF. That is pessimistic for setup and optimistic for hold at
 the receiving register by the same amount. The top's sign-off times its tiles by
 these models, so the hops between tiles rest on them there. The project's flat
 timing check, which times the hops on both netlists, met hold across the hierarchy
-by 3.23 ps (ECO run E21). In a trial on the layout of tile run T6, a tile SS model
-written again from the sign-off parasitics was late by 5.5 ps on average
+by 5.72 ps (test ECO run S12). In a trial on the layout of tile run T6, a tile SS
+model written again from the sign-off parasitics was late by 5.5 ps on average
 and 6.8 ps at most, so the views step of the tile should read the parasitics
 extracted as sign-off extracts them. That trial was not repeated on tile run T8.
-The top's models, written from those parasitics, stay within 1.81 ps of the
+The top's models, written from those parasitics, stay within 1.84 ps of the
 netlist on every clock-to-output arc except those of ``quad_ready`` and
-``coef_ready``, which are up to 6.6 ps late at SS (ECO run E21).
+``coef_ready``, which are up to 6.6 ps late at SS, as in ECO run E21. Their
+largest input setup difference, which is pessimistic, is now 6.2 ps
+(``coef_valid`` at SS, test ECO run S12) against 3.4 ps in E21.
 
 Where a model leaves out an exception or the mode's case analysis, it times the
 path more tightly than the constraints:
@@ -645,11 +654,12 @@ path more tightly than the constraints:
   ``set_max_delay -ignore_clock_latency`` and, in ``func``, check no hold from
   them. The models were written with ``test_mode`` free, so their ``rst_n``
   setup arc also covers the synchronizer bypass to every register: 358.5 ps
-  above the functional paths in the tile at SS and 293.2 ps at the top. For
-  ``ring_rst_n`` the excess is 83.4 ps in the tile and 137.5 ps at the top. The
-  hold arcs of both reset pins stay within 2.4 ps of the netlist's in the tile,
-  and at the top they are up to 12.0 ps (``rst_n``) and 8.6 ps
-  (``ring_rst_n``) longer than the netlist's at SS, which is pessimistic (ECO
+  above the functional paths in the tile at SS and 303.0 ps at the top. For
+  ``ring_rst_n`` the excess is 83.4 ps in the tile and 130.1 ps at the top. The
+  hold arcs of both reset pins stay within 2.4 ps of the netlist's in the tile.
+  At the top the hold arc of ``rst_n`` is up to 13.5 ps longer than the
+  netlist's at SS, which is pessimistic, and that of ``ring_rst_n`` stays within
+  0.4 ps at every corner (test ECO run S12, against 12.0 ps and 8.6 ps in ECO
   run E21).
 * The tile's model has arcs from ``rst_n`` and ``test_mode`` to ``res_valid``
   through the reset bypass, which the top's constraints cut with
@@ -711,9 +721,14 @@ On the hand-off of release 1.0 (tile run T8 and top run P14) every check passed
 but the SDC check in ``shift`` at both levels, which the clock gate fix (section
 Standalone constraints) closed after that release. On the hand-off of release
 1.1 (tile run T8 and ECO run E21), written by ``make handoff`` from a clean
-checkout, every check passed.
+checkout, every check passed, and on that of release 1.2 (tile run T8 and test
+ECO run S12, 28 files) every check passed again. The output of its gate, LEF,
+netlist and SPEF checks was not kept, so their figures below come from the same
+checks run again alone on the files that it wrote. The SDC figures come from its
+own slack logs. ``make check-handoff-bad`` was not run on the hand-off of
+release 1.2. The tile's figures are those of release 1.1.
 
-.. list-table:: View checks on the hand-off of release 1.1 (tile run T8, ECO run E21)
+.. list-table:: View checks on the hand-off of release 1.2 (tile run T8, test ECO run S12)
    :header-rows: 1
    :widths: 24 38 38
 
@@ -722,17 +737,18 @@ checkout, every check passed.
      - ``bary_top``
    * - ``check-handoff-gate``
      - SIGNOFF PASS, DEF and GDS as sign-off read them
-     - SIGNOFF PASS of ``bary_top_eco``, DEF, GDS and the tile's LEF, GDS
+     - SIGNOFF PASS of ``bary_top_scan``, DEF, GDS and the tile's LEF, GDS
        and three models as sign-off read them
    * - ``check-handoff-lef``
      - 691 shapes of 634 pins
-     - 2,547 shapes of 2,434 pins, 115 of them M9 supply shapes
+     - 2,547 shapes of 2,434 pins, 115 of them M9 supply shapes, as in
+       release 1.1
    * - ``check-handoff-netlist``
      - 33,270 instances, 34,508 nets, 138,335 pins
-     - 9,509 instances, 16,373 nets, 45,149 pins
+     - 9,513 instances, 16,377 nets, 45,275 pins
    * - ``check-handoff-spef``
      - 34,472 nets with parasitics, 36 single-pin nets without
-     - 15,975 nets with parasitics, 398 single-pin nets without
+     - 15,979 nets with parasitics, 398 single-pin nets without
    * - ``check-handoff-sdc``
      - within 0.01 ps in both modes (81.03 ps apart in ``shift`` before the
        clock gate fix)
@@ -740,7 +756,7 @@ checkout, every check passed.
        1.0, before the clock gate fix)
 
 The netlist counts leave out the 29,161 fill, decap and tap instances of the
-tile and the 34,785 of the top, which have no signal pins. Sign-off's LVS on
+tile and the 34,754 of the top, which have no signal pins. Sign-off's LVS on
 ASAP7 traces the GDS's metal and vias to the cells' pins and extracts no device,
 and it takes the SRAMs as their LEF pins and the tiles as traced to their pins
 (notes of the top's report), so the netlist check inherits those limits. The LEF
@@ -763,18 +779,18 @@ the report of the sign-off run that read it, from these make variables:
      - ``build/bary_tile``
      - the tile's ``6_final.def``, ``6_final.gds`` and ``views/``
    * - ``HANDOFF_TOP_BUILD``
-     - ``build/eco/bary_top``
-     - the top's ``6_final.def`` and ``6_final.gds``, from the ECO of
-       release 1.1
+     - ``build/scan/bary_top``
+     - the top's ``6_final.def`` and ``6_final.gds``, from the test ECO of
+       release 1.2
    * - ``HANDOFF_TILE_REPORT``
      - ``build/signoff/bary_tile/report.json``
      - the tile's sign-off report, as ``make signoff`` writes it
    * - ``HANDOFF_TOP_REPORT``
-     - ``build/signoff/bary_top_eco/report.json``
-     - the top's sign-off report, from the ECO's configuration
+     - ``build/signoff/bary_top_scan/report.json``
+     - the top's sign-off report, from the test ECO's configuration
    * - ``HANDOFF_TOP_CONFIG``, ``HANDOFF_TOP_RUN``, ``HANDOFF_TOP_KEY``
-     - ``signoff/bary_top_eco.toml``, ``bary_top_eco``,
-       ``build/eco/bary_top``
+     - ``signoff/bary_top_scan.toml``, ``bary_top_scan``,
+       ``build/scan/bary_top``
      - the top's sign-off configuration, the name its runs carry, and the
        build folder as it names it
    * - ``HANDOFF``, ``HANDOFF_WORK``
@@ -786,7 +802,11 @@ that it hands over differs from the one its sign-off read. On tile run T8 and to
 run P14 it took 16 minutes on four threads, most of it in the 24 timer sessions
 that write and compare the standalone SDCs. For release 1.1 the views were
 written first by ``make handoff-views`` (45 minutes on four threads, beside the
-sign-off runs), and ``make handoff`` then took 10 minutes.
+sign-off runs), and ``make handoff`` then took 10 minutes. For release 1.2 the
+tile's netlist, SPEF and standalone SDCs were still current from an earlier run
+and were not written again. ``make handoff`` wrote the top's views in 5 minutes
+and took about 19 minutes in all on four threads, 14 of them in the view
+checks.
 
 Limits you must respect
 -----------------------
