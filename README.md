@@ -319,7 +319,8 @@ What is open in release 1.2:
 - 261 released cells keep release 1.1's sizes or thresholds on the paths of its new logic
   ([runs/release_1.2_resized.txt](runs/release_1.2_resized.txt)).
 - The top meets timing by +1.44 ps of setup at `res_ready[6]` and +2.51 ps of hold at FF, and flat timing by
-  +0.53 ps at the credit counters.
+  +0.53 ps at the credit counters. The top's timing model is up to 13.5 ps pessimistic on the hold arc of `rst_n`
+  at SS (integration notes, section Timing models).
 - No run can reach a write that meets a pending refresh (finding E7), and nothing on the ring shows when a tile
   disabled in mid-traffic has returned its last records (finding E10).
 - The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
