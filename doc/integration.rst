@@ -722,11 +722,11 @@ but the SDC check in ``shift`` at both levels, which the clock gate fix (section
 Standalone constraints) closed after that release. On the hand-off of release
 1.1 (tile run T8 and ECO run E21), written by ``make handoff`` from a clean
 checkout, every check passed, and on that of release 1.2 (tile run T8 and test
-ECO run S12, 28 files) every check passed again. The output of its gate, LEF,
-netlist and SPEF checks was not kept, so their figures below come from the same
-checks run again alone on the files that it wrote. The SDC figures come from its
-own slack logs. ``make check-handoff-bad`` was not run on the hand-off of
-release 1.2. The tile's figures are those of release 1.1.
+ECO run S12, 28 files), written by ``make handoff`` from a clean checkout of
+commit dd5de13 after the release runs, every check passed again with the figures
+below (the release 1.2 record in the Vitoria-BARY overview). ``make
+check-handoff-bad`` was not run on the hand-off of release 1.2. The tile's
+figures are those of release 1.1.
 
 .. list-table:: View checks on the hand-off of release 1.2 (tile run T8, test ECO run S12)
    :header-rows: 1

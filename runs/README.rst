@@ -851,3 +851,9 @@ DRC (320 of 1,598 windows), LVS, power (382.9 mW) and IR (1.71% on VSS). It wrot
 ``bary_top_scan`` to ``runs/signoff.csv``. ``make equiv-scan`` proved the final netlist equal to the patched RTL in
 3.5 s. A clean checkout of 58efc69 rebuilt T8, P14 and E21 to their released DEFs and S12 to the same DEF as the
 run above (sha256 5d4ae837...).
+
+The release runs of S12 came from a clean checkout with an empty build folder: its builds on 58efc69 rebuilt T8,
+P14 and E21 to their released DEFs and S12 to sha256 5d4ae837..., and on dd5de13, which adds the recorded figures,
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` gave SIGNOFF PASS on ``bary_tile`` (28 checks) and
+``bary_top_scan`` (31, record among them, 104 minutes), ``make check-all-scan`` passed every check, and ``make
+handoff`` wrote 28 files and passed every view check. Excerpts are in ``runs/release_1.2.txt``.

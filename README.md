@@ -205,7 +205,7 @@ What is open in release 1.1:
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT. It puts the 59 flops of the tile enable register on scan chains, which release
+Release 1.2 is commit dd5de13 (later commits change only the docs). It puts the 59 flops of the tile enable register on scan chains, which release
 1.1 had left off, so that production test reaches the register that fuses off a failing tile (design review,
 finding E6). The change is a test ECO on the released top of release 1.1 (ECO run E21): no function changes, and
 the tile, SRAMs, floorplan, pins, power grid and clock trunks stay as released. The plan gives the chains in section
@@ -304,7 +304,21 @@ so the leakage row gives the top's cells alone, from the kit's TT Liberty.
 
 ### Release record
 
-RELEASE_RECORD
+From a clean checkout of commit 58efc69 with an empty build folder, the build steps of `make signoff` (`make
+final-tile views-tile`, then `make signoff-build`) rebuilt the tile, P14 and E21 to their released DEFs, which
+`make check-released` confirmed by sha256, and built the test ECO to the DEF of run S12 (sha256 5d4ae837...). The
+figures of `bary_top_scan` were then recorded by a whole sign-off run of their own on the same DEF in the working
+checkout (`signoff run --record`, SIGNOFF PASS on 30 checks) and committed as dd5de13. On that commit, in the same checkout and build
+folder, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6` found every stage built and checked the released DEFs
+again, `signoff run --release` gave SIGNOFF PASS on `bary_tile` (28 checks) and on `bary_top_scan` (31 checks,
+frozen, goals, record, levels, DRC and LVS among them, 104 minutes on 6 cores), and `make check-all-scan` passed
+every project check. `make handoff` then wrote the hand-off of both levels from
+the signed-off databases, the top's from S12's, 28 files with their manifest, and passed every view check (the
+standalone SDCs within 1 ps of sign-off). The excerpts are in [runs/release_1.2.txt](runs/release_1.2.txt).
+Between 58efc69 and dd5de13 the docs, `runs/signoff.csv`, the restore test, the leakage report and the CI steps
+changed, none of them an input of a build stage, and after dd5de13 only the docs, so every layout is the same. A CI
+run of `.ci/run` on a fresh clone of 1ff8453 with an empty home folder passed every step, the rebuilt DEFs of T8,
+P14, E21 and S12 among them.
 
 What is open in release 1.2:
 
