@@ -630,7 +630,9 @@ At the top's node the terms of the status table mean the following.
    * - core reset seen
      - the node's synchronized copy of the core side's reload flag is high. The
        core side raises the flag at a core reset, when it also clears the core
-       copy to 0, and holds it until it next loads the core copy.
+       copy to 0, and holds it until it next loads the core copy. From release
+       1.3 the core side loads only a request that it has seen low since its
+       core logic left reset (section Resets, What each reset guarantees).
    * - node settled
      - crossing idle, no core reset seen and no refresh pending after a ring
        reset
@@ -655,8 +657,9 @@ it is.
    * - core copy loads the data
      - at the third or fourth rising edge of ``clk`` after the request rises
        (two synchronizer flops and the load), with the top's core logic out of
-       reset. A core side in reset loads it at the first edge after it leaves
-       reset.
+       reset and the request seen low since then. A request that is already
+       high when the core logic leaves reset is acknowledged without a load,
+       and the reload that follows it brings the value (release 1.3).
    * - first dispatch decision with the new value
      - the one in the ``clk`` cycle that follows the edge at which the core copy
        loads it
@@ -686,24 +689,28 @@ it is enabled again. The top never launches a packet to a disabled tile.
    * - power-up, both resets for their minimum lengths, in any order
      - 0xFFFF, from the ring reset
      - 0 from the core reset until the reload or the refresh has crossed, then
-       0xFFFF, so every tile is enabled as in release 1.0. If the core reset
-       ends before the ring reset reaches the top's node, the core copy can
-       hold the holding register's power-up value in between instead of 0.
+       0xFFFF, so every tile is enabled as in release 1.0. A request that
+       power-up leaves open is acknowledged without a load, so the holding
+       register's power-up value never reaches the core copy (release 1.3).
    * - ring reset alone
      - 0xFFFF from the second cycle of the reset at the top's node. After the
        reset the node sends it across as a refresh.
      - keeps its value during the reset and takes 0xFFFF when the refresh
        arrives (section Resets)
-   * - core reset alone
+   * - core reset alone, from any state
      - keeps its value. Once the node has seen the core reset, it sends the
-       value across as a reload.
+       value across as a reload, and again if the core side was still in reset
+       when the first reload's request rose.
      - 0 (no tile) from the second cycle in which the top's core logic is in
-       reset until the reload arrives, then the ring copy's value
+       reset until it loads a reload whose request rose after the core logic
+       left reset, then the ring copy's value. It takes no other value in
+       between.
    * - core reset while a write of 0x01 is crossing
      - the written value
-     - 0 during the reset, then the written value: the core side loads it after
-       the reset if it had not loaded it when the reset began, and the reload
-       that follows the write brings it back if it had
+     - 0 during the reset and until the reload that follows the write has
+       crossed, then the written value. A write whose request is still high
+       when the core logic leaves reset is acknowledged without a load (release
+       1.3; release 1.1 loaded it then).
    * - ring reset while a write of 0x01 is crossing
      - 0xFFFF
      - may load the written value for a short time, then 0xFFFF from the
@@ -715,18 +722,24 @@ it is enabled again. The top never launches a packet to a disabled tile.
 
 A core reset keeps the register, so a tile that you have disabled stays idle
 across it. The scheduler dispatches nothing from the core reset until the core
-copy has loaded a value again, which is the reload, or a write or refresh that
-was crossing when the reset began. The node sees the core reset within 3
-``ring_clk`` cycles after the top's core logic enters reset and raises the
-reload's request at the end of that cycle, or once a write that is crossing has
-finished, unless the core side has loaded that write after the reset. The core
-copy loads the value at the third or fourth ``clk`` edge after the request, not
-before the core logic has left reset. With a short core reset, the first quad
-after it is therefore dispatched about 3 ``ring_clk`` cycles and 4 ``clk``
-cycles (about 33 ns at the specification's periods) after the reset begins, or
-later while a write crosses or the ring is in reset. Release 1.0 dispatched it
-as soon as the tiles' credits arrived, 6 to 14 ``clk`` cycles after the reset
-ended.
+copy has loaded a value again. From release 1.3 that value is always one that
+the node sent after the core logic left reset: the reload, or a write or refresh
+whose request rose after that, each of which carries the ring copy as it then
+stands. The node sees the core reset within 3 ``ring_clk`` cycles after the
+top's core logic enters reset and raises the reload's request at the end of that
+cycle, or once a transfer that is crossing has finished. The core copy loads the
+value at the third or fourth ``clk`` edge after the request, provided that the
+core logic has left reset before the request rose. A core reset of minimum
+length ends before that, so the first quad after it is dispatched about 3
+``ring_clk`` cycles and 4 ``clk`` cycles (about 33 ns at the specification's
+periods) after the reset begins, or later while a write crosses or the ring is
+in reset. After a longer core reset the first reload's request is already high
+when the core logic leaves reset: the core side acknowledges it without a load,
+the node sends the reload again once the handshake has closed, and the first
+quad is dispatched about 6 ``ring_clk`` cycles after the reset ends (section
+Resets, table First cycles after a reset ends, gives the measured counts).
+Release 1.0 dispatched it as soon as the tiles' credits arrived, 6 to 14
+``clk`` cycles after the reset ended.
 Quads accepted meanwhile wait in the queue. A read of 0x01 that the node answers
 before it has seen the core reset returns the register's value done, and the
 core copy takes that value again with the reload. A write accepted then takes
@@ -822,16 +835,18 @@ tile that the ring copy enables. This follows from the RTL.
 
 The sequence is bound by these rules.
 
-* Both resets are needed. After a core reset alone, an open request that the
-  pattern left counts as the reload, so the core copy can take the holding
-  register's leftover value while reads of 0x01 return the ring copy done. A
-  ring reset alone restores the register but leaves the rest of the core logic
-  unknown.
+* Both resets are needed. From release 1.3 a core reset alone ends with the
+  core copy equal to the ring copy, because the core side acknowledges an open
+  request that the pattern left without loading it, but the ring copy, the ring
+  logic and the frames in the ring stay as the pattern left them. A ring reset
+  alone restores the register but leaves the rest of the core logic unknown.
+  In release 1.2 a core reset alone could leave the copies unequal (design
+  review, finding D6).
 * Hold ``rst_n`` low over the whole ring reset, as in step 2. If the core reset
-  ends before the ring reset has reached the top's node, the core side can
-  serve an open request that the pattern left, and the core copy then holds the
-  holding register's leftover value instead of 0 until the transfer after the
-  ring reset arrives. The end state is the same.
+  ends before the ring reset has reached the top's node, the core side
+  acknowledges an open request that the pattern left without a load, and the
+  core copy stays 0 until the transfer after the ring reset arrives. The end
+  state is the same.
 * If the core reset begins after ``ring_rst_n`` has risen, the node can take up
   to 3 ``ring_clk`` cycles after the top's core logic enters reset to see it,
   and a read that the node answers before then returns done while the core
@@ -1000,9 +1015,9 @@ reason in the plan (section Resets).
        core copy of the tile enable register is cleared to 0 (no tile), and
        the top's node then reloads it from the ring copy.
      - all ring registers and nodes in the top and the tiles, each node's
-       fetched data and the ring side of each crossing. The ring copy of the
-       tile enable register is set to 0xFFFF, and the node sends it across
-       after the reset, so the core copy follows.
+       fetched data and the ring side of each crossing, and so every frame in
+       the ring. The ring copy of the tile enable register is set to 0xFFFF,
+       and the node sends it across after the reset, so the core copy follows.
    * - kept
      - SRAM contents (but see cut slots above), sample tables, the core
        side's acknowledge in each crossing and the ring copy of the tile
@@ -1018,17 +1033,62 @@ reason in the plan (section Resets).
        top's core logic is in reset, and each tile's ``res_valid`` is low in
        every cycle in which that tile is in reset.
      - Frames that enter while the top's ring input is in reset are dropped.
-       ``ring_out_valid`` is low while the top's ring logic is in reset.
+       ``ring_out_valid`` is low from the cycle after the top's ring logic
+       enters reset until the tiles' ring logic has left it, and no frame from
+       before the reset leaves after it (release 1.3).
    * - other domain
      - Table requests get busy while the node sees the core side in reset. A
        transfer that the core side served before the reset is not repeated, and
        a request still high when the core side leaves reset is served then, so a
-       write marked done always takes effect. The same holds for the tile
-       enable register, whose reads and writes get busy from the time the
-       top's node sees the core reset until its reload has crossed.
+       write marked done always takes effect. The tile enable register's core
+       side instead acknowledges such a request without loading it, and the
+       node sends the register again as a reload, so a written value takes
+       effect through that reload (release 1.3). Its reads and writes get busy
+       from the time the top's node sees the core reset until the reload that
+       the core side loads has crossed.
      - A table write that its tile had not applied when the reset began may or
        may not take effect, even if its frame was marked done. Each entry then
        holds its old or its new value. A write that a read has confirmed stays.
+
+What each reset guarantees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These hold from release 1.3 on, from any state of the flops and memories, a
+scan test's or power-up's included, for each reset at its minimum length or
+longer, alone or with the other in either order, overlapping or not.
+
+* A ring reset drops every frame that is in the ring when it takes effect, in
+  ring cycle 2 after edge 1 (the top's ring logic in reset), in the top and in
+  all 16 tiles, whether it is in flight or was left by a start state. Frames
+  that reach the top's output register before then leave in ring cycles 1 and 2
+  as in operation; they are frames of the last two return stages, and at
+  power-up whatever those stages held. The tiles enter and leave ring reset 3
+  ``ring_clk`` cycles after the top's ring logic, and until they enter it the
+  last tile can still pass a frame to the top. The top's ring output register
+  therefore stays in reset from the top's first cycle in reset until the cycle
+  in which the tiles leave it, ring cycle 5 after the reset ends.
+  ``ring_out_valid`` is low from ring cycle 3 after edge 1 of the reset until
+  the first frame taken by ``ring_in`` after the reset has gone round the ring,
+  35 cycles after it entered, so in cycle 38 after the reset ends at the
+  earliest. The only frames that leave ``ring_out`` from cycle 3 of a ring
+  reset on answer frames sent into ``ring_in`` after it. In release 1.2 and
+  before, a frame that tile 8's return stage held could leave in ring cycle 3
+  after the reset ended (design review, finding D10).
+* A core reset alone, from any state, ends with the core copy of the tile enable
+  register equal to the ring copy. The core side loads the core copy only from
+  a request whose synchronized level it has seen low since its core logic left
+  reset, and until then the core copy is 0. A request that the node raised up to
+  two ``clk`` cycles before the core logic left reset is therefore loaded, and
+  one that was high through the whole reset is acknowledged without a load. From the first quad dispatched after the reset, no quad
+  goes to a tile that the ring copy disables. In release 1.2 and before, a
+  request left open by a start state could load the holding register's leftover
+  value (design review, finding D6).
+* Neither reset lets a port accept a transfer while the logic behind it is in
+  reset: ``quad_ready`` and ``coef_ready`` are low while the top's core logic is
+  in reset, ``ring_in`` drops frames until the top's ring input leaves reset,
+  one cycle after the node, and a tile raises ``res_valid`` and credits only
+  when its core logic is out of reset.
+* After both resets the two copies are equal and 0xFFFF, whichever ends last.
 
 The counts below start at the first rising edge at which the top's synchronizer
 samples the reset pin at its new level (edge 1). Because the pin is
@@ -1121,15 +1181,6 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   and memory word of the top and its tiles, at the functional periods with both
   resets together. Other reset orders and lengths, the shift periods and the
   release 1.2 netlist are not run.
-* A ring reset does not drop every frame that is in the ring (section Where
-  requests meet). In the restore test a frame that the start state left in the
-  return stage of tile 8, the last tile of the ring, left ``ring_out`` with
-  ``ring_out_valid`` high in ring cycle 3 after the reset pins rose (6 of 400
-  start states). The top's output register has left reset when that tile's
-  return stage, still in reset, passes the frame on. By the RTL, a frame sent
-  in operation shortly before a ring reset can leave the same way, which no run
-  checks. Until it is fixed, ignore any frame on ``ring_out`` that answers no
-  request sent after the ring reset.
 
 Release 1.1
 -----------
