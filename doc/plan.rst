@@ -269,7 +269,10 @@ starts in cycle 2, must therefore last 4 cycles, and one more covers the pin's
 phase against ``clk``. The crossing adds nothing to the core reset, because the
 core side's acknowledge has no reset. A core reset therefore neither repeats a
 transfer that the core side has served nor drops one, and a request that is
-still high when the core side leaves reset is served then.
+still high when the core side leaves reset is served then. The tile enable
+register's core side is the exception from release 1.3: it acknowledges such a
+request without loading it, and the node sends the register again as a reload
+(section Release 1.3 ECO).
 
 A ring reset clears the ring side's request in its first cycle. The core side
 sees the drop within 3 ``clk`` cycles and lowers its acknowledge one cycle
@@ -354,11 +357,12 @@ In capture ``scan_en`` is 0 and ``test_mode`` stays 1, so each level's reset
 follows its pin, and each new flop takes its functional next state from the
 shifted-in values. With ``ring_rst_n`` low the node captures its reset state
 (ring copy 0xFFFF, refresh pending, no request, not awake), and with ``rst_n``
-low the core copy captures 0 and ``reload`` 1. The holding register, ``ack`` and
-the three synchronizers have no reset and always take their functional next
-state. Otherwise the handshake takes one step from the shifted-in state, which
+low the core copy captures 0, ``reload`` 1 and, from release 1.3, ``fresh`` 0.
+The holding register, ``ack``, the three synchronizers and release 1.3's two
+delay flops have no reset and always take their functional next state. Otherwise the handshake takes one step from the shifted-in state, which
 need not be one that operation reaches. The core side loads ``enable_hold`` into
-the core copy whenever its synchronized request is high and ``ack`` is low, and
+the core copy whenever its synchronized request is high, ``ack`` is low and,
+from release 1.3, ``fresh`` is set, and
 the node starts a transfer whenever it looks idle with a refresh, a reload or a
 write of 0x01 at its input.
 
@@ -852,3 +856,131 @@ the credit counters' paths through the pick (195) and the quad queue's ready
 register (22). The SLVT share of the top's cells falls from 25.8% in E21 to
 10.4% (9.5% in P14).
 
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 makes both resets clear what Ports and registers (section Resets,
+What each reset guarantees) says they clear. It is a functional ECO on the
+released top of release 1.2, test ECO run S12. The tile, the SRAMs, the
+floorplan, the pins, the power grid and the clock trunks stay as released. The
+change is a patch to the RTL in eco/reset/, applied after release 1.1's patch to
+another copy of the sources, so that releases 1.0 to 1.2 rebuild as they were.
+
+Design
+~~~~~~
+
+- Ring output (finding D10). The tiles enter and leave ring reset 3 ``ring_clk``
+  cycles after the top's ring logic: the top's register for the tiles' reset pin
+  and each tile's two-flop synchronizer. Until a tile enters reset, its return
+  stage still passes frames on, and in release 1.2 the top's output register had
+  already left reset when the last of them arrived. Release 1.3 delays the
+  top's register for the tiles' reset by two more ``ring_clk`` flops, which
+  stand for the tiles' synchronizer, and holds the output register in reset
+  while the top's ring reset, that register or either delay flop shows a reset.
+  The output register is thus in reset from the top's first cycle in reset until
+  the cycle in which the tiles leave it, and every frame that a tile passes on
+  meanwhile is dropped. Once the tiles have been in reset for a cycle, every
+  ring register in the top and the tiles is clear, so the first frame that can
+  leave after the reset is one taken by ``ring_in`` after it. The input side is
+  unchanged: the top's input register already stays in reset one cycle longer
+  than the node.
+- Core copy (finding D6). The core side of the tile enable register gets one
+  flop, ``fresh``, that a core reset clears and that sets once the core side
+  sees its synchronized request low. The core side loads the core copy and
+  lowers ``reload`` only when it serves a request with ``fresh`` set. A request
+  that is already high when the core logic leaves reset, one that the reset cut
+  or one that a pattern or power-up left with any value in the holding register,
+  is acknowledged as before but not loaded, and ``reload`` stays high. The node
+  closes that handshake, sees the reload level while idle and sends the ring
+  copy as a reload, which the core side then loads. The core copy therefore
+  holds 0 from the core reset until it loads a value that the node sent after
+  the core logic left reset, and that value is the ring copy as it then stood.
+  The cost is one more handshake after a core reset that outlasts the node's
+  first reload request, about 6 ``ring_clk`` cycles until the first dispatch,
+  and reads of 0x01 stay busy until the second reload has crossed. The other way
+  that the
+  review of release 1.2 offered, limiting the rule to a block that has had a
+  ring reset, would leave a core reset alone without its guarantee.
+
+Both changes stay within one clock each, so they add no crossing. The delay
+flops have no reset: they shift the tiles' reset level, 1 meaning in reset, and a
+ring reset fills them within 3 cycles, whatever a start state left in them.
+``fresh`` has a synchronous reset from the core reset, which clears it in the
+reset's first cycle. The core side judges its synchronized request, so a request
+that rose up to two ``clk`` cycles before the core logic left reset is seen low
+after it and is loaded. That is safe: such a request was raised by the node
+after the core reset began, and the node raises a request only with the ring
+copy, or the write that sets it, in the holding register. Only a request that
+was high through the whole reset can carry a value that the ring copy does not
+hold.
+
+.. list-table:: Flops that release 1.3 adds
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - flop
+     - clock
+     - chain
+   * - ``tile_ring_reset_delay[0]``, ``tile_ring_reset_delay[1]``
+     - ``ring_clk``
+     - 8, at its head ahead of release 1.2's head, 1,029 to 1,031 flops,
+       still inverting
+   * - ``u_tile_enable.fresh``
+     - ``clk``
+     - 7, at its head ahead of release 1.2's head, 6,723 to 6,724 flops, no
+       longer inverting
+
+ECO stage
+~~~~~~~~~
+
+``make reset-eco`` builds it on S12's routed database:
+
+- Logic. The patched RTL is synthesized on its own, and the cone search of
+  release 1.1 finds where the new netlist first differs from S12's and copies
+  only the differing logic, with the new flops at their neutral values
+  (``fresh`` 1, the delay flops 0) giving S12's function. The search takes
+  release 1.1's cells as released logic and names its own cells ``rst_*``. On
+  S12 it adds 8 gates and the 3 flops and moves 7 inputs of released cells: the
+  data inputs of ``u_ring.ring_out_valid`` and ``u_tile_enable.reload`` and the
+  load enable of the core copy. The equivalence proof of the final netlist
+  against the patched RTL is the gate.
+- Scan. Each new flop is created as an SDFHx1 of its threshold voltage, placed
+  at the middle of its connections, and linked at the head of its chain by
+  location, as release 1.2 did. Its scan enable comes from the nearest scan
+  flop's enable net.
+- Placement and routing. The new cells are legalized with every released cell
+  locked, and only the nets whose pins changed are routed again. The released
+  cells that the patch leaves without loads are removed.
+- Clocks. The new flops join the leaf net of a released flop of their clock
+  next to their logic: the tiles' ring reset register for the delay flops, and
+  the core side's ``ack`` for ``fresh``. No tree is rebuilt.
+- Timing. Repair touches only the new cells and the paths through them, sizes
+  within the footprint and thresholds, and runs only where a path misses. No
+  released path may lose slack: in each mode and corner the worst setup and
+  hold slack are at least S12's, or each path that lost slack is named with its
+  cause in the runs' record.
+- Except list. The stage writes the released cells that it removes or moves and
+  the flops that it adds to released clock nets, each with its reason, and
+  ``make check-frozen-list`` compares that list with the except list of the
+  ECO's sign-off configuration, group by group.
+
+.. list-table:: Goals on sign-off's frozen figures, set before the ECO's first run, against S12
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - figure
+     - goal
+     - reason
+   * - ``cells_added``
+     - at most 20
+     - 11 cells of the patch and a few hold or repair buffers
+   * - ``cells_removed``
+     - at most 10
+     - released gates that the patch leaves without loads
+   * - ``cells_moved``
+     - at most 5
+     - every released cell is locked while the new cells are legalized
+   * - ``cells_resized``
+     - at most 30
+     - repair sizes only cells on the new logic's paths
