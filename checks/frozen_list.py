@@ -12,6 +12,7 @@ REASONS = {
     "removed": "the released cell is missing from the ECO's layout",
     "moved": "the released cell stands at another location in the ECO's layout",
     "scan": "the released flop is a scan flop in the ECO's layout, legalized beside its place",
+    "added": "a flop that the ECO adds on a released clock net, which the clock tree's frozen check counts",
 }
 
 TABLE = re.compile(r"^\s*\[\s*([^\[\]]+?)\s*\]\s*(#.*)?$")
