@@ -4,6 +4,8 @@
 SHELL := /bin/bash
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
+RESET_BUILD := build/reset
+RESET_SRC := $(RESET_BUILD)/src
 
 -include tools/top.mk
 -include tools/checks.mk
@@ -12,6 +14,7 @@ ECO_SRC := $(ECO_BUILD)/src
 -include tools/eco.mk
 -include tools/scan_eco.mk
 -include tools/scan_restore.mk
+-include tools/reset_eco.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
@@ -147,14 +150,33 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs
 	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
 	touch $@
 
+# Release 1.3 sources
+# The reset fix of release 1.3 stands as patches in eco/reset/, which apply after release 1.1's to another copy, so
+# that the sources of releases 1.1 and 1.2 stay as they were.
+RESET_PATCHES = $(sort $(wildcard eco/reset/*.patch))
+
+.PHONY: reset-src
+reset-src: $(RESET_SRC)/applied
+
+$(RESET_BUILD)/src.inputs: FORCE
+	$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_PATCHES) $(RESET_PATCHES),reset sources)
+
+$(RESET_SRC)/applied: $(RESET_BUILD)/src.inputs
+	@echo "reset-src: applying $(ECO_PATCHES) $(RESET_PATCHES)"
+	rm -rf $(RESET_SRC)
+	mkdir -p $(RESET_SRC)
+	cp -r rtl tb $(RESET_SRC)/
+	$(foreach patch,$(ECO_PATCHES) $(RESET_PATCHES),patch -p1 -s -d $(RESET_SRC) < $(patch) &&) true
+	touch $@
+
 # Continuous integration
 # Each step runs even when an earlier one fails, and the target fails at the end. A project check passes when every
 # item that it fails stands open in signoff/pending.
 CI_BUILD := build/ci
 CI_JOBS ?= 8
 LISTED := python3 checks/listed.py --pending signoff/pending --
-CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-flow ci-early-tile ci-early-top ci-targets \
-    ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore
+CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-bench-reset ci-flow ci-early-tile ci-early-top \
+    ci-targets ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -180,18 +202,24 @@ ci-bench-tile:
 ci-bench-top:
 	signoff run signoff/bary_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_top
 
-# Bench of release 1.1 on the patched RTL; the tile views are not needed for the bench alone
+# Bench of release 1.1 on the patched RTL, and of release 1.3 with its mutants on its own; the tile views are not
+# needed for the bench alone
 ci-bench-eco: eco-src
 	signoff run signoff/bary_top_eco_bench.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_BUILD)/bench_eco
 
-# Both levels through the whole flow, the functional ECO of release 1.1 on the top and the test ECO of release 1.2
-# on that, and the released DEFs of releases 1.0 and 1.1 compared with the rebuilt ones
+ci-bench-reset: reset-src
+	signoff run signoff/bary_top_reset_bench.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_reset
+
+# Both levels through the whole flow, the functional ECO of release 1.1 on the top, the test ECO of release 1.2 on
+# that and the functional ECO of release 1.3 on that, and the released DEFs of releases 1.0 to 1.2 compared with the
+# rebuilt ones
 ci-flow:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory check-released
 	$(MAKE) --no-print-directory scan-eco
+	$(MAKE) --no-print-directory check-released
+	$(MAKE) --no-print-directory reset-eco
 
 # Constraints on each placed level
 ci-early-tile:
@@ -211,6 +239,8 @@ ci-targets:
 	$(MAKE) --no-print-directory check-bad-scan-eco
 	$(LISTED) $(MAKE) --no-print-directory check-scan CHECK_TOP_BUILD=$(SCAN_TOP) CHECK_BUILD=$(CI_BUILD)/checks_scan
 	$(MAKE) --no-print-directory check-frozen-list FROZEN_LIST=$(SCAN_TOP)/5_scan_changed.txt FROZEN_CONFIG=$(SCAN_CONFIG)
+	$(LISTED) $(MAKE) --no-print-directory check-scan CHECK_TOP_BUILD=$(RESET_TOP) CHECK_BUILD=$(CI_BUILD)/checks_reset
+	$(MAKE) --no-print-directory check-frozen-list FROZEN_LIST=$(RESET_TOP)/5_reset_changed.txt FROZEN_CONFIG=$(RESET_CONFIG)
 	$(MAKE) --no-print-directory check-bad-frozen-list check-bad-released
 
 # Placement, grid, routing and timing of each routed level; misses must stand in signoff/pending
@@ -228,21 +258,23 @@ proof-survivors:
 	python3 tests/formal/prove.py --build build/formal
 
 # Sign-off of the tile and of the top that is handed off, from their sources
-# The tile's run goes beside the builds of the released tops and the test ECO, each with SIGNOFF_JOBS cores. The
-# test ECO's run starts once the tile's has passed, which its levels check reads. SIGNOFF_FLAGS goes to every run
-# (such as --release) and SIGNOFF_SCAN_FLAGS to the test ECO's alone (such as --record). The tops of releases 1.0 and
-# 1.1 are rebuilt on the way, and their DEFs compared with the released ones; signoff-top and signoff-eco sign them
-# off again, each in a run of its own.
+# The tile's run goes beside the builds of the released tops and the functional ECO of release 1.3, each with
+# SIGNOFF_JOBS cores. The ECO's run starts once the tile's has passed, which its levels check reads. SIGNOFF_FLAGS
+# goes to every run (such as --release) and SIGNOFF_RESET_FLAGS to the ECO's alone (such as --record). The tops of
+# releases 1.0 to 1.2 are rebuilt on the way, and their DEFs compared with the released ones; signoff-top,
+# signoff-eco and signoff-scan sign them off again, each in a run of its own.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_RESET_FLAGS ?=
 SIGNOFF_SCAN_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
-.PHONY: signoff signoff-tile signoff-build signoff-top signoff-eco signoff-scan check-released check-bad-released
+.PHONY: signoff signoff-tile signoff-build signoff-top signoff-eco signoff-scan signoff-reset check-released \
+    check-bad-released
 signoff:
 	$(SIGNOFF_MAKE) final-tile views-tile
 	$(MAKE) --no-print-directory -j2 signoff-tile signoff-build
-	$(SIGNOFF_MAKE) signoff-scan
+	$(SIGNOFF_MAKE) signoff-reset
 
 signoff-tile:
 	signoff run signoff/bary_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
@@ -250,15 +282,21 @@ signoff-tile:
 signoff-build:
 	$(SIGNOFF_MAKE) final-top picture-top
 	$(SIGNOFF_MAKE) eco
+	$(SIGNOFF_MAKE) scan-eco
 	$(SIGNOFF_MAKE) check-released
-	$(SIGNOFF_MAKE) scan-eco picture-scan
+	$(SIGNOFF_MAKE) reset-eco picture-reset
 
-signoff-scan:
+signoff-reset:
+	$(SIGNOFF_MAKE) check-frozen-list FROZEN_LIST=$(RESET_TOP)/5_reset_changed.txt FROZEN_CONFIG=$(RESET_CONFIG)
+	signoff run $(RESET_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_RESET_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_MAKE) check-all-reset
+
+# Sign-off of the tops of releases 1.0 to 1.2, after make signoff has built them
+signoff-scan: picture-scan
 	$(SIGNOFF_MAKE) check-frozen-list FROZEN_LIST=$(SCAN_TOP)/5_scan_changed.txt FROZEN_CONFIG=$(SCAN_CONFIG)
 	signoff run $(SCAN_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_SCAN_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_MAKE) check-all-scan
 
-# Sign-off of the tops of releases 1.0 and 1.1, after make signoff has built them
 signoff-top:
 	signoff run signoff/bary_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_MAKE) check-all
@@ -271,7 +309,7 @@ signoff-eco:
 # Released DEFs, rebuilt from the sources of their releases
 RELEASED_DEFS := runs/released_defs.sha256
 check-released:
-	@sha256sum --check --strict $(RELEASED_DEFS) && echo "PASS released: the tile and the tops of releases 1.0 and 1.1 rebuild to their released DEFs" \
+	@sha256sum --check --strict $(RELEASED_DEFS) && echo "PASS released: the tile and the tops of releases 1.0 to 1.2 rebuild to their released DEFs" \
 	    || { echo "FAIL released: a rebuilt DEF differs from its release"; exit 1; }
 
 check-bad-released:
@@ -288,6 +326,15 @@ check-all-eco: eco-src
 	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_RTL="$(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# The project's checks on the functional ECO's layout of release 1.3, with the constraints of release 1.1 and its own
+# RTL
+.PHONY: check-all-reset
+check-all-reset: reset-src
+	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(RESET_TOP) CHECK_BUILD=build/checks_reset \
+	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_RTL="$(RESET_RTL)"
 
 # The project's checks on the test ECO's layout of release 1.2, with the constraints and RTL of release 1.1
 .PHONY: check-all-scan
