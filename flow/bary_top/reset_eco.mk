@@ -1,9 +1,7 @@
 # Reset fix of release 1.3, as a functional ECO on the released top of release 1.2
 
-# Flops that the patch adds, and the chains whose heads take them (plan, section Release 1.3 ECO)
+# Flops that the patch adds (plan, section Release 1.3 ECO)
 export TOP_RESET_NEW_FLOPS = 3
-export TOP_RESET_CLK_CHAIN = 7
-export TOP_RESET_RING_CHAIN = 8
 
 # Margins of the repair on the flow's extraction; repair runs only where a path misses them
 export TOP_RESET_SETUP_MARGIN = 0

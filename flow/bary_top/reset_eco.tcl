@@ -370,30 +370,18 @@ foreach inst $eco_cells {
     }
 }
 
-# Put each clock's new flops at the head of its chain, in order of location: the port's net takes the first, and
-# the released head follows the last
-proc chain_head {block port} {
-    set net [[$block findBTerm $port] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
-            if {[is_repeater $inst]} {
-                set next [[$inst findITerm Y] getNet]
-            }
+# Link each clock's new flops, in order of location, into a chain right after the nearest released flop of their
+# clock whose scan output goes straight to the next flop's scan input
+# At the head of chain 8, next to the scan input port, the link from the new ring_clk flops to the released head
+# ran 94 um from one SDFHx1 and broke the slew limit (run R4).
+proc scan_successors {inst} {
+    set found {}
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [is_flop [$iterm getInst]]} {
+            lappend found $iterm
         }
-        if {$next eq "NULL"} {
-            break
-        }
-        set net $next
     }
-    error "reset eco: no scan flop behind $port"
+    return $found
 }
 
 set domain [register_clocks {clk ring_clk}]
@@ -401,15 +389,32 @@ set groups {}
 foreach unit [scan_units $new_flops {}] {
     dict lappend groups [dict get $domain [lindex $unit 2 0]] $unit
 }
-set heads [dict create clk $::env(TOP_RESET_CLK_CHAIN) ring_clk $::env(TOP_RESET_RING_CHAIN)]
 dict for {clock units} $groups {
-    set port "scan_in\[[dict get $heads $clock]\]"
-    set head [chain_head $block $port]
     set flops [flops_of [serpentine $units 1]]
-    set last_net [link_chain $block [$head getNet] $flops]
-    $head disconnect
-    $head connect $last_net
-    puts "reset eco: [llength $flops] $clock flops at the head of $port, ahead of [[$head getInst] getName]"
+    lassign [[lindex $flops 0] getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst] || $inst in $new_flops || ![dict exists $domain $inst] ||
+            [dict get $domain $inst] ne $clock || [llength [scan_successors $inst]] != 1} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "reset eco: no released $clock flop to link the new flops after"
+    }
+    set successor [lindex [scan_successors $best] 0]
+    set last_net [link_chain $block [[$best findITerm QN] getNet] $flops]
+    $successor disconnect
+    $successor connect $last_net
+    puts "reset eco: [llength $flops] $clock flops linked after [$best getName] and ahead of\
+        [[$successor getInst] getName], [format %.1f [expr {$best_distance / 1000.0}]] um from the first"
 }
 
 # Scan enable from the nearest released scan flop's enable net
@@ -471,6 +476,47 @@ foreach inst $held {
 }
 odb::dbBlockage_destroy $keepout
 set_placement_padding -instances $eco_cells -left 0 -right 0
+
+# Buffer the new logic's long nets for slew, with every other cell and net held
+# An AND gate of the ring output's reset took its inputs over 34 um and broke the slew limit (run R4).
+proc hold_others {free} {
+    set names {}
+    foreach inst $free {
+        dict set names [$inst getName] 1
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set touches 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $names [[$iterm getInst] getName]]} {
+                set touches 1
+                break
+            }
+        }
+        if {!$touches} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+set held [hold_others $eco_cells]
+estimate_parasitics -placement
+repair_design -verbose
+foreach object $held {
+    $object setDoNotTouch 0
+}
+report_eco "placed and buffered"
 route_changes $cells_before $nets_before
 filler_placement $::env(FILL_CELLS)
 global_connect
