@@ -2,14 +2,14 @@
 
 # Each level's final build folder and the report of the sign-off run that read it
 HANDOFF_TILE_BUILD ?= build/bary_tile
-HANDOFF_TOP_BUILD ?= build/scan/bary_top
+HANDOFF_TOP_BUILD ?= build/reset/bary_top
 HANDOFF_TILE_REPORT ?= build/signoff/bary_tile/report.json
-HANDOFF_TOP_REPORT ?= build/signoff/bary_top_scan/report.json
-# The top of release 1.2 is the test ECO's database, which its sign-off configuration names under this folder
-HANDOFF_TOP_CONFIG ?= signoff/bary_top_scan.toml
-HANDOFF_TOP_KEY ?= build/scan/bary_top
+HANDOFF_TOP_REPORT ?= build/signoff/bary_top_reset/report.json
+# The top of release 1.3 is the functional ECO's database, which its sign-off configuration names under this folder
+HANDOFF_TOP_CONFIG ?= signoff/bary_top_reset.toml
+HANDOFF_TOP_KEY ?= build/reset/bary_top
 # and the name of that configuration's runs, which its report carries
-HANDOFF_TOP_RUN ?= bary_top_scan
+HANDOFF_TOP_RUN ?= bary_top_reset
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
