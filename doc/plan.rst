@@ -924,12 +924,12 @@ hold.
      - chain
    * - ``tile_ring_reset_delay[0]``, ``tile_ring_reset_delay[1]``
      - ``ring_clk``
-     - 8, at its head ahead of release 1.2's head, 1,029 to 1,031 flops,
-       still inverting
+     - 17, after ``tile_ring_rst_n``, the tiles' ring reset register, 969 to
+       971 flops, still unloading the complement
    * - ``u_tile_enable.fresh``
      - ``clk``
-     - 7, at its head ahead of release 1.2's head, 6,723 to 6,724 flops, no
-       longer inverting
+     - 6, after ``u_scheduler.credit_count[4]``, 6,712 to 6,713 flops, now
+       unloading the complement
 
 ECO stage
 ~~~~~~~~~
@@ -946,9 +946,13 @@ ECO stage
   load enable of the core copy. The equivalence proof of the final netlist
   against the patched RTL is the gate.
 - Scan. Each new flop is created as an SDFHx1 of its threshold voltage, placed
-  at the middle of its connections, and linked at the head of its chain by
-  location, as release 1.2 did. Its scan enable comes from the nearest scan
-  flop's enable net.
+  at the middle of its connections, and linked into a chain right after the
+  nearest released flop of its clock whose scan output goes straight to the
+  next scan input, so that each new link is a few microns long. Linked at the
+  head of chain 8, as release 1.2 did, the new ring_clk flops drove the released
+  head 94 µm away and broke the slew limit (run R4). Its scan enable comes from
+  the nearest scan flop's enable net. The lengths are those that the project's
+  scan check traces in run R5.
 - Placement and routing. The new cells are legalized with every released cell
   locked, and only the nets whose pins changed are routed again. The released
   cells that the patch leaves without loads are removed.

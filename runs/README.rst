@@ -857,3 +857,46 @@ P14 and E21 to their released DEFs and S12 to sha256 5d4ae837..., and on dd5de13
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` gave SIGNOFF PASS on ``bary_tile`` (28 checks) and
 ``bary_top_scan`` (31, record among them, 104 minutes), ``make check-all-scan`` passed every check, and ``make
 handoff`` wrote 28 files and passed every view check. Excerpts are in ``runs/release_1.2.txt``.
+
+Reset fix (release 1.3)
+-----------------------
+
+Runs R1 to R5 build the functional ECO of release 1.3 on the final database of test ECO run S12 with ``make
+reset-eco``, 4 threads each. The cone search gives 11 cells (8 gates and the 3 new flops) and moves 7 inputs of
+released cells in every run. Slack figures are the flow's on its own extraction, on which S12 itself reads
+-0.1 ps setup (``u_setup_queue.accept_beat[1]``) and -3.5 ps hold (``res_ready`` of tiles 7 and 15), except where
+sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - run
+     - change
+     - outcome
+   * - R1
+     - new flops at the heads of chains 7 and 8; repair judged on the worst slack of the whole top, margins 0
+     - hold repair strung 1,558 buffers for two ``res_ready`` ends that S12 leaves at -3.5 ps on this extraction
+       and that sign-off meets (stopped)
+   * - R2
+     - repair judged on the paths through the new cells alone, every other cell and net held
+     - new logic +31.2 ps setup, +16.5 ps hold, no repair; but the credit counters lost 12 ps, because the router
+       rerouted released nets of release 1.1's pick beside the new wires (``eco_cone__12154_``'s output from 16.8
+       to 24.8 um)
+   * - R3
+     - released setup ends that lose slack and fall below 10 ps get their combinational cells freed for repair
+     - setup back to -0.3 ps; ``credit_count[27]`` still 8.2 ps down at 10.4 ps
+   * - R4
+     - new cells keep two sites free on either side and stay out of release 1.1's box beside the scheduler; floor
+       20 ps
+     - sign-off: setup +2.38 ps, hold +1.98 ps, frozen passed, slew over its limit at 6 pins: the new ring_clk
+       flops at the head of chain 8 drove the released head 94 um away, and an AND gate took its inputs over 34 um
+   * - R5
+     - new flops linked after the nearest released flop of their clock; the new logic buffered for slew with
+       every other cell and net held
+     - sign-off: setup +2.74 ps, hold +1.49 ps, electrical and frozen passed. The hold loss against S12 (+2.51
+       ps) is at the ``res_ready`` ports: the router moved the west clock trunk net ``clk_west_root_net`` (116.1
+       to 117.3 um) beside the new wires, which puts the tiles' clock pins 1.5 ps later at FF on the flow's
+       extraction
+
+Run R5 is the top of release 1.3.
