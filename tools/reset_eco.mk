@@ -76,7 +76,7 @@ picture-reset: $(RESET_TOP)/bary_top_reset.png
 $(RESET_TOP)/bary_top_reset.png: $(RESET_TOP)/6_final.odb $(TOP_FLOW)/picture_eco.py
 	@echo "picture-reset: layout picture of the reset fix"
 	ECO_DEF=$(abspath $(RESET_TOP)/6_final.def) RELEASED_DEF=$(abspath $(SCAN_TOP)/6_final.def) ECO_MARK_REPLACED=1 \
-	    TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) ECO_WINDOW="0 110 80 210" ECO_PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) \
+	    TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) ECO_WINDOW="25 158 130 180" ECO_PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) \
 	    klayout -zz -r $(TOP_FLOW)/picture_eco.py > $(RESET_TOP)/picture.log 2>&1 || { tail -20 $(RESET_TOP)/picture.log; exit 1; }
 
 # Equivalence of the final netlist with the patched RTL of release 1.3, in functional mode
@@ -92,3 +92,11 @@ $(EQUIV_BUILD)/reset/synth.v: $(EQUIV_BUILD)/reset/synth.inputs
 equiv-reset: $(EQUIV_BUILD)/reset/synth.v
 	$(call equiv_check,reset,bary_top,$(RESET_TOP)/synth.v $(RESET_TOP)/6_final.v,$(RESET_TOP)/6_final.v,$(RESET_RTL), \
 	    --blackbox bary_tile,$(EQUIV_LIBS),bary_tile/scan_in)
+
+# Leakage of the top's cells at TT in releases 1.2 and 1.3
+.PHONY: leakage-reset
+leakage-reset:
+	@$(foreach run,S12:$(SCAN_TOP) R5:$(RESET_TOP),\
+	    TOP_LEAKAGE_NAME=$(word 1,$(subst :, ,$(run))) TOP_LEAKAGE_NETLIST=$(word 2,$(subst :, ,$(run)))/6_final.v \
+	    TOP_TILE_TYPICAL_LIB=$(TOP_TILE_VIEWS)/bary_tile_tt.lib FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_EXE) -no_init -no_splash -threads 1 -exit $(TOP_FLOW)/leakage.tcl 2>&1 | grep -E '^leakage|Error' &&) true
