@@ -692,6 +692,9 @@ it is enabled again. The top never launches a packet to a disabled tile.
        0xFFFF, so every tile is enabled as in release 1.0. A request that
        power-up leaves open is acknowledged without a load, so the holding
        register's power-up value never reaches the core copy (release 1.3).
+       If the core reset ends before the ring reset reaches the top's node, a
+       reload can bring the ring copy's power-up value in between, equal to
+       the ring copy at that time.
    * - ring reset alone
      - 0xFFFF from the second cycle of the reset at the top's node. After the
        reset the node sends it across as a refresh.
@@ -844,9 +847,11 @@ The sequence is bound by these rules.
   review, finding D6).
 * Hold ``rst_n`` low over the whole ring reset, as in step 2. If the core reset
   ends before the ring reset has reached the top's node, the core side
-  acknowledges an open request that the pattern left without a load, and the
-  core copy stays 0 until the transfer after the ring reset arrives. The end
-  state is the same.
+  acknowledges an open request that the pattern left without a load. The node,
+  still out of reset, can then send its ring copy, as the pattern left it, as a
+  reload, and the core copy takes that value, equal to the ring copy at that
+  time, until the transfer after the ring reset brings 0xFFFF. The end state is
+  the same.
 * If the core reset begins after ``ring_rst_n`` has risen, the node can take up
   to 3 ``ring_clk`` cycles after the top's core logic enters reset to see it,
   and a read that the node answers before then returns done while the core
@@ -1110,14 +1115,24 @@ synchronizers are bypassed and these counts do not apply.
      - cycle 5
    * - tile j of a row raises its credits, which reach the top
      - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
-   * - first packet launched, first record on a result port
-     - not measured in release 1.0. In release 1.1, after a core reset of 600
-       ``clk`` cycles, the first header leaves tile 8 in cycle 19 after the
-       reset ends (``reset_core`` run).
+   * - first quad dispatched, first packet's beat 0 at a row's first tile,
+       first record on a result port, after a core reset of minimum length
+       (5 ``clk`` cycles) in mid-traffic
+     - cycles 29 to 43, 31 to 45 and 41 to 56 after the reset ends; the first
+       quad 34 to 48 cycles (24 to 33 ns) after the reset begins (release 1.3,
+       reset tests). The packet follows the load of the core copy by 2 cycles.
+   * - the same after a core reset of 600 ``clk`` cycles
+     - cycles 78 to 87, 80 to 89 and 91 to 99 after the reset ends, after the
+       second reload (release 1.3, reset tests). Release 1.1 sent the first
+       header from tile 8 in cycle 19 (``reset_core`` run).
    * - top's ring node out of reset
      - ``ring_clk`` cycle 2
    * - top's ring input out of reset, first frame taken by ``ring_in``
      - ``ring_clk`` cycle 3. A frame presented in cycle 2 is dropped at the top.
+   * - ``ring_out_valid`` after a ring reset of 3 or 8 cycles
+     - last high in ring cycle 2 of the reset, low from cycle 3 of the reset
+       through cycle 37 after it, and high again in cycle 38 with the frame
+       taken in cycle 3 (release 1.3, reset tests)
    * - tiles' ring logic out of reset
      - ``ring_clk`` cycle 5
    * - first frame that goes round the whole ring
@@ -1140,9 +1155,14 @@ synchronizers are bypassed and these counts do not apply.
      - in the ``clk`` cycle after the core copy loads the reload, at the third
        or fourth rising edge of ``clk`` after the reload's request, and not
        before the tiles' credits have arrived
+   * - reads and writes of 0x01 busy after a core reset begins
+     - from the node's ring cycle 2 after the top's core logic enters reset
+       (release 1.3, reset tests)
    * - reads and writes of 0x01 no longer busy after a core reset
-     - within 6 ``ring_clk`` cycles after the later of the reload's request
-       and the top's core logic leaving reset
+     - 5 ring cycles after the core copy loads the reload that it accepts,
+       which is the second reload after a long core reset: ring cycles 7 to 8
+       after the top's core logic leaves reset for a reset of minimum length,
+       11 after one of 600 ``clk`` cycles (release 1.3, reset tests)
 
 A reset takes effect with the same counts, edge 1 then being the first edge
 that samples the pin low. The top's logic is in reset from cycle 2 and the tiles
@@ -1161,10 +1181,6 @@ as the RTL behaves, so a change of the RTL could break them unseen.
 * A broadcast write that meets a tile whose crossing is busy or whose core side
   is in reset is marked busy there and applied by the other tiles. No run sends
   a broadcast write at such a time.
-* The first packet launched and the first record after a core reset are
-  measured only in release 1.1 and only after a long core reset, so the table
-  First cycles after a reset ends gives no count for release 1.0 or for a short
-  reset.
 * A write of 0x01 that meets a pending refresh is taken and sent instead of the
   refresh (sections Tile enable register and Where requests meet). No run reaches
   that case, and the review found none that can (design review, finding E7):
@@ -1176,11 +1192,9 @@ as the RTL behaves, so a change of the RTL could break them unseen.
   tiles against it, and its busy windows after a write and after a ring reset.
   Its other cycle counts, the first dispatch after a core reset among them, are
   derived from the RTL at the specification's clock periods, not measured.
-* The restore sequence after a scan test (section Tile enable register, After a
-  scan test) is run by the restore test from random start states of every flop
-  and memory word of the top and its tiles, at the functional periods with both
-  resets together. Other reset orders and lengths, the shift periods and the
-  release 1.2 netlist are not run.
+* The counts of the table First cycles after a reset ends that name no run are
+  derived from the RTL at the specification's clock periods; those that name the
+  reset tests are measured on release 1.3's RTL, not on the netlist.
 
 Release 1.1
 -----------
