@@ -14,7 +14,9 @@ RESET_SRC := $(RESET_BUILD)/src
 -include tools/eco.mk
 -include tools/scan_eco.mk
 -include tools/scan_restore.mk
+-include tools/reset_tests.mk
 -include tools/reset_eco.mk
+-include tools/reset_tile_tests.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
