@@ -178,7 +178,8 @@ CI_BUILD := build/ci
 CI_JOBS ?= 8
 LISTED := python3 checks/listed.py --pending signoff/pending --
 CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-bench-reset ci-flow ci-early-tile ci-early-top \
-    ci-targets ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore
+    ci-targets ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore test-reset \
+    test-bad-reset
 
 .PHONY: ci $(CI_STEPS)
 ci:
