@@ -1123,8 +1123,9 @@ synchronizers are bypassed and these counts do not apply.
        reset tests). The packet follows the load of the core copy by 2 cycles.
    * - the same after a core reset of 600 ``clk`` cycles
      - cycles 78 to 87, 80 to 89 and 91 to 99 after the reset ends, after the
-       second reload (release 1.3, reset tests). Release 1.1 sent the first
-       header from tile 8 in cycle 19 (``reset_core`` run).
+       second reload (release 1.3, reset tests). In the bench's ``reset_core``
+       run of release 1.3 the oldest quad goes to tile 1, whose header leaves in
+       cycle 92; release 1.1 sent the first header from tile 8 in cycle 19.
    * - top's ring node out of reset
      - ``ring_clk`` cycle 2
    * - top's ring input out of reset, first frame taken by ``ring_in``
