@@ -54,6 +54,27 @@ bary_top_eco,setup_slack_ns,0.002077
 bary_top_eco,synth_cells,4740
 bary_top_eco,timed_endpoints,19730
 bary_top_eco,wire_length_um,163251
+bary_top_reset,bench_cycles_per_quad,3.75
+bary_top_reset,bench_cycles_per_quad_after_empty,3.77
+bary_top_reset,bench_cycles_per_quad_k15,4
+bary_top_reset,bench_cycles_per_quad_k8,7.5
+bary_top_reset,bench_header_latency_tile0,14
+bary_top_reset,bench_header_latency_tile15,21
+bary_top_reset,bench_header_latency_tile7,21
+bary_top_reset,bench_header_latency_tile8,14
+bary_top_reset,cell_area_um2,1245.45
+bary_top_reset,core_area_um2,148925
+bary_top_reset,die_area_um2,156585
+bary_top_reset,excepted_endpoints,236
+bary_top_reset,exceptions,19
+bary_top_reset,hold_slack_ns,0.001485
+bary_top_reset,max_delays_ns,0.694
+bary_top_reset,period_ns,0.694
+bary_top_reset,power_mw,382.909
+bary_top_reset,setup_slack_ns,0.00274
+bary_top_reset,synth_cells,4881
+bary_top_reset,timed_endpoints,19860
+bary_top_reset,wire_length_um,164262
 bary_top_scan,bench_cycles_per_quad,3.75
 bary_top_scan,bench_cycles_per_quad_after_empty,3.77
 bary_top_scan,bench_cycles_per_quad_k15,4
