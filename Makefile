@@ -179,7 +179,7 @@ CI_JOBS ?= 8
 LISTED := python3 checks/listed.py --pending signoff/pending --
 CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-bench-reset ci-flow ci-early-tile ci-early-top \
     ci-targets ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore test-reset \
-    test-bad-reset
+    test-bad-reset test-reset-tile test-bad-reset-tile test-restore-13 test-bad-restore-13
 
 .PHONY: ci $(CI_STEPS)
 ci:
