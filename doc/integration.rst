@@ -10,17 +10,19 @@ plane coefficients from triangle setup on its west edge and returns results on
 16 ports along its north and south edges. Its ports and their behaviour are
 specified in Ports and registers, and its design in the plan.
 
-Release 1.2 hands over the top of test ECO run S12. It is built on the top of
-release 1.1, ECO run E21, a functional ECO on top run P14 that adds the tile
-enable register (Ports and registers, section Tile enable register). S12 puts the
-59 flops of that ECO on scan chains 7 and 8 (section Scan chains and the shift
-mode) and gives release 1.0's sizes and threshold voltages back to released
-cells off the new logic's paths (plan, section Release 1.2 ECO). The outline,
+Release 1.3 hands over the top of functional ECO run R5. It changes what the
+resets do (section Resets) and is built on the top of release 1.2, test ECO run
+S12, which put the flops of the tile enable register on scan chains. Release 1.2
+is built on the top of release 1.1, ECO run E21, a functional ECO on top run P14
+that adds the tile enable register (Ports and registers, section Tile enable
+register). R5 adds 8 gates and 3 flops, removes 4 gates that its logic leaves
+without loads and resizes 13 cells (plan, section Release 1.3 ECO). The outline,
 pins, LEF, power grid, SRAMs and tiles are still those of P14 and the clock tree
-that of E21, and the sign-off's frozen check holds them so against E21. Figures
-below name the run that they come from: S12 for the block's timing, clocks,
-power and views, tile run T8 for the tile, and P14 where neither ECO can change
-a figure (outline, pins, supplies).
+that of E21, and the sign-off's frozen check holds them so against S12. Figures
+below name the run that they come from: R5 or S12 for the block's timing, clocks,
+power and views, tile run T8 for the tile, and P14 where no ECO can change a
+figure (outline, pins, supplies). A table that names S12 comes from the
+hand-off of release 1.2 and was not measured again on R5.
 
 You place ``bary_top`` alone. The tile's views come with it because the top's
 netlist instantiates ``bary_tile`` and the top's GDS holds the tile's layout, so
@@ -208,6 +210,30 @@ reasons for the lengths in the plan (section Resets).
 In ``test_mode`` the synchronizers are bypassed, and each level's reset then
 follows its pin.
 
+Release 1.3 changes what the resets guarantee (Ports and registers, section
+Resets, What each reset guarantees). All counts below are from the reset tests on
+release 1.3's RTL and start at the first edge that samples the pin at its new
+level.
+
+* ``ring_out``: a ring reset drops every frame that is in the ring when it takes
+  effect, in ring cycle 2, in the top and in all 16 tiles. ``ring_out_valid`` is
+  low from ring cycle 3 of the reset until cycle 37 after it, and the first frame
+  that can leave is the one that ``ring_in`` took in cycle 3 after the reset, in
+  cycle 38. Frames on ``ring_out`` in cycles 1 and 2 of the reset left before it
+  took effect. Releases 1.0 to 1.2 could let a frame from before the reset leave
+  in ring cycle 3 after it: a host no longer needs to ignore such frames.
+* Tile enable register: a core reset alone, from any state, ends with the
+  scheduler's copy equal to the register that reads of 0x01 return, and no quad
+  goes to a disabled tile from the first dispatch after it. A scan test still
+  needs both resets, because a core reset alone leaves the ring logic as the
+  pattern left it.
+* First dispatch after a core reset: 24 to 33 ns after a reset of minimum length
+  begins, as in release 1.2. After a longer core reset the node sends the
+  register twice, and the first quad is dispatched 78 to 87 ``clk`` cycles (54 to
+  60 ns) after the reset ends, where release 1.2 took about 19 cycles. Reads of
+  0x01 are busy until 5 ring cycles after the core copy loads, 11 ring cycles
+  after a core reset of 600 cycles ends.
+
 Scan chains and the shift mode
 ------------------------------
 
@@ -219,45 +245,59 @@ Chains 8 and 17 are clocked by ``ring_clk`` and the others by ``clk``. Each tile
 chain holds 827 or 828 flops, or 116 on chains 8 and 17 (tile run T8). In
 release 1.1 the 59 flops that its ECO adds, the tile enable register among them,
 are on no chain, so scan does not test them. Release 1.2 puts them at the heads
-of chains 7 and 8 (test ECO run S12).
+of chains 7 and 8 (test ECO run S12). Release 1.3 adds three flops, one on chain
+6 and two on chain 17 (functional ECO run R5).
 
 ASAP7's scan flop has only an inverted output, so every flop inverts the bit that
 it passes on, and some links hold inverters as well. A chain with an odd number
 of inverting stages, link inverters included, delivers the complement of what
 was shifted in. Every chain has an even number of inverters on its links (16 to
 384), so a chain delivers the complement exactly when its flop count is odd.
-Chain 8 delivers what was shifted in up to release 1.1 and its complement in
+Chain 8 delivers what was shifted in up to release 1.1 and its complement from
 release 1.2, so a chain description or pattern set of release 1.1 fails on it.
-Lengths and link inverters are those that the project's scan check traces in
-top run P14, ECO run E21 (the same as P14) and test ECO run S12, and its scan
-shift simulation checks each chain's unload against this polarity.
+Chain 6 delivers what was shifted in up to release 1.2 and its complement in
+release 1.3, and chain 17 grows by two flops. Lengths and link inverters are
+those that the project's scan check traces in top run P14, ECO run E21 (the same
+as P14), test ECO run S12 and functional ECO run R5, and its scan shift
+simulation checks each chain's unload against this polarity.
 
 .. list-table:: Chain lengths and unload
    :header-rows: 1
-   :widths: 18 14 20 20 28
+   :widths: 14 12 16 16 16 26
 
    * - chains
      - clock
      - flops, releases 1.0 and 1.1
      - flops, release 1.2
-     - unload
-   * - 0 to 6
+     - flops, release 1.3
+     - unload in release 1.3
+   * - 0 to 5
      - ``clk``
+     - 6,712
      - 6,712
      - 6,712
      - as shifted in
+   * - 6
+     - ``clk``
+     - 6,712
+     - 6,712
+     - 6,713
+     - complement (as shifted in up to release 1.2)
    * - 7
      - ``clk``
      - 6,703
+     - 6,723
      - 6,723
      - complement
    * - 8
      - ``ring_clk``
      - 990
      - 1,029
-     - as shifted in up to release 1.1, complement in release 1.2
+     - 1,029
+     - complement (as shifted in up to release 1.1)
    * - 9, 11, 13, 15
      - ``clk``
+     - 6,716
      - 6,716
      - 6,716
      - as shifted in
@@ -265,9 +305,11 @@ shift simulation checks each chain's unload against this polarity.
      - ``clk``
      - 6,717
      - 6,717
+     - 6,717
      - complement
    * - 16
      - ``clk``
+     - 6,709
      - 6,709
      - 6,709
      - complement
@@ -275,6 +317,7 @@ shift simulation checks each chain's unload against this polarity.
      - ``ring_clk``
      - 969
      - 969
+     - 971
      - complement
 
 .. list-table:: Modes
