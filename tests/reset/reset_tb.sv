@@ -120,11 +120,13 @@ module reset_tb;
     .res_data       (res_data)
   );
 
-  // Synchronized resets, the two copies of the tile enable register and the packets at each row's first tile
+  // Synchronized resets, the two copies of the tile enable register, the node's request and the packets at each
+  // row's first tile
   wire top_reset = dut.reset;
   wire top_ring_reset = dut.ring_reset;
   wire [15:0] ring_copy = dut.u_ring.tile_enable;
   wire [15:0] core_copy = dut.u_tile_enable.tile_enable;
+  wire node_request = dut.u_ring.enable_request;
   wire [15:0] tile_reset;
   wire [15:0] tile_ring_reset;
   wire [15:0] tile_credit;
@@ -177,6 +179,12 @@ module reset_tb;
   // Checking windows
   bit power_up_watch;
   bit power_up_cleared;
+  bit power_up_ring_reached;
+  bit power_up_reload_open;
+  bit power_up_reload_sent;
+  bit power_up_between;
+  logic [15:0] power_up_ring_sampled;
+  logic [15:0] power_up_reload_value;
   logic [15:0] open_hold;
   bit from_start;
   bit core_checks;
@@ -813,14 +821,10 @@ module reset_tb;
     if (power_up_watch && core_checks && core_edge - core_episodes[0].fall > TOP_RESET_CYCLE
         && reset_history[(core_edge - 2) % 8])
       power_up_cleared = 1'b1;
-    if (power_up_watch && power_up_cleared && value !== core_copy_before) begin
-      note($sformatf("core copy %h, ring copy %h", value, ring_copy));
-      if (value !== 16'h0000 && value !== ALL_TILES)
-        fail("transient", $sformatf("core copy takes %h between the core reset and the refresh of both resets at power-up",
-                                    value));
-      if (value === ALL_TILES)
-        power_up_watch = 1'b0;
-    end
+    if (power_up_watch && power_up_cleared && value !== core_copy_before)
+      check_power_up_copy(value);
+    if (power_up_watch && power_up_cleared && power_up_ring_reached && value === ALL_TILES)
+      power_up_watch = 1'b0;
     if (copies_clean && value !== core_copy_before) begin
       if (value == 16'h0000) begin
         if (!top_reset && !reset_history[(core_edge - 2) % 8] && !ring_value_recent(16'h0000))
@@ -841,6 +845,43 @@ module reset_tb;
     end
     core_copy_before = value;
   endtask
+
+  // Both resets at power-up: the core copy is 0 until 0xFFFF crosses after the ring reset has reached the top's
+  // node, and in between can hold only the ring copy that the last reload sent before then carried. The watch
+  // ends once the core copy holds 0xFFFF after the ring reset, because a reload of 0xFFFF can arrive before it.
+  function automatic void check_power_up_copy(logic [15:0] value);
+    note($sformatf("core copy %h, ring copy %h", value, ring_copy));
+    if (value === ALL_TILES && power_up_ring_reached)
+      return;
+    if (value === 16'h0000) begin
+      if (power_up_between)
+        fail("transient", "core copy returns to 0 at power-up after it took the reload");
+    end else if (!power_up_reload_sent) begin
+      fail("transient", $sformatf("core copy takes %h at power-up with no reload sent before the ring reset", value));
+    end else if (value !== power_up_reload_value) begin
+      fail("transient", $sformatf("core copy takes %h at power-up, but the ring copy was %h when the reload was sent",
+                                  value, power_up_reload_value));
+    end else begin
+      power_up_between = 1'b1;
+    end
+  endfunction
+
+  // Reloads at power-up that the core copy can take in between: the core logic had left reset and the ring reset
+  // had not yet reached the top's node when the request rose. The ring copy and resets are sampled before the edge.
+  task automatic watch_power_up_ring();
+    power_up_ring_sampled = ring_copy;
+    power_up_reload_open = top_reset_seen && top_reset === 1'b0 && !power_up_ring_reached;
+    if (ring_episodes.size() > 0 && top_ring_reset === 1'b1)
+      power_up_ring_reached = 1'b1;
+  endtask
+
+  always @(posedge node_request) begin
+    if (power_up_watch && power_up_reload_open) begin
+      power_up_reload_sent = 1'b1;
+      power_up_reload_value = power_up_ring_sampled;
+      note($sformatf("node sends %h across before the ring reset reaches it", power_up_ring_sampled));
+    end
+  end
 
   function automatic bit ring_value_recent(logic [15:0] value);
     realtime from;
@@ -939,6 +980,8 @@ module reset_tb;
   always @(posedge ring_clk) begin
     ring_edge++;
     ring_episode_edges();
+    if (power_up_watch)
+      watch_power_up_ring();
     record_copies();
     measure_ring_counts();
     check_exit();
@@ -1854,7 +1897,7 @@ module reset_tb;
         default: ;
       endcase
       start_traffic(60, 40, 0);
-      // The core copy is 0 from the core reset until the reload or the refresh crosses, then 0xFFFF
+      // Watch the core copy from the core reset until it takes 0xFFFF
       power_up_watch = 1'b1;
       fork
         core_pulse(core_at, CORE_RESET_MIN);
