@@ -1213,3 +1213,17 @@ the register again (section Tile enable register). Nothing else at the ports cha
 The bench of release 1.1 runs on the patched RTL and on the ECO's netlist; its
 runs are listed in the tests' README. The cycle counts above that no run
 measures are derived from the patched RTL at the specification's clock periods.
+
+Release 1.3
+-----------
+
+Release 1.3 changes what the resets do, as an engineering change order on the
+top of release 1.2, and nothing else at the ports. A ring reset now drops every
+frame that is in the ring when it takes effect, so ``ring_out`` carries no frame
+from before a ring reset after it, and a core reset alone now ends with the two
+copies of the tile enable register equal (section Resets, What each reset
+guarantees). The first quad after a core reset that outlasts the node's first
+reload request is dispatched later than in release 1.2, after a second reload,
+and reads of 0x01 stay busy until then. The counts that changed are in the table
+First cycles after a reset ends. The scan chains 6 and 17 grow by one and two
+flops (integration notes, section Scan chains and the shift mode).
