@@ -105,7 +105,7 @@ registers at the block's ports see the clock at the same time as the block's
 registers, that is earlier at the block's clock pin by the figures below. The
 timing models give each clock's insertion delay as its clock tree path.
 
-.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of test ECO run S12 and tile run T8)
+.. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of functional ECO run R5 and tile run T8)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -117,13 +117,13 @@ timing models give each clock's insertion delay as its clock tree path.
    * - ``bary_top``
      - ``clk``
      - 514.1 ps
-     - 379.1 ps
+     - 379.0 ps
      - 301.1 ps
    * - ``bary_top``
      - ``ring_clk``
-     - 352.8 ps
-     - 267.0 ps
-     - 218.6 ps
+     - 353.0 ps
+     - 267.1 ps
+     - 218.7 ps
    * - ``bary_tile``
      - ``clk``
      - 275.4 ps
@@ -174,13 +174,13 @@ carry 5 fF.
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF,
 with 21 ps of setup and 8 ps of hold uncertainty. The specification limits the
 flat clock skew inside the block to 120 ps. Both levels meet these at sign-off.
-The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +1.44 ps
-at the top (test ECO run S12, at ``res_ready[6]``), and the worst hold slack at
-FF is +10.0 ps in the tile and +2.51 ps at the top (at ``res_ready[7]``). The
+The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +2.74 ps
+at the top (functional ECO run R5, at ``res_ready[6]``), and the worst hold slack
+at FF is +10.0 ps in the tile and +1.49 ps at the top (at ``res_ready[7]``). The
 project's flat timing check, which times both levels' netlists together, meets
-setup by 0.53 ps at SS (at the scheduler's credit counters) and hold by 5.72 ps
-at FF, with 21.2 ps of flat clock skew at SS and 24.2 ps at FF (test ECO run
-S12).
+setup by 1.53 ps at SS (at the scheduler's credit counters) and hold by 4.15 ps
+at FF, with 23.4 ps of flat clock skew at SS and 24.2 ps at FF (functional ECO
+run R5).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each path from them is bounded
 to one core period. ``scan_en`` and ``test_mode`` are static in each mode. The
@@ -368,7 +368,7 @@ layer alone. The drop was analysed only with the block fed on M9.
 The specification allows a static drop of 2.5% per rail from the bumps, which
 the levels share because their drops add.
 
-.. list-table:: Static drop per rail (sign-off of tile run T8 and test ECO run S12, the same as ECO run E21 and top run P14)
+.. list-table:: Static drop per rail (sign-off of tile run T8 and functional ECO run R5, the same as runs S12, E21 and P14)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -382,8 +382,8 @@ the levels share because their drops add.
      - 1.9%
      - 1.07% on VDD, 1.71% on VSS
 
-The block takes 382.9 mW at the workload at TT (test ECO run S12, as in ECO run
-E21; 383.3 mW in top run P14), each tile counted with the 20.65 mW of its own
+The block takes 382.9 mW at the workload at TT (functional ECO run R5, as in runs
+S12 and E21; 383.3 mW in top run P14), each tile counted with the 20.65 mW of its own
 sign-off. Each SRAM is counted at 2 mW from its abstract power model, so the
 drop and power figures are estimates.
 
