@@ -900,3 +900,17 @@ sign-off is named.
        extraction
 
 Run R5 is the top of release 1.3.
+Its figures were recorded in a run of their own (``signoff run signoff/bary_top_reset.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``, working checkout, commit 8565b1d), which wrote the
+21 figures of ``bary_top_reset`` to ``runs/signoff.csv``. A whole sign-off run of R5 in the working checkout before
+the bench's patch for release 1.3 failed only on the release 1.1 expectation of ``reset_core`` (bench, gatesim,
+coverage and mutants) and passed the other 27 checks, DRC (320 of 1,598 windows) among them; with the patch, bench,
+coverage, gatesim and mutants passed (28 of 30 mutants caught, 19 of 20 in control logic). ``make equiv-reset``
+proved the final netlist equal to release 1.3's patched RTL in 4.7 s, and ``make check-all-reset`` passed every
+project check.
+
+The release runs of R5 came from a clean checkout with an empty build folder: its build steps on 8565b1d rebuilt T8,
+P14, E21 and S12 to their released DEFs and R5 to sha256 12e26b4a..., the same DEF as the working checkout's, in 16
+minutes, and on 2a16a97 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` gave SIGNOFF PASS on ``bary_tile``
+(28 checks) and ``bary_top_reset`` (31, record among them, DRC 78 minutes), and ``make check-all-reset`` passed every
+check, in 94 minutes. Excerpts are in ``runs/release_1.3.txt``.
