@@ -16,8 +16,9 @@ The picture is written by `make picture-top` from the final DEFs of the top and 
 ## Targets and results
 
 This section and the next give release 1.0. Release 1.1, which adds the tile enable register as an ECO on the same
-top, and release 1.2, which puts that register's flops on scan chains as a test ECO on release 1.1's top and is the
-present hand-off, have their own tables in sections Release 1.1 and Release 1.2.
+top, release 1.2, which puts that register's flops on scan chains as a test ECO on release 1.1's top, and release
+1.3, which makes both resets clear what they must as a functional ECO on release 1.2's top and is the present
+hand-off, have their own tables in sections Release 1.1 to Release 1.3.
 
 The figures come from the layouts of commit 3df8047: the tile of run T8 and the top of run P14 (the table of runs is
 in [runs/README.rst](runs/README.rst)). The project's own checks ran on the same layouts in `make check-all`.
@@ -340,6 +341,158 @@ What is open in release 1.2:
 - The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
   SRAMs are empty cells in the GDS. Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
 
+## Release 1.3
+
+Release 1.3 is commit 2a16a97 (later commits change only the docs). It makes both resets clear what the specification says they clear. In release 1.2 a
+ring reset could let a frame that tile 8's return stage held leave `ring_out` just after the reset (design review,
+finding D10), and a core reset alone could leave the scheduler's copy of the tile enable register unequal to the
+ring copy, so that tiles that the ring copy disables got quads (finding D6). The change is a functional ECO on the
+released top of release 1.2 (test ECO run S12); the tile, SRAMs, floorplan, pins, power grid and clock trunks stay as
+released. The interface gives what each reset guarantees and the counts after it
+([doc/interface.rst](doc/interface.rst), section Resets, What each reset guarantees), the plan gives the design and
+the ECO stage (section Release 1.3 ECO of [doc/plan.rst](doc/plan.rst)), and the review of the change is in
+[doc/design_review.rst](doc/design_review.rst) (section Release 1.3 reset change review).
+
+- Ring output: two new `ring_clk` flops delay the top's register for the tiles' ring reset by the tiles' own
+  synchronizer, and the top's `ring_out_valid` register stays in reset until the tiles have left reset. No frame
+  from before a ring reset leaves after it; `ring_out_valid` is low from ring cycle 3 of the reset to cycle 37 after
+  it (reset tests).
+- Core copy: a new flop `fresh` lets the core side load the core copy only from a request whose synchronized level
+  it has seen low since its core logic left reset. A request left open by a start state or cut by the reset is
+  acknowledged without a load, and the node sends the ring copy again. After a core reset of minimum length the
+  first quad is dispatched 24 to 33 ns after the reset begins, as before; after a long one, about 55 ns after it
+  ends instead of 19 cycles, because of the second reload.
+- The fix is an RTL patch, `eco/reset/rtl.patch`, applied after release 1.1's patch to another copy of the sources
+  (`make reset-src`), with the bench's changes in `eco/reset/tb.patch`. `make reset-eco` synthesizes the patched
+  RTL, finds the differing logic against S12's netlist with release 1.1's cone search, and adds 8 gates and the 3
+  flops as scan flops linked into chains 6 and 17 after their nearest released flop. It routes only the changed
+  nets, and repairs only the new logic and the released setup paths that the router slowed.
+- `signoff/bary_top_reset.toml` includes the locked top limits unchanged and adds a `[frozen]` table against S12
+  that keeps placement, pins, pin order, outline, ports and the clock tree, with its except list grouped by reason
+  (removed, added, moved), release 1.1's crossings (release 1.3 adds none), the bench goals at 15 and 8 enabled
+  tiles and goals on the ECO's footprint set before its first run. `make check-frozen-list` compares the except
+  list with the list that the ECO stage writes.
+- `make signoff` rebuilds T8, P14, E21 and S12, checks their DEFs against the released ones by sha256, builds the
+  ECO and signs off the tile and the new top. `make signoff-top`, `signoff-eco` and `signoff-scan` sign off the tops
+  of releases 1.0 to 1.2.
+- New tests: the top-level reset tests (`make test-reset`, 68 runs, and `make test-bad-reset`, which must fail on
+  release 1.2's RTL at D10 and D6; [tests/reset/README.rst](tests/reset/README.rst)), the tile's own reset tests
+  (`make test-reset-tile`; [tests/reset_tile/README.rst](tests/reset_tile/README.rst)), the restore sequence after a
+  scan test at the functional and the shift periods and after a core reset alone (`make test-restore-13`;
+  [tests/restore_13/README.rst](tests/restore_13/README.rst)), and the bench's `reset_both` run, which now shifts
+  and captures a random scan pattern before the restore sequence and runs under sign-off's gatesim on both
+  netlists ([tests/README.rst](tests/README.rst), section Release 1.3 runs).
+
+![The central channel of the top in release 1.3: the reset fix's new cells in red, logic in blue, flops in
+orange](doc/images/bary_top_reset.png)
+
+The picture is written by `make picture-reset` from the final DEF of run R5 against that of S12.
+
+### Targets and results of release 1.3
+
+The figures come from the sign-off runs of the tile of run T8 and of the reset ECO of run R5 (section Release record
+below), from `make check-all-reset` on the same layouts and from the reset tests. Rows that the ECO cannot change,
+such as the tile's, the die and the outline, are as in release 1.2.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 694 ps | setup +21.6 ps (tile), +2.74 ps (top, `res_ready[6]`), SS with 5% OCV | T8, R5 |
+| hold at SS and FF | met | +10.0 ps (tile), +1.49 ps (top, `res_ready[7]`) at FF | T8, R5 |
+| flat timing across the hierarchy | met at SS and FF | func: setup +1.53 ps, hold +4.15 ps; shift: setup +42.34 ps, hold +4.15 ps | R5 |
+| flat clock skew | 120 ps | 23.4 ps at SS, 24.2 ps at FF; neighbour tiles within 0.5 ps | R5 |
+| scan | all flops on chains | every flop of both levels on a chain: 18 chains of 971 to 6,723 flops shift through | R5 |
+| shift at 200 MHz | met at every corner | setup +440.0 ps at SS, hold +1.49 ps at FF | R5 |
+| each reset alone, in mid-traffic, first-cycle access | specified and tested | 68 top runs and 16 tile runs pass; release 1.2 fails at D10 and D6 | reset tests |
+| resets at minimum length, together, random start, each cycle of a crossing | tested | every order and overlap, 12 random starts a case, each ring cycle of both handshakes and of a frame's last stages | reset tests |
+| sustained workload | one quad every 4 cycles | 3.75 cycles per quad; 4.000 with 15 tiles, 7.500 with 8 | bench run `workload` |
+| utilization | tile 68%, top 62% | tile 67.9%, top region 63.0% | T8, R5 |
+| SLVT share | at most 35% of cells | 12.6% (tile), 10.4% (top) | T8, R5 |
+| hold buffers | under 7% of cell area | 4.79% (tile), 4.45% (top) | T8, R5 |
+| static IR drop | 0.6% tile, 1.9% top | tile 0.47% (VSS) and 0.36% (VDD); top 1.71% (VSS) and 1.07% (VDD) | T8, R5 |
+| power at the workload | | 382.9 mW (16 tiles at 20.65 mW, 8 SRAMs counted at 2 mW) | R5 |
+| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized; top 4,881 synthesized, 9,496 placed | T8, R5 |
+
+### Before and after
+
+S12 and R5, from the sign-off runs of `bary_top_scan` (S12) and `bary_top_reset` (R5), `make check-all-scan` and
+`make check-all-reset`, the scan check, the frozen check of R5 against S12, and `make leakage-reset`:
+
+| figure | S12 | R5 |
+|---|---|---|
+| setup, func, SS | +1.44 ps (`res_ready[6]`) | +2.74 ps (`res_ready[6]`) |
+| setup, func, TT / FF | +113.0 / +165.3 ps | +113.0 / +165.3 ps |
+| setup, shift, SS / TT / FF | +446.5 / +522.4 / +567.0 ps | +440.0 / +522.6 / +569.0 ps |
+| hold, func and shift, SS / TT / FF | +15.8 / +10.9 / +2.51 ps | +12.6 / +9.0 / +1.49 ps |
+| flat timing, SS setup and FF hold | func +0.53, +5.72 ps; shift +42.34, +5.72 ps | func +1.53, +4.15 ps; shift +42.34, +4.15 ps |
+| cells added / removed / resized / moved against the previous release | 4 / 0 / 3,021 / 61 (against E21) | 11 / 4 / 13 / 1 (against S12) |
+| top cells, SLVT share | 9,489, 10.4% | 9,496, 10.4% |
+| hold buffers | 4.46% of cell area | 4.45% |
+| top cell area | 1,244 um2 | 1,245.5 um2 |
+| top region utilization | 63.0% | 63.0% |
+| static IR drop, VSS and VDD | 1.71%, 1.07% | 1.71%, 1.07% |
+| power at the workload, TT | 382.9 mW | 382.9 mW |
+| leakage of the top's cells at TT (SRAMs apart) | 8.74 uW | 8.76 uW |
+| chain lengths | 0-6: 6,712; 7: 6,723; 8: 1,029; 9-15: 6,716-6,717; 16: 6,709; 17: 969 | as S12 but 6: 6,713 and 17: 971 |
+
+Release 1.3 gives no setup slack away: the worst setup of each mode and corner is S12's or better but for shift at
+SS, where the new load enable of the core copy (the OR gate of `fresh`, ahead of the released buffer) takes 6.5 ps
+from the path of the holding register into the core copy, which keeps 440 ps. Hold lost slack on two released
+paths, each named with its cause:
+
+- `res_ready` into the tiles, the worst hold at FF, from +2.51 to +1.49 ps (and flat FF hold from +5.72 to
+  +4.15 ps). The router moved the west clock trunk net `clk_west_root_net` (116.1 to 117.3 um) while it routed the
+  new wires beside it, which puts the tiles' clock pins about 1.5 ps later at FF against the clock of the input
+  ports (run R5). The router takes released nets into its repair of the new wires' conflicts, and the project
+  found no setting of it that holds them.
+- The scan link from `u_scheduler.credit_count[12]` into `u_launcher.stage_dest[0]`, the worst hold at SS and TT,
+  from +15.8 to +12.6 ps at SS, where the new flop `fresh` was linked beside it and the router rerouted the link.
+
+The router also slowed released setup paths of the credit counters by up to 29 ps on the flow's extraction; the
+stage freed the combinational cells of every such path below 20 ps and swapped their thresholds and sizes back,
+which are the 13 resized cells, and sign-off's worst setup in func rose to +2.74 ps.
+
+### Release record
+
+From a clean checkout with an empty build folder, the build steps of `make signoff` (`make final-tile views-tile`,
+then `make signoff-build`, on commit 8565b1d) rebuilt the tile, P14, E21 and S12 to their released DEFs, which `make
+check-released` confirmed by sha256 (`runs/released_defs.sha256` now lists S12's DEF too), and built the reset ECO
+to the DEF of run R5 (sha256 12e26b4a..., the same as the working checkout's). The figures of `bary_top_reset` had
+been recorded in a run of their own on the same DEF in the working checkout (`signoff run
+signoff/bary_top_reset.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions`, 21
+figures) and committed before the release run. On commit 2a16a97, in the same checkout and build folder, `make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` found every stage built and checked the released DEFs again; `signoff run --release` gave SIGNOFF PASS on `bary_tile` (28 checks) and on `bary_top_reset`
+(31 checks, frozen, goals, record, levels, DRC and LVS among them), and `make check-all-reset` passed every project
+check, in 93.6 minutes with 7 cores for each run. `make handoff` then ran in the same checkout and build folder to write the hand-off of both
+levels from the signed-off databases, the top's from R5's; it had not finished when this section was written.
+The excerpts are in [runs/release_1.3.txt](runs/release_1.3.txt). A CI run of `.ci/run` on a fresh clone of 379a4de
+with an empty home folder passed every step in 87 minutes, beside the release run, the rebuilt DEFs of T8, P14, E21
+and S12 among them; the commits after it change the reset tests' transient check, which passed on its own, and the
+docs.
+
+What is open in release 1.3:
+
+- The reset change gave hold slack away on two released paths, each named above with its cause: the worst hold at
+  FF fell from +2.51 to +1.49 ps at `res_ready[7]` and flat FF hold from +5.72 to +4.15 ps, both from the west
+  clock trunk net that the router moved. Timing stays thin: +2.74 ps of setup at `res_ready[6]`, +1.53 ps of flat
+  setup at the credit counters.
+- After a core reset that outlasts the node's first reload request, the first quad is dispatched about 55 ns after
+  the reset ends, where release 1.2 took about 19 cycles, and reads of 0x01 are busy 11 ring cycles after it.
+- The reset tests run on the RTL, the resets at their minimum lengths but for one long core reset and one 8-cycle
+  ring reset in mid-traffic. The gatesim run of the restore sequence loads the top's part of each chain only, since
+  its tiles are RTL with tied scan outputs, and captures on `ring_clk` only. No test covers metastability, and no
+  check holds a pattern set to the capture rule, because the project writes no patterns (finding D4).
+- A scan test still needs both resets: a core reset alone restores the tile enable register's copies but not the
+  ring logic.
+- The bench's twelve runs take about 60 s, over the 40 s that the sign-off command advises for gatesim and mutants.
+- 261 released cells keep release 1.1's sizes or thresholds on the paths of its new logic
+  ([runs/release_1.2_resized.txt](runs/release_1.2_resized.txt)). The top's timing model is up to 13.5 ps
+  pessimistic on the hold arc of `rst_n` at SS (integration notes, section Timing models). Tables of the integration
+  notes that name S12 were not measured again on R5.
+- No run can reach a write that meets a pending refresh (finding E7), and nothing on the ring shows when a tile
+  disabled in mid-traffic has returned its last records (finding E10).
+- The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
+  SRAMs are empty cells in the GDS. Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
+
 ## Building and testing
 
 The test command is
@@ -347,17 +500,22 @@ The test command is
     make ci
 
 It runs the reference model's tests, the arithmetic unit tests, the benches and mutants of both levels under the
-sign-off command and release 1.1's bench on the patched RTL, the whole flow of both levels with the ECOs of
-releases 1.1 and 1.2 and the comparison of the rebuilt DEFs with the released ones, the early sign-off of each
-placed level, the project's floorplan, pin, reservation and scan checks (the scan check on release 1.2's top too,
-and its must-fail case on release 1.1's), the except list checks, the sign-off layout and timing checks of each
-routed level, the equivalence proof of each level's last netlist, and the restore test of the tile enable register
-from random start states with its must-fail case. `make signoff` rebuilds every level to GDS, the ECOs of releases 1.1 and 1.2
-included, checks that the tile and the tops of releases 1.0 and 1.1 rebuild to their released DEFs, and runs the
-whole sign-off of the tile and of the top of release 1.2 with the project's checks on it, the tile's run beside the
-builds of the tops, with `SIGNOFF_JOBS` cores each (7 by default). `SIGNOFF_FLAGS` is passed to every sign-off run,
-such as `--release`, and `SIGNOFF_SCAN_FLAGS` to the top's alone, such as `--record`. `make signoff-top` and `make
-signoff-eco` sign off the tops of releases 1.0 and 1.1 again once `make signoff` has built them. `make handoff` then writes and checks the hand-off views of both levels from the signed-off
+sign-off command, release 1.1's bench on its patched RTL and release 1.3's bench with its mutants on its own, the
+whole flow of both levels with the ECOs of releases 1.1, 1.2 and 1.3 and the comparison of the rebuilt DEFs with the
+released ones, the early sign-off of each placed level, the project's floorplan, pin, reservation and scan checks
+(the scan check on the tops of releases 1.2 and 1.3 too, and its must-fail case on release 1.1's), the except list
+checks, the sign-off layout and timing checks of each routed level, the equivalence proof of each level's last
+netlist, the restore test of the tile enable register with its must-fail case, and release 1.3's reset tests at
+the top and the tile and its restore tests, each with its must-fail runs. `make signoff` rebuilds every level to
+GDS, the ECOs of releases 1.1 to 1.3 included, checks that the tile and the tops of releases 1.0 to 1.2 rebuild to
+their released DEFs, and runs the whole sign-off of the tile and of the top of release 1.3 with the project's checks
+on it, the tile's run beside the builds of the tops, with `SIGNOFF_JOBS` cores each (7 by default).
+`SIGNOFF_FLAGS` is passed to every sign-off run, such as `--release`, and `SIGNOFF_RESET_FLAGS` to the top's alone,
+such as `--record`. `make signoff-top`, `make signoff-eco` and `make signoff-scan` sign off the tops of releases
+1.0, 1.1 and 1.2 again once `make signoff` has built them. On this machine (15 cores, other runs beside it) `make ci` took 87 minutes in a CI run of
+`.ci/run` on a clean clone of 379a4de with 4 jobs a step, and `make signoff` took 16 minutes to build every level
+and ECO and 94 minutes to sign off, from a clean clone with an empty build folder (release runs of release 1.3,
+section Release record). `make handoff` then writes and checks the hand-off views of both levels from the signed-off
 databases. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
 outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
 every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
@@ -374,7 +532,8 @@ with ABC for the survivor proofs, plus the synthesis, layout, simulation and equ
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | the Python reference model, which defines the numerics |
-| `tb/`, `tests/` | testbenches, generated test cases with their generator, unit tests, survivor proofs |
+| `tb/`, `tests/` | testbenches, generated test cases with their generator, unit tests, survivor proofs, restore and reset tests |
+| `eco/` | release 1.1's RTL and bench patches (`eco/*.patch`), which release 1.2 keeps, and release 1.3's (`eco/reset/`) |
 | `constraints/` | SDC of each level: the flow's and one for each sign-off mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and ECO scripts of each level |
 | `checks/` | the project's own checks of the targets that the sign-off command doesn't measure |
