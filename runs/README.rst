@@ -913,4 +913,5 @@ The release runs of R5 came from a clean checkout with an empty build folder: it
 P14, E21 and S12 to their released DEFs and R5 to sha256 12e26b4a..., the same DEF as the working checkout's, in 16
 minutes, and on 2a16a97 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` gave SIGNOFF PASS on ``bary_tile``
 (28 checks) and ``bary_top_reset`` (31, record among them, DRC 78 minutes), and ``make check-all-reset`` passed every
-check, in 94 minutes. Excerpts are in ``runs/release_1.3.txt``.
+check, in 94 minutes. ``make handoff`` then wrote the hand-off from the signed-off databases, the top's from R5's, and
+passed every view check. Excerpts are in ``runs/release_1.3.txt``.

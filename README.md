@@ -462,8 +462,9 @@ signoff/bary_top_reset.toml --record --only bench,size,placement,routing,power,s
 figures) and committed before the release run. On commit 2a16a97, in the same checkout and build folder, `make
 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` found every stage built and checked the released DEFs again; `signoff run --release` gave SIGNOFF PASS on `bary_tile` (28 checks) and on `bary_top_reset`
 (31 checks, frozen, goals, record, levels, DRC and LVS among them), and `make check-all-reset` passed every project
-check, in 93.6 minutes with 7 cores for each run. `make handoff` then ran in the same checkout and build folder to write the hand-off of both
-levels from the signed-off databases, the top's from R5's; it had not finished when this section was written.
+check, in 93.6 minutes with 7 cores for each run. `make handoff` then wrote the hand-off of both levels from the signed-off databases, the top's
+from R5's, in the same checkout and build folder (42 minutes), and passed every view check (the standalone SDCs
+within 1 ps of sign-off).
 The excerpts are in [runs/release_1.3.txt](runs/release_1.3.txt). A CI run of `.ci/run` on a fresh clone of 379a4de
 with an empty home folder passed every step in 87 minutes, beside the release run, the rebuilt DEFs of T8, P14, E21
 and S12 among them; the commits after it change the reset tests' transient check, which passed on its own, and the
