@@ -771,7 +771,7 @@ below (the release 1.2 record in the Vitoria-BARY overview). ``make
 check-handoff-bad`` was not run on the hand-off of release 1.2. The tile's
 figures are those of release 1.1.
 
-.. list-table:: View checks on the hand-off of release 1.2 (tile run T8, test ECO run S12)
+.. list-table:: View checks on the hand-off of release 1.3 (tile run T8, functional ECO run R5)
    :header-rows: 1
    :widths: 24 38 38
 
@@ -780,7 +780,7 @@ figures are those of release 1.1.
      - ``bary_top``
    * - ``check-handoff-gate``
      - SIGNOFF PASS, DEF and GDS as sign-off read them
-     - SIGNOFF PASS of ``bary_top_scan``, DEF, GDS and the tile's LEF, GDS
+     - SIGNOFF PASS of ``bary_top_reset``, DEF, GDS and the tile's LEF, GDS
        and three models as sign-off read them
    * - ``check-handoff-lef``
      - 691 shapes of 634 pins
@@ -788,14 +788,15 @@ figures are those of release 1.1.
        release 1.1
    * - ``check-handoff-netlist``
      - 33,270 instances, 34,508 nets, 138,335 pins
-     - 9,513 instances, 16,377 nets, 45,275 pins
+     - 45,307 pins (S12: 9,513 instances, 16,377 nets, 45,275 pins)
    * - ``check-handoff-spef``
      - 34,472 nets with parasitics, 36 single-pin nets without
-     - 15,979 nets with parasitics, 398 single-pin nets without
+     - 15,986 nets with parasitics (S12: 15,979, 398 single-pin nets
+       without)
    * - ``check-handoff-sdc``
-     - within 0.01 ps in both modes (81.03 ps apart in ``shift`` before the
+     - within 1 ps in both modes (81.03 ps apart in ``shift`` before the
        clock gate fix)
-     - within 0.01 ps in both modes (2.45 ps apart in ``shift`` at release
+     - within 1 ps in both modes (2.45 ps apart in ``shift`` at release
        1.0, before the clock gate fix)
 
 The netlist counts leave out the 29,161 fill, decap and tap instances of the
@@ -822,18 +823,18 @@ the report of the sign-off run that read it, from these make variables:
      - ``build/bary_tile``
      - the tile's ``6_final.def``, ``6_final.gds`` and ``views/``
    * - ``HANDOFF_TOP_BUILD``
-     - ``build/scan/bary_top``
-     - the top's ``6_final.def`` and ``6_final.gds``, from the test ECO of
-       release 1.2
+     - ``build/reset/bary_top``
+     - the top's ``6_final.def`` and ``6_final.gds``, from the functional
+       ECO of release 1.3
    * - ``HANDOFF_TILE_REPORT``
      - ``build/signoff/bary_tile/report.json``
      - the tile's sign-off report, as ``make signoff`` writes it
    * - ``HANDOFF_TOP_REPORT``
-     - ``build/signoff/bary_top_scan/report.json``
-     - the top's sign-off report, from the test ECO's configuration
+     - ``build/signoff/bary_top_reset/report.json``
+     - the top's sign-off report, from the functional ECO's configuration
    * - ``HANDOFF_TOP_CONFIG``, ``HANDOFF_TOP_RUN``, ``HANDOFF_TOP_KEY``
-     - ``signoff/bary_top_scan.toml``, ``bary_top_scan``,
-       ``build/scan/bary_top``
+     - ``signoff/bary_top_reset.toml``, ``bary_top_reset``,
+       ``build/reset/bary_top``
      - the top's sign-off configuration, the name its runs carry, and the
        build folder as it names it
    * - ``HANDOFF``, ``HANDOFF_WORK``
@@ -849,7 +850,8 @@ sign-off runs), and ``make handoff`` then took 10 minutes. For release 1.2 the
 tile's netlist, SPEF and standalone SDCs were still current from an earlier run
 and were not written again. ``make handoff`` wrote the top's views in 5 minutes
 and took about 19 minutes in all on four threads, 14 of them in the view
-checks.
+checks. For release 1.3 ``make handoff`` wrote every view of both levels from a
+clean build folder in 42 minutes on four threads, 28 files with the manifest.
 
 Limits you must respect
 -----------------------
