@@ -915,3 +915,130 @@ minutes, and on 2a16a97 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7`` 
 (28 checks) and ``bary_top_reset`` (31, record among them, DRC 78 minutes), and ``make check-all-reset`` passed every
 check, in 94 minutes. ``make handoff`` then wrote the hand-off from the signed-off databases, the top's from R5's, and
 passed every view check. Excerpts are in ``runs/release_1.3.txt``.
+
+Extraction
+----------
+
+The flow's own extraction and sign-off's extraction both read the platform's
+``rcx_patterns.rules``, but they do not agree. ``runs/compare_extraction.py``
+compares them on one DEF: it sums each SPEF's capacitance net by net, splits it
+into grounded and coupling parts, and fits a capacitance per micron to every
+routing layer over the routed length of each net in the DEF. The figures below
+come from the flow's ``6_final.spef`` and from ``signoff run --only parasitics``
+on the same DEFs of tile run T8 and reset ECO run R5.
+
+.. list-table:: Flow's extraction against sign-off's (T8 and R5)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - T8 flow / sign-off
+     - R5 flow / sign-off
+     - ratio T8, R5
+   * - wire capacitance (pF)
+     - 28.60 / 25.74
+     - 27.63 / 25.98
+     - 1.111, 1.063
+   * - grounded part (pF)
+     - 23.48 / 14.07
+     - 16.20 / 11.33
+     - 1.669, 1.430
+   * - coupling part (pF)
+     - 5.12 / 11.67
+     - 11.43 / 14.65
+     - 0.439, 0.780
+   * - resistance over all nets (Mohm)
+     - 9.54 / 9.74
+     - 5.25 / 5.32
+     - 0.980, 0.987
+   * - clock nets (pF)
+     - 2.250 / 2.013
+     - 0.739 / 0.660
+     - 1.118, 1.119
+   * - M2 (fitted fF/um)
+     - 0.233 / 0.190
+     - 0.264 / 0.222
+     - 1.230, 1.187
+   * - M3
+     - 0.166 / 0.149
+     - 0.171 / 0.160
+     - 1.117, 1.069
+   * - M4
+     - 0.161 / 0.149
+     - 0.142 / 0.130
+     - 1.082, 1.094
+   * - M5
+     - 0.159 / 0.151
+     - 0.192 / 0.181
+     - 1.053, 1.059
+   * - M6
+     - 0.132 / 0.139
+     - 0.132 / 0.123
+     - 0.954, 1.075
+   * - M7
+     - not used
+     - 0.173 / 0.182
+     - 0.952
+
+The nets with 80% or more of their length on one layer give the same ratios
+within 0.04. The flow's extraction therefore adds most on the lowest layers, over
+the cells, and gives the top layer slightly less. It also grounds most of what
+sign-off keeps as coupling, in every net class. One clock net of T8 shows both:
+
+.. code-block:: text
+
+   flow's 6_final.spef                     sign-off's parasitics/SS.spef
+   *D_NET clknet_leaf_3_clk 0.000986434    *D_NET clknet_leaf_3_clk 0.00088204
+   *CAP                                    *CAP
+   1 *65412:Y 5.86168e-06                  1 *93423:CLK 3.50929e-06
+   2 *30651:1 0.000180817                  2 *93972:CLK 4.28566e-06
+   3 *30651:2 0.0001344                    3 *84537:Y 1.14235e-06
+   ...                                     ...
+   25 lines, 2 couplings                   83 lines, 58 couplings
+
+The cause is the extraction engine, not a rule or a setting of the project's.
+The flow's final report and the in-session extraction of every ECO stage call
+the place-and-route tool's own extractor (``tools/README.rst`` names it), which
+reads the rules file with its own model of the layout. Sign-off runs OpenROAD's
+extractor on the DEF. None of the tool's options closes the gap: its context
+depth (0, 1 or 5 layers), its coupling reach (1 or 10 tracks), its coupling
+threshold, exact pricing of every net and its three older engine versions gave
+the tile 0.89 to 1.11 times sign-off's capacitance, with the coupling part at
+0.30 to 0.56 of sign-off's in every case. The project's setting at fault is that
+stages read the tool's extraction. Since release 1.4, a stage or check that
+needs routed parasitics reads sign-off's own, from ``signoff run --only
+parasitics`` on the DEF in question, as the sign-off repair of release 1.1 and
+the threshold restore of release 1.2 already did. Stages that have been released
+keep their settings, so that they rebuild to their released DEFs.
+
+.. list-table:: Extraction that each step reads
+   :header-rows: 1
+   :widths: 45 55
+
+   * - step
+     - parasitics
+   * - flow's final report (``6_final.spef``) of every level
+     - the flow's extractor
+   * - ECO stages of releases 1.1 to 1.3, inside their repair loops
+     - the flow's extractor
+   * - release 1.1's sign-off repair, release 1.2's threshold restore
+     - sign-off's, from ``--only parasitics``
+   * - release 1.4's timing ECO
+     - sign-off's, from ``--only parasitics`` on R5
+   * - tile views of releases 1.0 to 1.3 (``build/bary_tile/views``)
+     - the flow's ``6_final.spef``
+   * - tile views of release 1.4 (``build/bary_tile/views_signoff``)
+     - sign-off's, each corner's file
+   * - flat timing check (``make check-flat``) of a routed level
+     - sign-off's, since release 1.4 (the flow's before)
+   * - hand-off SPEF (``make handoff``)
+     - OpenROAD's extractor on the signed-off DEF, with the platform's via
+       resistances, which sign-off uses too: below the header, byte for byte
+       sign-off's for T8 and for R5 (release 1.3's hand-off)
+
+On the same parasitics the flow's timer still differs from sign-off's. Timing R5
+in the timing ECO stage on sign-off's SPEF gave the ``res_ready`` hold misses at
+-1.71 ps against sign-off's -1.36 ps, and setup on the input port paths up to
+4.2 ps apart in either direction (``coef_valid`` 2.94 against 7.10 ps,
+``res_ready[6]`` 9.08 against 6.90 ps). The stage's margins allow for that
+(plan, section Release 1.4 ECO).
