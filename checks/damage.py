@@ -2,6 +2,7 @@
 """Damaged copies of good inputs, to see each check fail."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -165,6 +166,18 @@ def frozen_list(args):
     return 1
 
 
+def report_digest(args):
+    """The digest of the DEF that a sign-off report read, changed as if another DEF had been extracted."""
+    report = json.load(open(args.input))
+    changed = 0
+    for path, digest in report.get("inputs", {}).items():
+        if path.endswith(".def"):
+            report["inputs"][path] = digest[:-8] + "00000000"
+            changed += 1
+    json.dump(report, open(args.output, "w"), indent=1)
+    return changed
+
+
 DAMAGES = {
     "cellmix": cellmix,
     "utilization": utilization,
@@ -175,6 +188,7 @@ DAMAGES = {
     "inverted-scan-link": lambda args: scan_links(args, True),
     "ring-reset": ring_reset,
     "frozen-list": frozen_list,
+    "report-digest": report_digest,
 }
 
 

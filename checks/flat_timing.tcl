@@ -48,7 +48,7 @@ proc run {} {
     }
 
     # Read the cells of one corner, and the SRAM's typical view
-    set corner_tag [dict get {ss SS ff FF} $corner]
+    set corner_tag [dict get {ss SS ff FF tt TT} $corner]
     set libraries {}
     foreach vt {R L SL} {
         foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
