@@ -38,8 +38,24 @@ CHECK_TILE_NETLIST := $(if $(call check_final,$(CHECK_TILE_BUILD)),$(CHECK_TILE_
 CHECK_TILE_SPEF := $(if $(call check_final,$(CHECK_TILE_BUILD)),$(CHECK_TILE_BUILD)/6_final.spef,$(CHECK_BUILD)/bary_tile/netlist.spef)
 CHECK_TOP_NETLIST := $(if $(call check_final,$(CHECK_TOP_BUILD)),$(CHECK_TOP_BUILD)/6_final.v,$(CHECK_BUILD)/bary_top/netlist.v)
 CHECK_TOP_SPEF := $(if $(call check_final,$(CHECK_TOP_BUILD)),$(CHECK_TOP_BUILD)/6_final.spef,$(CHECK_BUILD)/bary_top/netlist.spef)
-CHECK_TILE_PARASITICS := $(if $(call check_final,$(CHECK_TILE_BUILD)),extracted,estimated from the placement in $(CHECK_TILE_DEF))
-CHECK_TOP_PARASITICS := $(if $(call check_final,$(CHECK_TOP_BUILD)),extracted,estimated from the placement in $(CHECK_TOP_DEF))
+
+# Flat timing of a routed level reads sign-off's netlist and parasitics, from a run of its own beside the level's
+# build, and one that is only placed reads the estimate above. The flow's own extraction is not read, since it
+# differs from sign-off's (runs/ holds the comparison).
+CHECK_TOP_CONFIG ?= signoff/bary_top.toml
+CHECK_TILE_CONFIG := signoff/bary_tile.toml
+CHECK_TILE_SIGNOFF ?= $(CHECK_TILE_BUILD)/signoff_spef
+CHECK_TOP_SIGNOFF ?= $(CHECK_TOP_BUILD)/signoff_spef
+check_routed = $(wildcard $(1)/6_final.def)
+CHECK_FLAT_TILE_NETLIST := $(if $(call check_routed,$(CHECK_TILE_BUILD)),$(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_TILE_NETLIST))
+CHECK_FLAT_TOP_NETLIST := $(if $(call check_routed,$(CHECK_TOP_BUILD)),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_NETLIST))
+check_flat_spef = $(if $(call check_routed,$(1)),$(2)/parasitics/CORNER.spef,$(3))
+CHECK_FLAT_TILE_SPEF := $(call check_flat_spef,$(CHECK_TILE_BUILD),$(CHECK_TILE_SIGNOFF),$(CHECK_TILE_SPEF))
+CHECK_FLAT_TOP_SPEF := $(call check_flat_spef,$(CHECK_TOP_BUILD),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_SPEF))
+CHECK_TILE_PARASITICS := $(if $(call check_routed,$(CHECK_TILE_BUILD)),extracted by sign-off from $(CHECK_TILE_DEF),estimated from the placement in $(CHECK_TILE_DEF))
+CHECK_TOP_PARASITICS := $(if $(call check_routed,$(CHECK_TOP_BUILD)),extracted by sign-off from $(CHECK_TOP_DEF),estimated from the placement in $(CHECK_TOP_DEF))
+CHECK_FLAT_SOURCES := $(if $(call check_routed,$(CHECK_TILE_BUILD)),$(CHECK_TILE_SIGNOFF)/report.json) \
+    $(if $(call check_routed,$(CHECK_TOP_BUILD)),$(CHECK_TOP_SIGNOFF)/report.json)
 
 CHECK_LAYOUT = $(CHECK_LAYOUT_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_OPENROAD = openroad -no_init -threads $(CHECK_THREADS) -exit
@@ -105,17 +121,46 @@ check-netlists: $(CHECK_WRITTEN_DEFS)
 	    echo "check-netlists: top netlist written from $(CHECK_TOP_DEF)"; \
 	fi
 
-# Flat timing in both modes at both corners, one session each
-check-flat: check-netlists
+# Sign-off's parasitics of a routed level, in a run of its own
+.PHONY: spef-tile spef-top
+spef-tile: $(CHECK_TILE_SIGNOFF)/report.json
+spef-top: $(CHECK_TOP_SIGNOFF)/report.json
+
+$(CHECK_TILE_SIGNOFF).inputs: FORCE
+	$(call stamp,$(CHECK_TILE_DEF) $(CHECK_TILE_CONFIG),parasitics)
+
+$(CHECK_TILE_SIGNOFF)/report.json: $(CHECK_TILE_SIGNOFF).inputs
+	@echo "check-flat: sign-off's parasitics of $(CHECK_TILE_DEF)"
+	signoff run $(CHECK_TILE_CONFIG) --only parasitics -j $(CHECK_THREADS) --out $(@D)
+
+$(CHECK_TOP_SIGNOFF).inputs: FORCE
+	$(call stamp,$(CHECK_TOP_DEF) $(CHECK_TOP_CONFIG),parasitics)
+
+$(CHECK_TOP_SIGNOFF)/report.json: $(CHECK_TOP_SIGNOFF).inputs
+	@echo "check-flat: sign-off's parasitics of $(CHECK_TOP_DEF)"
+	signoff run $(CHECK_TOP_CONFIG) --only parasitics -j $(CHECK_THREADS) --out $(@D)
+
+# Flat timing in both modes at every corner that sign-off times, one session each
+check-flat: check-netlists $(CHECK_FLAT_SOURCES)
 	@mkdir -p $(CHECK_BUILD)/flat
 	@status=0; \
+	if [ -n "$(call check_routed,$(CHECK_TILE_BUILD))" ]; then \
+	    python3 checks/spef_source.py --signoff $(CHECK_TILE_SIGNOFF) --def $(CHECK_TILE_DEF) --name flat-source-bary_tile \
+	    || status=1; \
+	fi; \
+	if [ -n "$(call check_routed,$(CHECK_TOP_BUILD))" ]; then \
+	    python3 checks/spef_source.py --signoff $(CHECK_TOP_SIGNOFF) --def $(CHECK_TOP_DEF) --name flat-source-bary_top \
+	    || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-flat: the parasitics are not sign-off's of the DEFs timed"; exit 1; fi; \
 	for mode in func shift; do \
-	    for corner in ss ff; do \
+	    for corner in ss tt ff; do \
 	        sdc="$(CHECK_SDC_func)"; [ $$mode = shift ] && sdc="$(CHECK_SDC_shift)"; \
+	        tag=$$(echo $$corner | tr a-z A-Z); \
 	        CHECK_NAME=flat-$$mode-$$corner CHECK_CORNER=$$corner CHECK_SDC="$$sdc" CHECK_TILE_SDC=$(CHECK_TILE_SDC) \
 	        CHECK_OUT=$(CHECK_BUILD)/flat \
-	        CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
-	        CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
+	        CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_TOP_SPEF=$(subst CORNER,$$tag,$(CHECK_FLAT_TOP_SPEF)) \
+	        CHECK_TILE_NETLIST=$(CHECK_FLAT_TILE_NETLIST) CHECK_TILE_SPEF=$(subst CORNER,$$tag,$(CHECK_FLAT_TILE_SPEF)) \
 	        CHECK_TOP_PARASITICS="$(CHECK_TOP_PARASITICS)" CHECK_TILE_PARASITICS="$(CHECK_TILE_PARASITICS)" \
 	        $(CHECK_LAYOUT) checks/flat_timing.tcl > $(CHECK_BUILD)/flat/flat-$$mode-$$corner.log 2>&1; \
 	        result=$$?; \
@@ -202,14 +247,22 @@ check-bad-m7: $(CHECK_WRITTEN_DEFS)
 	$(call check_must_fail,bad-m7,neither blocked nor off the router,python3 checks/m7_reservation.py \
 	    --def $(CHECK_DAMAGED)/m7.def --name m7-damaged)
 
-check-bad-flat: check-netlists
-	python3 checks/damage.py late-clock $(CHECK_TOP_NETLIST) $(CHECK_DAMAGED)/late_clock.v
+check-bad-flat: check-netlists $(CHECK_FLAT_SOURCES)
+	python3 checks/damage.py late-clock $(CHECK_FLAT_TOP_NETLIST) $(CHECK_DAMAGED)/late_clock.v
 	@mkdir -p $(CHECK_DAMAGED)/flat
 	$(call check_must_fail,bad-flat,neighbour skew,env CHECK_NAME=flat-damaged CHECK_CORNER=ss \
-	    CHECK_SDC="$(CHECK_SDC_func)" CHECK_TILE_SDC=$(CHECK_TILE_SDC) CHECK_OUT=$(CHECK_DAMAGED)/flat CHECK_TOP_NETLIST=$(CHECK_DAMAGED)/late_clock.v \
-	    CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) CHECK_TILE_SPEF=$(CHECK_TILE_SPEF) \
+	    CHECK_SDC="$(CHECK_SDC_func)" CHECK_TILE_SDC=$(CHECK_TILE_SDC) CHECK_OUT=$(CHECK_DAMAGED)/flat \
+	    CHECK_TOP_NETLIST=$(CHECK_DAMAGED)/late_clock.v CHECK_TOP_SPEF=$(subst CORNER,SS,$(CHECK_FLAT_TOP_SPEF)) \
+	    CHECK_TILE_NETLIST=$(CHECK_FLAT_TILE_NETLIST) CHECK_TILE_SPEF=$(subst CORNER,SS,$(CHECK_FLAT_TILE_SPEF)) \
 	    CHECK_TOP_PARASITICS="$(CHECK_TOP_PARASITICS)" CHECK_TILE_PARASITICS="$(CHECK_TILE_PARASITICS)" \
 	    $(CHECK_LAYOUT) checks/flat_timing.tcl)
+	@if [ -n "$(call check_routed,$(CHECK_TOP_BUILD))" ]; then \
+	    rm -rf $(CHECK_DAMAGED)/top_signoff && mkdir -p $(CHECK_DAMAGED)/top_signoff && \
+	    ln -s $(abspath $(CHECK_TOP_SIGNOFF))/layout $(abspath $(CHECK_TOP_SIGNOFF))/parasitics $(CHECK_DAMAGED)/top_signoff/ && \
+	    python3 checks/damage.py report-digest $(CHECK_TOP_SIGNOFF)/report.json $(CHECK_DAMAGED)/top_signoff/report.json; \
+	fi
+	$(if $(call check_routed,$(CHECK_TOP_BUILD)),$(call check_must_fail,bad-flat-source,extracted from another DEF,\
+	    python3 checks/spef_source.py --signoff $(CHECK_DAMAGED)/top_signoff --def $(CHECK_TOP_DEF) --name flat-source-damaged))
 
 check-bad-scan: check-netlists
 	python3 checks/damage.py cut-scan-link $(CHECK_TILE_NETLIST) $(CHECK_DAMAGED)/scan_cut.v
