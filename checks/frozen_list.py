@@ -26,7 +26,7 @@ def read_build_list(path):
     cells = {}
     for number, line in enumerate(open(layout.readable(path)), 1):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if len(words) == 1:
             reason, cell = None, words[0]
