@@ -2,6 +2,9 @@
 
 set corner $::env(TILE_VIEW_CORNER)
 set views $::env(TILE_BUILD)/views
+if {[info exists ::env(TILE_VIEW_DIR)]} {
+    set views $::env(TILE_VIEW_DIR)
+}
 file mkdir $views
 
 # Read the libraries of one corner
@@ -12,8 +15,13 @@ foreach library $::env($libraries) {
 }
 
 # Read the routed tile and its parasitics
+# Release 1.4's views read sign-off's extraction of the corner; the released ones read the flow's.
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {[info exists ::env(TILE_VIEW_SPEF)]} {
+    read_spef $::env(TILE_VIEW_SPEF)
+} else {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # Read the constraints without drivers
 # The timing model would count the clock port's driver into every arc.
@@ -33,6 +41,6 @@ read_sdc $sdc
 
 # Write the timing view, and the LEF with the slow corner
 write_timing_model -library_name bary_tile_$corner $views/bary_tile_$corner.lib
-if {$corner eq "ss"} {
+if {$corner eq "ss" && ![info exists ::env(TILE_VIEW_DIR)]} {
     write_abstract_lef -bloat_occupied_layers $views/bary_tile.lef
 }
