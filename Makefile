@@ -6,6 +6,8 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 RESET_BUILD := build/reset
 RESET_SRC := $(RESET_BUILD)/src
+TILE_SIGNOFF_SPEF := build/bary_tile/signoff_spef
+TILE_SIGNOFF_VIEWS := build/bary_tile/views_signoff
 
 -include tools/top.mk
 -include tools/checks.mk
@@ -17,6 +19,7 @@ RESET_SRC := $(RESET_BUILD)/src
 -include tools/reset_tests.mk
 -include tools/reset_eco.mk
 -include tools/reset_tile_tests.mk
+-include tools/timing_eco.mk
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
@@ -129,6 +132,29 @@ $(TILE_BUILD)/views/bary_tile.lef: $(TILE_BUILD)/views.inputs
 	$(foreach corner,ss ff tt,$(call TILE_LAYOUT_SCRIPT,$(abspath $(TILE_FLOW)/views.tcl),7_views_$(corner)) \
 	    TILE_VIEW_CORNER=$(corner) &&) true
 
+# Sign-off's extraction of the routed tile, read by release 1.4's views and by the flat check
+# The flow's own extraction gives the tile 11% more wire capacitance than sign-off's (runs/ holds the comparison), so
+# views and checks made since release 1.4 read this one. The released views stay on the flow's, so that the released
+# tops rebuild as they were.
+corner_name = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
+
+.PHONY: views-signoff-tile
+views-signoff-tile: $(TILE_SIGNOFF_VIEWS)/bary_tile_ss.lib
+
+# The run's rule stands with the checks' rules.
+$(TILE_SIGNOFF_SPEF).inputs: $(TILE_BUILD)/6_final.odb
+
+$(TILE_BUILD)/views_signoff.inputs: $(TILE_SIGNOFF_SPEF)/report.json FORCE
+	$(call stamp,$(TILE_BUILD)/6_final.odb $(foreach corner,SS FF TT,$(TILE_SIGNOFF_SPEF)/parasitics/$(corner).spef) \
+	    constraints/bary_tile.sdc $(TILE_FLOW)/views.tcl,$(LAYOUT_VERSION))
+
+$(TILE_SIGNOFF_VIEWS)/bary_tile_ss.lib: $(TILE_BUILD)/views_signoff.inputs
+	@echo "views-signoff-tile: timing views on sign-off's parasitics"
+	@mkdir -p $(@D)
+	$(foreach corner,ss ff tt,$(call TILE_LAYOUT_SCRIPT,$(abspath $(TILE_FLOW)/views.tcl),7_views_signoff_$(corner)) \
+	    TILE_VIEW_CORNER=$(corner) TILE_VIEW_DIR=$(abspath $(@D)) \
+	    TILE_VIEW_SPEF=$(abspath $(TILE_SIGNOFF_SPEF))/parasitics/$(call corner_name,$(corner)).spef &&) true
+
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE_BUILD)
@@ -177,7 +203,7 @@ $(RESET_SRC)/applied: $(RESET_BUILD)/src.inputs
 CI_BUILD := build/ci
 CI_JOBS ?= 8
 LISTED := python3 checks/listed.py --pending signoff/pending --
-CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-bench-reset ci-flow ci-early-tile ci-early-top \
+CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-bench-reset ci-flow ci-timing ci-early-tile ci-early-top \
     ci-targets ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore test-reset \
     test-bad-reset test-reset-tile test-bad-reset-tile test-restore-13 test-bad-restore-13
 
@@ -214,15 +240,22 @@ ci-bench-reset: reset-src
 	signoff run signoff/bary_top_reset_bench.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_BUILD)/bench_reset
 
 # Both levels through the whole flow, the functional ECO of release 1.1 on the top, the test ECO of release 1.2 on
-# that and the functional ECO of release 1.3 on that, and the released DEFs of releases 1.0 to 1.2 compared with the
+# that and the functional ECO of release 1.3 on that, and the released DEFs of releases 1.0 to 1.3 compared with the
 # rebuilt ones
 ci-flow:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory scan-eco
-	$(MAKE) --no-print-directory check-released
 	$(MAKE) --no-print-directory reset-eco
+	$(MAKE) --no-print-directory check-released
+
+# The timing ECO of release 1.4 on the rebuilt top of release 1.3, with the tile's views on sign-off's parasitics,
+# and its except list
+ci-timing:
+	$(MAKE) --no-print-directory timing-eco
+	$(MAKE) --no-print-directory check-frozen-list FROZEN_LIST=$(TIMING_TOP)/5_timing_changed.txt \
+	    FROZEN_CONFIG=$(TIMING_CONFIG)
 
 # Constraints on each placed level
 ci-early-tile:
@@ -261,23 +294,24 @@ proof-survivors:
 	python3 tests/formal/prove.py --build build/formal
 
 # Sign-off of the tile and of the top that is handed off, from their sources
-# The tile's run goes beside the builds of the released tops and the functional ECO of release 1.3, each with
+# The tile's run goes beside the builds of the released tops and the timing ECO of release 1.4, each with
 # SIGNOFF_JOBS cores. The ECO's run starts once the tile's has passed, which its levels check reads. SIGNOFF_FLAGS
-# goes to every run (such as --release) and SIGNOFF_RESET_FLAGS to the ECO's alone (such as --record). The tops of
-# releases 1.0 to 1.2 are rebuilt on the way, and their DEFs compared with the released ones; signoff-top,
-# signoff-eco and signoff-scan sign them off again, each in a run of its own.
+# goes to every run (such as --release) and SIGNOFF_TIMING_FLAGS to the ECO's alone (such as --record). The tops of
+# releases 1.0 to 1.3 are rebuilt on the way, and their DEFs compared with the released ones; signoff-top,
+# signoff-eco, signoff-scan and signoff-reset sign them off again, each in a run of its own.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_TIMING_FLAGS ?=
 SIGNOFF_RESET_FLAGS ?=
 SIGNOFF_SCAN_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
-.PHONY: signoff signoff-tile signoff-build signoff-top signoff-eco signoff-scan signoff-reset check-released \
-    check-bad-released
+.PHONY: signoff signoff-tile signoff-build signoff-top signoff-eco signoff-scan signoff-reset signoff-timing \
+    check-released check-bad-released
 signoff:
-	$(SIGNOFF_MAKE) final-tile views-tile
+	$(SIGNOFF_MAKE) final-tile views-tile views-signoff-tile
 	$(MAKE) --no-print-directory -j2 signoff-tile signoff-build
-	$(SIGNOFF_MAKE) signoff-reset
+	$(SIGNOFF_MAKE) signoff-timing
 
 signoff-tile:
 	signoff run signoff/bary_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
@@ -286,15 +320,21 @@ signoff-build:
 	$(SIGNOFF_MAKE) final-top picture-top
 	$(SIGNOFF_MAKE) eco
 	$(SIGNOFF_MAKE) scan-eco
-	$(SIGNOFF_MAKE) check-released
 	$(SIGNOFF_MAKE) reset-eco picture-reset
+	$(SIGNOFF_MAKE) check-released
+	$(SIGNOFF_MAKE) timing-eco picture-timing
 
+signoff-timing:
+	$(SIGNOFF_MAKE) check-frozen-list FROZEN_LIST=$(TIMING_TOP)/5_timing_changed.txt FROZEN_CONFIG=$(TIMING_CONFIG)
+	signoff run $(TIMING_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_TIMING_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_MAKE) check-all-timing
+
+# Sign-off of the tops of releases 1.0 to 1.3, after make signoff has built them
 signoff-reset:
 	$(SIGNOFF_MAKE) check-frozen-list FROZEN_LIST=$(RESET_TOP)/5_reset_changed.txt FROZEN_CONFIG=$(RESET_CONFIG)
 	signoff run $(RESET_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_RESET_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_MAKE) check-all-reset
 
-# Sign-off of the tops of releases 1.0 to 1.2, after make signoff has built them
 signoff-scan: picture-scan
 	$(SIGNOFF_MAKE) check-frozen-list FROZEN_LIST=$(SCAN_TOP)/5_scan_changed.txt FROZEN_CONFIG=$(SCAN_CONFIG)
 	signoff run $(SCAN_CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_SCAN_FLAGS) -j $(SIGNOFF_JOBS)
@@ -312,7 +352,7 @@ signoff-eco:
 # Released DEFs, rebuilt from the sources of their releases
 RELEASED_DEFS := runs/released_defs.sha256
 check-released:
-	@sha256sum --check --strict $(RELEASED_DEFS) && echo "PASS released: the tile and the tops of releases 1.0 to 1.2 rebuild to their released DEFs" \
+	@sha256sum --check --strict $(RELEASED_DEFS) && echo "PASS released: the tile and the tops of releases 1.0 to 1.3 rebuild to their released DEFs" \
 	    || { echo "FAIL released: a rebuilt DEF differs from its release"; exit 1; }
 
 check-bad-released:
@@ -326,6 +366,7 @@ check-bad-released:
 .PHONY: check-all-eco
 check-all-eco: eco-src
 	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(ECO_BUILD)/bary_top CHECK_BUILD=build/checks_eco \
+	    CHECK_TOP_CONFIG=signoff/bary_top_eco.toml \
 	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_RTL="$(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))"
@@ -335,6 +376,7 @@ check-all-eco: eco-src
 .PHONY: check-all-reset
 check-all-reset: reset-src
 	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(RESET_TOP) CHECK_BUILD=build/checks_reset \
+	    CHECK_TOP_CONFIG=$(RESET_CONFIG) \
 	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_RTL="$(RESET_RTL)"
@@ -343,6 +385,16 @@ check-all-reset: reset-src
 .PHONY: check-all-scan
 check-all-scan: eco-src
 	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(SCAN_TOP) CHECK_BUILD=build/checks_scan \
+	    CHECK_TOP_CONFIG=$(SCAN_CONFIG) \
 	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
 	    CHECK_RTL="$(ECO_SRC)/rtl/bary_pkg.sv $(filter-out %/bary_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# The project's checks on the timing ECO's layout of release 1.4, with the RTL and constraints of release 1.3
+.PHONY: check-all-timing
+check-all-timing: reset-src
+	$(MAKE) --no-print-directory check-all CHECK_TOP_BUILD=$(TIMING_TOP) CHECK_BUILD=build/checks_timing \
+	    CHECK_TOP_CONFIG=$(TIMING_CONFIG) \
+	    CHECK_SDC_func="constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_SDC_shift="constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc" \
+	    CHECK_RTL="$(RESET_RTL)"

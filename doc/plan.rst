@@ -988,3 +988,78 @@ ECO stage
    * - ``cells_resized``
      - at most 30
      - repair sizes only cells on the new logic's paths
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 times the top by tile models written from the parasitics that
+sign-off extracts, and judges flat timing on them. The flow's own extraction,
+which the released views, the flat check and the ECO stages of releases 1.1 to
+1.3 read, gives the tile 11% more wire capacitance than sign-off's and grounds
+most of its coupling (runs, section Extraction). The RTL, the tile's layout,
+the SRAMs, the floorplan, the pins, the power grid and the clock trunks stay as
+released, and releases 1.0 to 1.3 rebuild to their released DEFs.
+
+Timed against the new models, release 1.3's top (run R5) misses hold at FF by
+1.36 ps on ``res_ready[7]`` and ``res_ready[15]``. Each is an input port with a
+zero minimum delay that reaches a tile's ``res_ready`` pin through a hold buffer
+and an input buffer, both SLVT. The new models ask 2.5 ps more input hold on
+average at FF than the released ones, because the tile's clock tree reads up to
+3.9 ps later on sign-off's parasitics. The same ports hold the worst setup at SS,
+so the port's window is narrow at both ends: the specification's budget of
+278 ps at SS and a minimum of 0 at FF.
+
+ECO stage
+~~~~~~~~~
+
+``make timing-eco`` starts from R5's routed database and changes only threshold
+voltages:
+
+- Timing. The stage reads sign-off's parasitics of R5 at SS and FF, the tile
+  models written from sign-off's parasitics, and the sign-off constraints of
+  ``func`` in place of the flow's. Its timer gave R5's hold misses within
+  0.35 ps of sign-off's, and setup on the port paths within 4.2 ps (2.94 ps
+  against 7.1 ps on ``coef_valid``, 9.08 ps against 6.90 ps on
+  ``res_ready[6]``).
+- Swaps. Each end under 3 ps of hold at FF gets one swap a round: the
+  combinational cell on its path whose next slower threshold voltage gains most
+  hold, as long as every path through that cell keeps 8 ps of setup at SS. A swap
+  keeps the cell's footprint, pins and wires, so the parasitics stay valid and
+  nothing is placed or routed again. Clock cells, flops and clock gates are not
+  swapped.
+- Margins. Hold of 3 ps and a setup floor of 8 ps on the stage's own timing
+  leave at least 2 ps of hold and 5 ps of setup at sign-off, after the 0.35 ps
+  and 2.2 ps by which the stage read these paths better than sign-off.
+- Except list. No cell is added, removed or moved, so the except list is empty,
+  and ``make check-frozen-list`` compares it with the stage's list.
+
+.. list-table:: Goals set before the ECO's first sign-off run, against R5
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - figure
+     - goal
+     - reason
+   * - ``hold_slack_ns``
+     - at least 0.002
+     - the worst hold at any corner, in both modes
+   * - ``setup_slack_ns``
+     - at least 0.005
+     - the worst setup at any corner, in both modes
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``
+     - 0
+     - threshold swaps alone
+   * - ``cells_resized``
+     - at most 30
+     - a few buffers on each short port path
+
+What the top keeps
+~~~~~~~~~~~~~~~~~~
+
+The top's thin margins are on port paths, whose two ends the specification's
+port budgets fix, and on the ring input hold at FF. The top keeps at least
+2 ps of hold at FF and 5 ps of setup at SS there, which covers the difference
+between the stage's timer and sign-off's. TT sits between the two. Flat timing
+across the hierarchy on sign-off's parasitics had 14.9 ps of setup at SS and
+4.2 ps of hold at FF on R5, so it is not what limits the top. The tile's own
+paths are as released and are judged by the tile's sign-off.

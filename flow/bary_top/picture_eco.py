@@ -55,8 +55,10 @@ for cell in top.each_cell():
 # Mark the cells that the ECO added, found as the placed cells of its DEF that the released DEF lacks
 # With ECO_MARK_REPLACED set, a cell that became another kind of cell under its name (a flop that became a scan
 # flop) counts as added too.
+# With ECO_MARK_SWAPPED set, a cell that only changed its size or threshold voltage counts as well.
 released = components(os.environ["RELEASED_DEF"])
 replaced = os.environ.get("ECO_MARK_REPLACED") == "1"
+swapped = os.environ.get("ECO_MARK_SWAPPED") == "1"
 added = top.layer("ADDED")
 sizes = {cell.name: cell.bbox() for cell in top.each_cell()}
 count = 0
@@ -64,12 +66,13 @@ for name, (master, x, y, orient) in components(os.environ["ECO_DEF"]).items():
     if master.startswith(("FILLER", "DECAP", "TAPCELL")) or master not in sizes:
         continue
     if name in released and not (replaced and re.sub(r"x\w+_ASAP7_75t_\w+$", "", released[name][0]) !=
-                                 re.sub(r"x\w+_ASAP7_75t_\w+$", "", master)):
+                                 re.sub(r"x\w+_ASAP7_75t_\w+$", "", master)) and \
+            not (swapped and released[name][0] != master):
         continue
     box = sizes[master]
     top.top_cell().shapes(added).insert(pya.Box(x, y, x + box.width(), y + box.height()))
     count += 1
-print(f"picture: {count} cells added by the ECO")
+print(f"picture: {count} cells added{' or swapped' if swapped else ''} by the ECO")
 
 # Draw the top's logic strip around the scheduler, where the ECO's cells stand, with the added cells in red
 scale = 4
