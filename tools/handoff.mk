@@ -2,14 +2,17 @@
 
 # Each level's final build folder and the report of the sign-off run that read it
 HANDOFF_TILE_BUILD ?= build/bary_tile
-HANDOFF_TOP_BUILD ?= build/reset/bary_top
+HANDOFF_TOP_BUILD ?= build/timing/bary_top
 HANDOFF_TILE_REPORT ?= build/signoff/bary_tile/report.json
-HANDOFF_TOP_REPORT ?= build/signoff/bary_top_reset/report.json
-# The top of release 1.3 is the functional ECO's database, which its sign-off configuration names under this folder
-HANDOFF_TOP_CONFIG ?= signoff/bary_top_reset.toml
-HANDOFF_TOP_KEY ?= build/reset/bary_top
+HANDOFF_TOP_REPORT ?= build/signoff/bary_top_timing/report.json
+# The top of release 1.4 is the timing ECO's database, which its sign-off configuration names under this folder
+HANDOFF_TOP_CONFIG ?= signoff/bary_top_timing.toml
+HANDOFF_TOP_KEY ?= build/timing/bary_top
 # and the name of that configuration's runs, which its report carries
-HANDOFF_TOP_RUN ?= bary_top_reset
+HANDOFF_TOP_RUN ?= bary_top_timing
+# The tile's LEF, and its timing views written from sign-off's parasitics, which the top's sign-off read
+HANDOFF_TILE_LEF_VIEWS ?= $(HANDOFF_TILE_BUILD)/views
+HANDOFF_TILE_LIB_VIEWS ?= $(HANDOFF_TILE_BUILD)/views_signoff
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 
@@ -28,7 +31,7 @@ HANDOFF_CELL_LEFS := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 HANDOFF_SRAM_LEF := $(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef
 HANDOFF_SRAM_LIB := $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 HANDOFF_LAYERS := $(HANDOFF_PLATFORM)/KLayout/asap7.lyt
-HANDOFF_TILE_VIEWS = $(HANDOFF_TILE_BUILD)/views
+HANDOFF_TILE_VIEWS = $(HANDOFF_WORK)/bary_tile/views
 HANDOFF_LEFS_bary_tile = $(HANDOFF_CELL_LEFS)
 HANDOFF_LEFS_bary_top = $(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEF) $(HANDOFF_TILE_VIEWS)/bary_tile.lef
 HANDOFF_MACRO_LEFS_bary_tile :=
@@ -55,12 +58,13 @@ HANDOFF_SDC_bary_tile_shift := constraints/bary_tile_shift.sdc
 HANDOFF_SDC_bary_top_func := constraints/bary_top_func.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc
 HANDOFF_SDC_bary_top_shift := constraints/bary_top_shift.sdc constraints/bary_top.sdc constraints/bary_top_eco.sdc
 
-.PHONY: handoff handoff-gate handoff-views handoff-copy views-top check-handoff check-handoff-bad liberty-handoff
+.PHONY: handoff handoff-gate handoff-tile-views handoff-views handoff-copy views-top check-handoff check-handoff-bad liberty-handoff
 
 # Hand-off of both levels from their signed-off databases
 # Nothing is rebuilt here: a database that differs from the one sign-off read fails the gate.
 handoff:
 	$(HANDOFF_MAKE) handoff-gate
+	$(HANDOFF_MAKE) handoff-tile-views
 	$(HANDOFF_MAKE) handoff-views
 	$(HANDOFF_MAKE) handoff-copy
 	$(HANDOFF_MAKE) check-handoff
@@ -75,6 +79,12 @@ handoff-gate:
 	python3 handoff/signoff_runs.py --name gate-bary_top --level bary_top --config $(HANDOFF_TOP_CONFIG) --run-name $(HANDOFF_TOP_RUN) \
 	    --report $(HANDOFF_TOP_REPORT) --build build/bary_tile=$(HANDOFF_TILE_BUILD) \
 	    --build $(HANDOFF_TOP_KEY)=$(HANDOFF_TOP_BUILD) --manifest $(HANDOFF_WORK)/signoff_bary_top.txt
+
+# The tile's views in one folder: its LEF and its timing views
+handoff-tile-views:
+	@mkdir -p $(HANDOFF_TILE_VIEWS)
+	cp -p $(HANDOFF_TILE_LEF_VIEWS)/bary_tile.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TILE_LIB_VIEWS)/bary_tile_%.lib) \
+	    $(HANDOFF_TILE_VIEWS)/
 
 handoff-views: $(foreach level,bary_tile bary_top,$(HANDOFF_WORK)/$(level)/sdc.done) views-top
 
