@@ -32,6 +32,30 @@ proc worst_inside {delay starts ends} {
     return [tcl::mathfunc::min {*}[lmap {match slack} $slacks {set slack}]]
 }
 
+# Tile index of a pin inside a tile copy, or nothing
+proc tile_of {name} {
+    if {[regexp {^gen_tile\\?\[(\d+)\\?\]} $name -> index]} {
+        return $index
+    }
+    return ""
+}
+
+# Worst path from a register of one tile into another tile's data input
+proc worst_hop {delay starts inputs} {
+    set ends [find_timing_paths -from $starts -through $inputs -path_delay $delay -group_path_count 4000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+        set source [tile_of $from]
+        set target [tile_of $to]
+        if {$source ne "" && $target ne "" && $source != $target} {
+            return [format "%.2f ps from %s to %s" [get_property $end slack] $from $to]
+        }
+    }
+    return "none among the [llength $ends] worst paths from the tiles' registers"
+}
+
 proc run {} {
     global name corner flow_libraries skew_limit neighbour_limit
 
@@ -120,6 +144,19 @@ proc run {} {
     set hold [worst_inside min $starts $ends]
     puts "$name: worst setup slack $setup ps, worst hold slack $hold ps between registers and SRAMs"
     puts "$name: with the ports too, worst setup [worst max] ps and hold [worst min] ps (not judged here)"
+    set tile_registers [lsearch -all -inline -regexp [lmap pin [all_registers -clock_pins] {get_full_name $pin}] {^gen_tile}]
+    set tile_clock_pins [get_pins $tile_registers]
+    set tile_inputs {}
+    foreach tile $tiles {
+        foreach pin [get_pins $tile/*] {
+            if {[get_property $pin direction] eq "input" &&
+                ![regexp {/(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$} [get_full_name $pin]]} {
+                lappend tile_inputs $pin
+            }
+        }
+    }
+    puts "$name: worst setup between tiles [worst_hop max $tile_clock_pins $tile_inputs]"
+    puts "$name: worst hold between tiles [worst_hop min $tile_clock_pins $tile_inputs]"
     set report $::env(CHECK_OUT)/$name.paths
     report_checks -from $starts -to $ends -path_delay max -group_path_count 20 -format end > $report
     report_checks -from $starts -to $ends -path_delay min -group_path_count 20 -format end >> $report
