@@ -46,14 +46,18 @@ CHECK_TOP_CONFIG ?= signoff/bary_top.toml
 CHECK_TILE_CONFIG := signoff/bary_tile.toml
 CHECK_TILE_SIGNOFF ?= $(CHECK_TILE_BUILD)/signoff_spef
 CHECK_TOP_SIGNOFF ?= $(CHECK_TOP_BUILD)/signoff_spef
-check_routed = $(wildcard $(1)/6_final.def)
+# CHECK_FLAT_FLOW = 1 reads the flow's final netlists and SPEF instead, for comparison alone.
+CHECK_FLAT_FLOW ?=
+check_routed = $(if $(CHECK_FLAT_FLOW),,$(wildcard $(1)/6_final.def))
 CHECK_FLAT_TILE_NETLIST := $(if $(call check_routed,$(CHECK_TILE_BUILD)),$(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_TILE_NETLIST))
 CHECK_FLAT_TOP_NETLIST := $(if $(call check_routed,$(CHECK_TOP_BUILD)),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_NETLIST))
 check_flat_spef = $(if $(call check_routed,$(1)),$(2)/parasitics/CORNER.spef,$(3))
 CHECK_FLAT_TILE_SPEF := $(call check_flat_spef,$(CHECK_TILE_BUILD),$(CHECK_TILE_SIGNOFF),$(CHECK_TILE_SPEF))
 CHECK_FLAT_TOP_SPEF := $(call check_flat_spef,$(CHECK_TOP_BUILD),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_SPEF))
-CHECK_TILE_PARASITICS := $(if $(call check_routed,$(CHECK_TILE_BUILD)),extracted by sign-off from $(CHECK_TILE_DEF),estimated from the placement in $(CHECK_TILE_DEF))
-CHECK_TOP_PARASITICS := $(if $(call check_routed,$(CHECK_TOP_BUILD)),extracted by sign-off from $(CHECK_TOP_DEF),estimated from the placement in $(CHECK_TOP_DEF))
+check_parasitics = $(if $(call check_routed,$(1)),extracted by sign-off from $(2),$(if $(call check_final,$(1)),extracted by \
+    the flow from $(2) (comparison alone),estimated from the placement in $(2)))
+CHECK_TILE_PARASITICS := $(call check_parasitics,$(CHECK_TILE_BUILD),$(CHECK_TILE_DEF))
+CHECK_TOP_PARASITICS := $(call check_parasitics,$(CHECK_TOP_BUILD),$(CHECK_TOP_DEF))
 CHECK_FLAT_SOURCES := $(if $(call check_routed,$(CHECK_TILE_BUILD)),$(CHECK_TILE_SIGNOFF)/report.json) \
     $(if $(call check_routed,$(CHECK_TOP_BUILD)),$(CHECK_TOP_SIGNOFF)/report.json)
 
