@@ -439,8 +439,14 @@ sign-off read. The tile's Liberty and LEF are those views themselves.
      - parasitics of the level's own nets, extracted from the signed-off DEF
        with the platform's rules and via resistances, as sign-off extracts
        them. The platform has one RC corner, so this file serves every corner.
-       The flow's own ``6_final.spef`` has 11% more wire capacitance in the
-       tile (28.60 against 25.74 pF in tile run T8) and is not handed over.
+       It equals sign-off's own extraction below the header. The flow's
+       ``6_final.spef`` is not handed over: it has 11.1% more wire capacitance
+       in the tile (28.60 against 25.74 pF, tile run T8) and 6.3% more in the
+       top (27.63 against 25.98 pF, reset ECO run R5), most of it on M2 and M3
+       and grounded where sign-off keeps it as coupling. The cause is the
+       place-and-route tool's own extraction engine (runs, section
+       Extraction). Since release 1.4 the tile's models and the project's
+       flat timing check read sign-off's extraction.
    * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
      - timing models, each written in a session with its corner alone. The
        top's models time each tile with the tile's model of the same corner,
@@ -460,8 +466,11 @@ Note these limits of the views:
 * The timing models are written from the constraints that the flow reads, with
   ``scan_en`` and ``test_mode`` free. Hold both by case analysis at the chip, as
   the modes do. The models also leave out exceptions (section Timing models).
-* The tile's models were written with the flow's parasitics, not the
-  sign-off's, which makes their clock-to-output arcs up to 11.5 ps late at SS
+* The tile's models are written from sign-off's parasitics since release 1.4,
+  yet still differ from the tile's netlist on the same parasitics. Their early
+  clock-to-output arcs are 5.5 ps late on average at SS and up to 6.7 ps, 3.9 ps
+  at FF, which is optimistic for hold at your receiving register, and their
+  input setup arcs are up to 6.7 ps short at SS, which is optimistic for setup
   (section Timing models).
 * The SRAM has a typical model alone and no layout. Paths through it are
   estimates at SS and FF, and the GDS is incomplete until you merge it.
@@ -673,16 +682,26 @@ in the top's model and reach no cell in its netlist.
      - 1.2 (0.8 to 5.6)
      - 0.4 (-0.9 to 0.6)
 
-The tile's models were written from the flow's own SPEF, whose wire capacitance
-is 11% above sign-off's, so their clock-to-output arcs are late by up to 11.5 ps
-at SS and 4.5 ps at FF. That is pessimistic for setup and optimistic for hold at
-the receiving register by the same amount. The top's sign-off times its tiles by
+The tile's models of release 1.4 are written from sign-off's parasitics of tile
+run T8, each corner from its own file. Against the released models, which were
+written from the flow's SPEF, ``handoff/compare_models.py`` takes every table at
+the other's grid points. The input hold arcs grew by 2.7 ps on average at SS (up
+to 5.4 ps) and 2.5 ps at FF (up to 4.4 ps), because the tile's clock tree reads
+1.3 to 2.0 ps later on sign-off's parasitics. The input setup arcs shrank by
+2.9 ps at SS, most of all on ``test_mode``, ``scan_en`` and ``rst_n`` (up to
+10.9 ps) and on the ring inputs (up to 7.4 ps). The clock-to-output arcs moved
+by up to 5 ps either way, 0.1 ps on average at SS and 1.6 ps later at FF.
+
+Against the netlist, the new models are no closer on the clock-to-output arcs
+than the released ones: the early arc is still 5.5 ps late on average at SS. So
+the gap did not come from the flow's parasitics, as release 1.3's notes
+supposed, and its cause is not known. The top's sign-off times its tiles by
 these models, so the hops between tiles rest on them there. The project's flat
-timing check, which times the hops on both netlists, met hold across the hierarchy
-by 5.72 ps (test ECO run S12). In a trial on the layout of tile run T6, a tile SS
-model written again from the sign-off parasitics was late by 5.5 ps on average
-and 6.8 ps at most, so the views step of the tile should read the parasitics
-extracted as sign-off extracts them. That trial was not repeated on tile run T8.
+timing check times the hops on both netlists with sign-off's parasitics. It
+meets hold across the hierarchy by 4.16 ps at FF, and the worst hop between
+tiles has 58.9 ps of hold at FF (``credit_out[7]`` of tile 3 into a scan input
+of tile 4) and 190.2 ps of setup at SS (the packet hop from tile 3 to tile 4),
+on timing ECO run M1.
 The top's models, written from those parasitics, stay within 1.84 ps of the
 netlist on every clock-to-output arc except those of ``quad_ready`` and
 ``coef_ready``, which are up to 6.6 ps late at SS, as in ECO run E21. Their
