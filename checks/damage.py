@@ -172,7 +172,7 @@ def report_digest(args):
     changed = 0
     for path, digest in report.get("inputs", {}).items():
         if path.endswith(".def"):
-            report["inputs"][path] = digest[:-8] + "00000000"
+            report["inputs"][path] = "00000000" + digest[8:]
             changed += 1
     json.dump(report, open(args.output, "w"), indent=1)
     return changed
