@@ -96,3 +96,24 @@ bary_top_scan,setup_slack_ns,0.00144
 bary_top_scan,synth_cells,4740
 bary_top_scan,timed_endpoints,19848
 bary_top_scan,wire_length_um,163800
+bary_top_timing,bench_cycles_per_quad,3.75
+bary_top_timing,bench_cycles_per_quad_after_empty,3.77
+bary_top_timing,bench_cycles_per_quad_k15,4
+bary_top_timing,bench_cycles_per_quad_k8,7.5
+bary_top_timing,bench_header_latency_tile0,14
+bary_top_timing,bench_header_latency_tile15,21
+bary_top_timing,bench_header_latency_tile7,21
+bary_top_timing,bench_header_latency_tile8,14
+bary_top_timing,cell_area_um2,1245.45
+bary_top_timing,core_area_um2,148925
+bary_top_timing,die_area_um2,156585
+bary_top_timing,excepted_endpoints,236
+bary_top_timing,exceptions,19
+bary_top_timing,hold_slack_ns,0.002735
+bary_top_timing,max_delays_ns,0.694
+bary_top_timing,period_ns,0.694
+bary_top_timing,power_mw,382.907
+bary_top_timing,setup_slack_ns,0.005876
+bary_top_timing,synth_cells,4881
+bary_top_timing,timed_endpoints,19860
+bary_top_timing,wire_length_um,164262
