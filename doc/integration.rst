@@ -10,19 +10,24 @@ plane coefficients from triangle setup on its west edge and returns results on
 16 ports along its north and south edges. Its ports and their behaviour are
 specified in Ports and registers, and its design in the plan.
 
-Release 1.3 hands over the top of functional ECO run R5. It changes what the
+Release 1.4 hands over the top of timing ECO run M1 with tile models written
+from the parasitics that sign-off extracts (plan, section Release 1.4 ECO). M1 is
+the top of release 1.3, functional ECO run R5, with five buffers of the
+``res_ready`` ports on slower threshold voltages, in place. R5 changed what the
 resets do (section Resets) and is built on the top of release 1.2, test ECO run
 S12, which put the flops of the tile enable register on scan chains. Release 1.2
 is built on the top of release 1.1, ECO run E21, a functional ECO on top run P14
 that adds the tile enable register (Ports and registers, section Tile enable
-register). R5 adds 8 gates and 3 flops, removes 4 gates that its logic leaves
-without loads and resizes 13 cells (plan, section Release 1.3 ECO). The outline,
+register). R5 added 8 gates and 3 flops, removed 4 gates that its logic left
+without loads and resized 13 cells (plan, section Release 1.3 ECO). The outline,
 pins, LEF, power grid, SRAMs and tiles are still those of P14 and the clock tree
-that of E21, and the sign-off's frozen check holds them so against S12. Figures
-below name the run that they come from: R5 or S12 for the block's timing, clocks,
-power and views, tile run T8 for the tile, and P14 where no ECO can change a
-figure (outline, pins, supplies). A table that names S12 comes from the
-hand-off of release 1.2 and was not measured again on R5.
+that of E21, and the sign-off's frozen check holds them so against R5. Figures
+below name the run that they come from: M1, R5 or S12 for the block's timing,
+clocks, power and views, tile run T8 for the tile, and P14 where no ECO can
+change a figure (outline, pins, supplies). M1 has R5's placement and wires, so
+the clock, power and drop figures of R5 hold for it, and sign-off gave M1 the
+same power and drop. A table that names S12 comes from the hand-off of release
+1.2 and was not measured again.
 
 You place ``bary_top`` alone. The tile's views come with it because the top's
 netlist instantiates ``bary_tile`` and the top's GDS holds the tile's layout, so
@@ -174,13 +179,16 @@ carry 5 fF.
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF,
 with 21 ps of setup and 8 ps of hold uncertainty. The specification limits the
 flat clock skew inside the block to 120 ps. Both levels meet these at sign-off.
-The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +2.74 ps
-at the top (functional ECO run R5, at ``res_ready[6]``), and the worst hold slack
-at FF is +10.0 ps in the tile and +1.49 ps at the top (at ``res_ready[7]``). The
-project's flat timing check, which times both levels' netlists together, meets
-setup by 1.53 ps at SS (at the scheduler's credit counters) and hold by 4.15 ps
-at FF, with 23.4 ps of flat clock skew at SS and 24.2 ps at FF (functional ECO
-run R5).
+The worst setup slack at SS is +21.6 ps in the tile (tile run T8) and +5.88 ps
+at the top (timing ECO run M1, at ``res_ready[8]``), and the worst hold slack
+at FF is +10.0 ps in the tile and +2.74 ps at the top (at ``res_ready[0]``). The
+project's flat timing check, which times both levels' netlists together on
+sign-off's parasitics, meets setup by 14.92 ps at SS (at the scheduler's credit
+counters) and hold by 4.16 ps at FF (the scan link into
+``u_launcher.stage_dest[0]``), with 18.9 ps of flat clock skew at SS and 28.6 ps
+at FF, and the tiles' clock pins within 2.8 ps of their neighbours' (timing ECO
+run M1). On the flow's parasitics the same check read 1.53 ps of setup and 0.5 ps
+between neighbours on R5.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each path from them is bounded
 to one core period. ``scan_en`` and ``test_mode`` are static in each mode. The
@@ -442,7 +450,7 @@ sign-off read. The tile's Liberty and LEF are those views themselves.
        It equals sign-off's own extraction below the header. The flow's
        ``6_final.spef`` is not handed over: it has 11.1% more wire capacitance
        in the tile (28.60 against 25.74 pF, tile run T8) and 6.3% more in the
-       top (27.63 against 25.98 pF, reset ECO run R5), most of it on M2 and M3
+       top (27.63 against 25.98 pF, functional ECO run R5), most of it on M2 and M3
        and grounded where sign-off keeps it as coupling. The cause is the
        place-and-route tool's own extraction engine (runs, section
        Extraction). Since release 1.4 the tile's models and the project's

@@ -494,6 +494,83 @@ What is open in release 1.3:
 - The SRAM has a typical-only timing view and no layout, so SRAM paths and drop figures are estimates, and the
   SRAMs are empty cells in the GDS. Sign-off's DRC checks a sample of windows (36 of the tile's, 320 of the top's).
 
+## Release 1.4
+
+Release 1.4 puts the block's timing on the parasitics that sign-off extracts. In release 1.3 the tile's timing
+models and the project's flat timing check read the flow's own `6_final.spef`, which has 11% more wire capacitance in
+the tile than sign-off's extraction and 6% more in the top. The RTL, the tile's layout, the SRAMs, the floorplan, the
+pins, the power grid and the clock trunks stay as released, and releases 1.0 to 1.3 rebuild to their released DEFs.
+
+- Cause: the flow's final report and the in-session extraction of the ECO stages run the place-and-route tool's own
+  extraction engine, which reads the same rules file as sign-off's OpenROAD extraction but models the layout
+  differently. It adds 23% on M2 and 12% on M3 in the tile, 5% less on the top layer, and grounds most of the
+  coupling, and none of its options matches sign-off's. Stages and checks since release 1.4 read sign-off's own
+  parasitics from `signoff run --only parasitics` ([runs/README.rst](runs/README.rst), section Extraction, which also
+  names the extraction that each step reads).
+- Flat timing: `make check-flat` reads each routed level's sign-off netlist and parasitics, the tile's with `-path`
+  on each of the 16 copies, in both modes at SS, TT and FF. It fails when sign-off's report did not extract the very
+  DEF timed, by the SHA-256 that the report records (`checks/spef_source.py`), and reports the worst path between
+  tiles. `make check-bad-flat` shows it failing on a copy of the report with another digest.
+- Tile models: `make views-signoff-tile` writes the SS, FF and TT models from sign-off's parasitics into
+  `build/bary_tile/views_signoff/`. The released tops keep reading `build/bary_tile/views/`, which rebuilds byte for
+  byte. `handoff/compare_models.py` compares the two sets arc by arc.
+- Timing ECO: R5 against the new models failed hold at FF by 1.36 ps at `res_ready[7]` and `res_ready[15]`. `make
+  timing-eco` (run M1) swaps five buffers of three `res_ready` ports to slower threshold voltages in place, timed on
+  sign-off's parasitics of R5, so no cell is added, removed or moved and no wire changes (plan, section Release 1.4
+  ECO). `signoff/bary_top_timing.toml` includes the locked top limits unchanged, holds the frozen table against R5
+  with an empty except list, and has goals on slack and on the frozen figures set in the plan before the run.
+- `make signoff` rebuilds T8, P14, E21, S12 and R5 and checks their DEFs by sha256, writes the new models, builds the
+  timing ECO and signs off the tile and the new top, with `make check-all-timing`, whose flat timing reads sign-off's
+  parasitics. `make signoff-reset` signs off release 1.3's top, and `signoff-scan`, `signoff-eco` and `signoff-top`
+  the older ones. `make handoff` hands over the new tile models and the top's views from M1's sign-off.
+
+![The north-east corner of the top in release 1.4: the two swapped buffers of `res_ready[15]` in red, above the
+north row's last two tiles](doc/images/bary_top_timing.png)
+
+The picture is written by `make picture-timing` from the final DEF of run M1 against that of R5. The other three
+swapped buffers stand at the south-east corner (`res_ready[7]`) and at the north-west end of the tiles
+(`res_ready[8]`).
+
+### Targets and results of release 1.4
+
+The figures come from the sign-off runs of the tile of run T8 and of the timing ECO of run M1 (section Release
+record below) and from `make check-all-timing` on the same layouts. Rows that the ECO cannot change are as in
+release 1.3.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 694 ps | setup +21.6 ps (tile), +5.88 ps (top, `res_ready[8]`), SS with 5% OCV | T8, M1 |
+| hold at SS and FF | met | +10.0 ps (tile), +2.74 ps (top, `res_ready[0]`) at FF | T8, M1 |
+| flat timing across the hierarchy, on sign-off's parasitics | met at SS and FF | func: setup +14.92 ps, hold +4.16 ps; shift: setup +49.54 ps, hold +4.16 ps | M1 |
+| flat clock skew | 120 ps | 18.9 ps at SS, 28.6 ps at FF; neighbour tiles within 2.8 ps | M1 |
+| worst hop between tiles | | setup +190.2 ps at SS, hold +58.9 ps at FF | M1 |
+| shift at 200 MHz | met at every corner | setup +440.0 ps at SS, hold +2.74 ps at FF | M1 |
+| sustained workload | one quad every 4 cycles | 3.75 cycles per quad; 4.000 with 15 tiles, 7.500 with 8 | bench run `workload` |
+| static IR drop | 0.6% tile, 1.9% top | tile 0.47% (VSS) and 0.36% (VDD); top 1.71% (VSS) and 1.07% (VDD) | T8, M1 |
+| power at the workload | | 382.9 mW (16 tiles at 20.65 mW, 8 SRAMs counted at 2 mW) | M1 |
+| cells | tile 17,000 and top 20,000 estimated | tile 27,922 synthesized; top 4,881 synthesized, 9,496 placed | T8, M1 |
+
+### Before and after
+
+R5 as released (the flow's parasitics for flat timing, release 1.3's tile models at the top), R5 against release
+1.4's models, and M1, from the sign-off runs of `bary_top_reset` and `bary_top_timing` (with `-D
+top=build/reset/bary_top` for R5 against the new models) and the flat check with and without `CHECK_FLAT_FLOW=1`:
+
+| figure | R5, release 1.3 | R5, new models | M1 |
+|---|---|---|---|
+| setup, func, SS / TT / FF | +2.74 / +113.0 / +165.3 ps | +6.90 / +113.0 / +165.3 ps | +5.88 / +113.0 / +165.3 ps |
+| setup, shift, SS / TT / FF | +440.0 / +522.6 / +569.0 ps | +440.0 / +522.6 / +569.0 ps | +440.0 / +522.6 / +569.0 ps |
+| hold, func and shift, SS / TT / FF | +12.6 / +9.0 / +1.49 ps | +12.6 / +7.1 / -1.36 ps | +12.6 / +9.0 / +2.74 ps |
+| flat, func: SS setup, FF hold | +1.53, +4.15 ps | +14.92, +4.16 ps | +14.92, +4.16 ps |
+| flat, shift: SS setup, FF hold | +42.34, +4.15 ps | +49.54, +4.16 ps | +49.54, +4.16 ps |
+| flat skew clk SS / FF, neighbour tiles | 23.4 / 24.2 ps, 0.5 ps | 18.9 / 28.6 ps, 2.8 ps | 18.9 / 28.6 ps, 2.8 ps |
+| worst hop: setup SS, hold FF | +192.6, +57.6 ps | +190.2, +58.9 ps | +190.2, +58.9 ps |
+| cells added / removed / resized / moved | 11 / 4 / 13 / 1 (against S12) | | 0 / 0 / 5 / 0 (against R5) |
+| power at the workload, TT; static drop, VSS and VDD | 382.9 mW; 1.71%, 1.07% | | 382.9 mW; 1.71%, 1.07% |
+
+The flat figures of the first column read the flow's SPEF of both levels, those of the others sign-off's. The top's
+figures of the second column come from the same layout as the first: only the tile models changed.
+
 ## Building and testing
 
 The test command is
