@@ -633,19 +633,22 @@ Timing models
 in a wrapper of its own ports, and once as its netlist with its SPEF. Both get
 the clocks, drivers, loads, derates and ``func`` case analysis of the standalone
 SDC, a zero delay at every port and no exception, so each port's slack gives its
-input setup, input hold or clock-to-output arc. The table gives the model's arc
-less the netlist's, as mean and range, from the hand-off of release 1.2 (tile
-run T8 and test ECO run S12). The tile's rows are those of release 1.1. A
-positive setup, hold or late clock-to-output difference is pessimistic, and a
-positive early clock-to-output difference is optimistic for hold at your
-receiving register. The tile has 248 timed inputs and 378 outputs,
-and the top 268 timed inputs and 2,133 outputs. ``rst_n`` and ``ring_rst_n`` are
-left out of the table and discussed below. The 25 reserved quad bits have no arc
-in the top's model and reach no cell in its netlist.
+input setup, input hold or clock-to-output arc. The netlist is timed with the
+hand-off SPEF, which equals sign-off's extraction. The table gives the model's
+arc less the netlist's, as mean and range, from the hand-off of release 1.4: the
+tile's models written from sign-off's parasitics of tile run T8, and the top's
+models of timing ECO run M1, written with them. The release 1.3 rows of the
+tile, whose models came from the flow's SPEF, follow for comparison. A positive
+setup, hold or late clock-to-output difference is pessimistic, and a positive
+early clock-to-output difference is optimistic for hold at your receiving
+register. The tile has 248 timed inputs and 378 outputs, and the top 268 timed
+inputs and 2,133 outputs. ``rst_n`` and ``ring_rst_n`` are left out of the table
+and discussed below. The 25 reserved quad bits have no arc in the top's model
+and reach no cell in its netlist.
 
-.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, test ECO run S12)
+.. list-table:: Model arc less netlist arc in ps, mean (least to largest), functional mode (tile run T8, timing ECO run M1)
    :header-rows: 1
-   :widths: 14 8 20 20 19 19
+   :widths: 18 8 19 19 18 18
 
    * - level
      - corner
@@ -655,40 +658,58 @@ in the top's model and reach no cell in its netlist.
      - clock to output, early
    * - ``bary_tile``
      - SS
-     - -1.4 (-4.7 to 14.3)
-     - 3.9 (-0.4 to 16.6)
-     - 6.9 (0.2 to 11.5)
-     - 5.5 (-0.2 to 9.4)
+     - -4.0 (-6.7 to 7.2)
+     - 6.3 (-0.6 to 16.0)
+     - 6.6 (1.0 to 8.2)
+     - 5.5 (0.6 to 6.7)
    * - ``bary_tile``
      - FF
-     - 0.1 (-1.3 to 6.8)
-     - 1.2 (-0.4 to 8.6)
-     - 2.4 (0.2 to 4.5)
-     - 1.7 (-0.2 to 3.3)
+     - -2.4 (-3.9 to 3.7)
+     - 3.5 (-0.5 to 8.1)
+     - 3.9 (0.8 to 4.8)
+     - 3.2 (0.4 to 3.9)
    * - ``bary_tile``
      - TT
-     - -0.6 (-2.6 to 9.6)
-     - 2.3 (-0.5 to 11.6)
-     - 4.0 (0.3 to 6.7)
-     - 3.2 (0.1 to 5.6)
+     - -3.2 (-5.2 to 5.2)
+     - 4.9 (-0.7 to 11.2)
+     - 5.2 (0.8 to 6.3)
+     - 4.3 (0.5 to 5.2)
    * - ``bary_top``
      - SS
      - 0.1 (-0.6 to 6.2)
      - 0.2 (-2.8 to 0.8)
      - 1.5 (0.9 to 6.6)
-     - 0.0 (-0.4 to 0.7)
+     - 0.1 (-0.4 to 0.7)
    * - ``bary_top``
      - FF
      - 0.0 (-0.5 to 2.7)
      - 0.1 (-2.3 to 0.6)
      - 1.0 (0.6 to 6.2)
-     - 0.3 (-0.8 to 0.4)
+     - 0.3 (-0.8 to 0.5)
    * - ``bary_top``
      - TT
      - 0.1 (-0.5 to 4.0)
      - 0.1 (-2.6 to 0.6)
      - 1.2 (0.8 to 5.6)
      - 0.4 (-0.9 to 0.6)
+   * - ``bary_tile``, release 1.3
+     - SS
+     - -1.4 (-4.7 to 14.3)
+     - 3.9 (-0.4 to 16.6)
+     - 6.9 (0.2 to 11.5)
+     - 5.5 (-0.2 to 9.4)
+   * - ``bary_tile``, release 1.3
+     - FF
+     - 0.1 (-1.3 to 6.8)
+     - 1.2 (-0.4 to 8.6)
+     - 2.4 (0.2 to 4.5)
+     - 1.7 (-0.2 to 3.3)
+   * - ``bary_tile``, release 1.3
+     - TT
+     - -0.6 (-2.6 to 9.6)
+     - 2.3 (-0.5 to 11.6)
+     - 4.0 (0.3 to 6.7)
+     - 3.2 (0.1 to 5.6)
 
 The tile's models of release 1.4 are written from sign-off's parasitics of tile
 run T8, each corner from its own file. Against the released models, which were
@@ -710,11 +731,11 @@ meets hold across the hierarchy by 4.16 ps at FF, and the worst hop between
 tiles has 58.9 ps of hold at FF (``credit_out[7]`` of tile 3 into a scan input
 of tile 4) and 190.2 ps of setup at SS (the packet hop from tile 3 to tile 4),
 on timing ECO run M1.
-The top's models, written from those parasitics, stay within 1.84 ps of the
-netlist on every clock-to-output arc except those of ``quad_ready`` and
+The top's models of M1, written with the tile's new models, stay within 1.80 ps
+of the netlist on every clock-to-output arc except those of ``quad_ready`` and
 ``coef_ready``, which are up to 6.6 ps late at SS, as in ECO run E21. Their
-largest input setup difference, which is pessimistic, is now 6.2 ps
-(``coef_valid`` at SS, test ECO run S12) against 3.4 ps in E21.
+largest input setup difference, which is pessimistic, is 6.2 ps (``coef_valid``
+at SS).
 
 Where a model leaves out an exception or the mode's case analysis, it times the
 path more tightly than the constraints:
@@ -723,14 +744,14 @@ path more tightly than the constraints:
   a path from ``rst_n`` or ``ring_rst_n`` to one core period with
   ``set_max_delay -ignore_clock_latency`` and, in ``func``, check no hold from
   them. The models were written with ``test_mode`` free, so their ``rst_n``
-  setup arc also covers the synchronizer bypass to every register: 358.5 ps
-  above the functional paths in the tile at SS and 303.0 ps at the top. For
-  ``ring_rst_n`` the excess is 83.4 ps in the tile and 130.1 ps at the top. The
-  hold arcs of both reset pins stay within 2.4 ps of the netlist's in the tile.
-  At the top the hold arc of ``rst_n`` is up to 13.5 ps longer than the
+  setup arc also covers the synchronizer bypass to every register: 347.8 ps
+  above the functional paths in the tile at SS and 334.4 ps at the top. For
+  ``ring_rst_n`` the excess is 83.0 ps in the tile and 230.5 ps at the top. The
+  hold arcs of both reset pins stay within 3.2 ps of the netlist's in the tile.
+  At the top the hold arc of ``rst_n`` is up to 13.7 ps longer than the
   netlist's at SS, which is pessimistic, and that of ``ring_rst_n`` stays within
-  0.4 ps at every corner (test ECO run S12, against 12.0 ps and 8.6 ps in ECO
-  run E21).
+  0.4 ps at every corner (timing ECO run M1 with the tile's models of release
+  1.4, against 13.5 ps and 0.4 ps in test ECO run S12).
 * The tile's model has arcs from ``rst_n`` and ``test_mode`` to ``res_valid``
   through the reset bypass, which the top's constraints cut with
   ``set_false_path -through`` the tile reset pins ``-to res_valid[*]``.
@@ -796,9 +817,15 @@ ECO run S12, 28 files), written by ``make handoff`` from a clean checkout of
 commit dd5de13 after the release runs, every check passed again with the figures
 below (the release 1.2 record in the Vitoria-BARY overview). ``make
 check-handoff-bad`` was not run on the hand-off of release 1.2. The tile's
-figures are those of release 1.1.
+figures are those of release 1.1. On the hand-off of release 1.3 (functional ECO
+run R5) every check passed with the figures below, and on that of release 1.4
+(timing ECO run M1 with the tile's models from sign-off's parasitics, 28 files),
+written by ``make handoff`` in the working checkout, every check passed again
+with the same counts. Its gate found the three new tile models among the seven
+files that the top's sign-off read. ``make check-handoff-bad`` was not run on
+the hand-offs of releases 1.3 and 1.4.
 
-.. list-table:: View checks on the hand-off of release 1.3 (tile run T8, functional ECO run R5)
+.. list-table:: View checks on the hand-offs of releases 1.3 and 1.4 (tile run T8, functional ECO run R5, timing ECO run M1)
    :header-rows: 1
    :widths: 24 38 38
 
@@ -848,20 +875,23 @@ the report of the sign-off run that read it, from these make variables:
      - contents
    * - ``HANDOFF_TILE_BUILD``
      - ``build/bary_tile``
-     - the tile's ``6_final.def``, ``6_final.gds`` and ``views/``
+     - the tile's ``6_final.def`` and ``6_final.gds``
+   * - ``HANDOFF_TILE_LEF_VIEWS``, ``HANDOFF_TILE_LIB_VIEWS``
+     - ``build/bary_tile/views``, ``build/bary_tile/views_signoff``
+     - the tile's LEF, and its models written from sign-off's parasitics
    * - ``HANDOFF_TOP_BUILD``
-     - ``build/reset/bary_top``
-     - the top's ``6_final.def`` and ``6_final.gds``, from the functional
-       ECO of release 1.3
+     - ``build/timing/bary_top``
+     - the top's ``6_final.def`` and ``6_final.gds``, from the timing ECO of
+       release 1.4
    * - ``HANDOFF_TILE_REPORT``
      - ``build/signoff/bary_tile/report.json``
      - the tile's sign-off report, as ``make signoff`` writes it
    * - ``HANDOFF_TOP_REPORT``
-     - ``build/signoff/bary_top_reset/report.json``
-     - the top's sign-off report, from the functional ECO's configuration
+     - ``build/signoff/bary_top_timing/report.json``
+     - the top's sign-off report, from the timing ECO's configuration
    * - ``HANDOFF_TOP_CONFIG``, ``HANDOFF_TOP_RUN``, ``HANDOFF_TOP_KEY``
-     - ``signoff/bary_top_reset.toml``, ``bary_top_reset``,
-       ``build/reset/bary_top``
+     - ``signoff/bary_top_timing.toml``, ``bary_top_timing``,
+       ``build/timing/bary_top``
      - the top's sign-off configuration, the name its runs carry, and the
        build folder as it names it
    * - ``HANDOFF``, ``HANDOFF_WORK``
@@ -879,6 +909,8 @@ and were not written again. ``make handoff`` wrote the top's views in 5 minutes
 and took about 19 minutes in all on four threads, 14 of them in the view
 checks. For release 1.3 ``make handoff`` wrote every view of both levels from a
 clean build folder in 42 minutes on four threads, 28 files with the manifest.
+For release 1.4 it took 17 minutes in the working checkout, where the tile's
+netlist and SPEF were still current, beside other runs.
 
 Limits you must respect
 -----------------------
