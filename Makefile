@@ -198,24 +198,52 @@ $(RESET_SRC)/applied: $(RESET_BUILD)/src.inputs
 	touch $@
 
 # Continuous integration
-# Each step runs even when an earlier one fails, and the target fails at the end. A project check passes when every
-# item that it fails stands open in signoff/pending.
+# tests/ci_run.py starts each step once the steps that it needs have passed and enough of the CI_CORES cores are free,
+# and gives each its own log in $(CI_BUILD)/logs. Ready steps start in the order of CI_STEPS, which puts the longest
+# chains first. A failed step fails the target at the end, and the steps that need it do not run. A project check
+# passes when every item that it fails stands open in signoff/pending.
 CI_BUILD := build/ci
 CI_JOBS ?= 8
+CI_CORES ?= $(shell nproc)
 LISTED := python3 checks/listed.py --pending signoff/pending --
-CI_STEPS := ci-model ci-units ci-bench-tile ci-bench-top ci-bench-eco ci-bench-reset ci-flow ci-timing ci-early-tile ci-early-top \
-    ci-targets ci-layout-tile ci-layout-top equiv-tile equiv-top test-scan-restore test-bad-scan-restore test-reset \
-    test-bad-reset test-reset-tile test-bad-reset-tile test-restore-13 test-bad-restore-13
+CI_STEPS := views-tile final-top ci-flow ci-timing ci-layout-tile ci-bench-reset ci-bench-top ci-layout-top ci-targets \
+    ci-early-tile ci-early-top equiv-tile equiv-top ci-bench-tile ci-bench-eco test-reset test-bad-reset \
+    test-scan-restore test-bad-scan-restore test-restore-13 test-bad-restore-13 test-reset-tile test-bad-reset-tile \
+    ci-model ci-units
+
+# Steps that must pass before a step starts, as step:needed
+# The tile's flow (views-tile) and the top's (final-top) run as steps of their own, so that the checks of each level
+# start as soon as it is built. ci-flow then finds both made and goes on with the ECOs.
+CI_NEEDS := final-top:views-tile ci-flow:final-top \
+    ci-early-tile:views-tile ci-layout-tile:views-tile equiv-tile:views-tile \
+    ci-early-top:final-top ci-layout-top:final-top equiv-top:final-top \
+    ci-timing:ci-flow ci-targets:ci-timing
+
+# Threads of each step, as step:threads
+# The runner runs each step on that many cores of its own and passes the count as CI_JOBS, which the sign-off runs
+# take as their cores. The tile's layout check takes 3, so that it starts beside the top's flow while both mutant runs
+# go on.
+CI_THREADS := views-tile:$(TOOL_THREADS) final-top:$(TOOL_THREADS) ci-flow:$(TOOL_THREADS) ci-timing:$(TOOL_THREADS) \
+    ci-layout-tile:3 ci-layout-top:4 ci-early-tile:4 ci-early-top:4 \
+    ci-bench-tile:4 ci-bench-top:4 ci-bench-eco:4 ci-bench-reset:4 \
+    ci-targets:$(CHECK_THREADS) equiv-tile:$(EQUIV_THREADS) equiv-top:$(EQUIV_THREADS) \
+    test-reset:$(RESET_TESTS_JOBS) test-bad-reset:$(RESET_TESTS_JOBS) \
+    test-scan-restore:$(SCAN_RESTORE_JOBS) test-bad-scan-restore:$(SCAN_RESTORE_JOBS) \
+    test-restore-13:$(RESET_TILE_JOBS) test-bad-restore-13:$(RESET_TILE_JOBS) \
+    test-reset-tile:$(RESET_TILE_JOBS) test-bad-reset-tile:$(RESET_TILE_JOBS) \
+    ci-model:1 ci-units:4
+
+# Sources and file lists that several steps read
+# They are made once before the steps start, and every step takes them as they are (make -o), because two steps
+# that checked the same stamp at once could rewrite it and copy the sources again under a running simulation.
+CI_SHARED = $(ECO_SRC)/applied $(RESET_SRC)/applied $(SCAN_RESTORE_BUILD)/files.f $(RESET_TILE_BUILD)/tile.f \
+    $(RESET_TILE_BUILD)/top_13.f
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; exit 1; fi; \
-	echo "ci: every step passed"
+	$(MAKE) --no-print-directory $(CI_SHARED)
+	python3 tests/ci_run.py --steps "$(CI_STEPS)" --needs "$(CI_NEEDS)" --threads "$(CI_THREADS)" --cores $(CI_CORES) \
+	    --logs $(CI_BUILD)/logs $(addprefix --old ,$(CI_SHARED))
 
 # Reference model and arithmetic units
 ci-model:
