@@ -590,14 +590,19 @@ their released DEFs, and runs the whole sign-off of the tile and of the top of r
 on it, the tile's run beside the builds of the tops, with `SIGNOFF_JOBS` cores each (7 by default).
 `SIGNOFF_FLAGS` is passed to every sign-off run, such as `--release`, and `SIGNOFF_RESET_FLAGS` to the top's alone,
 such as `--record`. `make signoff-top`, `make signoff-eco` and `make signoff-scan` sign off the tops of releases
-1.0, 1.1 and 1.2 again once `make signoff` has built them. On this machine (15 cores, other runs beside it) `make ci` took 87 minutes in a CI run of
-`.ci/run` on a clean clone of 379a4de with 4 jobs a step, and `make signoff` took 16 minutes to build every level
+1.0, 1.1 and 1.2 again once `make signoff` has built them. On this machine (15 cores, other runs beside it) `make ci` took 29 minutes in a CI run of
+`.ci/run` on a clean clone of fd5445e (87 minutes one step after another on 379a4de), and `make signoff` took 16 minutes to build every level
 and ECO and 94 minutes to sign off, from a clean clone with an empty build folder (release runs of release 1.3,
 section Release record). `make handoff` then writes and checks the hand-off views of both levels from the signed-off
 databases. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
 outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
 every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
 section Mutant survivors).
+
+`make ci` runs its steps side by side. Each starts once the steps whose outputs it reads have passed, on cores of
+its own, and writes its log to `build/ci/logs`. A failed step fails the run, and the end of its log is printed.
+[tests/README.rst](tests/README.rst), section Continuous integration, lists the steps with what each needs, its
+cores and its time, and says how to add one.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its
 ASAP7 platform, OpenROAD, Verilator, KLayout and Python 3 with pytest, Yosys with its slang frontend and SymbiYosys
