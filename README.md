@@ -16,9 +16,10 @@ The picture is written by `make picture-top` from the final DEFs of the top and 
 ## Targets and results
 
 This section and the next give release 1.0. Release 1.1, which adds the tile enable register as an ECO on the same
-top, release 1.2, which puts that register's flops on scan chains as a test ECO on release 1.1's top, and release
-1.3, which makes both resets clear what they must as a functional ECO on release 1.2's top and is the present
-hand-off, have their own tables in sections Release 1.1 to Release 1.3.
+top, release 1.2, which puts that register's flops on scan chains as a test ECO on release 1.1's top, release 1.3,
+which makes both resets clear what they must as a functional ECO on release 1.2's top, and release 1.4, which times
+the top against tile models written from sign-off's parasitics after a timing ECO on release 1.3's top and is the
+present hand-off, have their own tables in sections Release 1.1 to Release 1.4.
 
 The figures come from the layouts of commit 3df8047: the tile of run T8 and the top of run P14 (the table of runs is
 in [runs/README.rst](runs/README.rst)). The project's own checks ran on the same layouts in `make check-all`.
