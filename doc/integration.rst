@@ -823,7 +823,8 @@ run R5) every check passed with the figures below, and on that of release 1.4
 written by ``make handoff`` in the working checkout, every check passed again
 with the same counts. Its gate found the three new tile models among the seven
 files that the top's sign-off read. ``make check-handoff-bad`` was not run on
-the hand-offs of releases 1.3 and 1.4.
+the hand-off of release 1.3. On that of release 1.4 each of its seven damaged
+copies failed as it must.
 
 .. list-table:: View checks on the hand-offs of releases 1.3 and 1.4 (tile run T8, functional ECO run R5, timing ECO run M1)
    :header-rows: 1
