@@ -1018,9 +1018,10 @@ voltages:
 - Timing. The stage reads sign-off's parasitics of R5 at SS and FF, the tile
   models written from sign-off's parasitics, and the sign-off constraints of
   ``func`` in place of the flow's. Its timer gave R5's hold misses within
-  0.35 ps of sign-off's, and setup on the port paths within 4.2 ps (2.94 ps
+  0.35 ps of sign-off's, setup on the port paths within 4.2 ps (2.94 ps
   against 7.1 ps on ``coef_valid``, 9.08 ps against 6.90 ps on
-  ``res_ready[6]``).
+  ``res_ready[6]``), and the ring input ports' hold 4.6 ps worse than
+  sign-off's, which errs on the safe side.
 - Swaps. Each end under 3 ps of hold at FF gets one swap a round: the
   combinational cell on its path whose next slower threshold voltage gains most
   hold, as long as every path through that cell keeps 8 ps of setup at SS. A swap
