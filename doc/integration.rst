@@ -911,7 +911,8 @@ and took about 19 minutes in all on four threads, 14 of them in the view
 checks. For release 1.3 ``make handoff`` wrote every view of both levels from a
 clean build folder in 42 minutes on four threads, 28 files with the manifest.
 For release 1.4 it took 17 minutes in the working checkout, where the tile's
-netlist and SPEF were still current, beside other runs.
+netlist and SPEF were still current, beside other runs, and 36 minutes from the
+clean build folder of the release runs.
 
 Limits you must respect
 -----------------------

@@ -572,6 +572,49 @@ top=build/reset/bary_top` for R5 against the new models) and the flat check with
 The flat figures of the first column read the flow's SPEF of both levels, those of the others sign-off's. The top's
 figures of the second column come from the same layout as the first: only the tile models changed.
 
+### Release record
+
+From a clean checkout with an empty build folder, the build steps of `make signoff` (`make final-tile views-tile
+views-signoff-tile`, then `make signoff-build`, on commit 4e06ad7) rebuilt the tile, P14, E21, S12 and R5 to their
+released DEFs, which `make check-released` confirmed by sha256 (`runs/released_defs.sha256` now lists R5's DEF too),
+wrote the tile's models from sign-off's parasitics, byte for byte those of the working checkout, and built the
+timing ECO to the DEF of run M1 (sha256 37cc7490..., the same as the working checkout's), in 25.6 minutes. The
+figures of `bary_top_timing` had been recorded in a whole run of their own on the same DEF in the working checkout
+(`signoff run signoff/bary_top_timing.toml --record -j 7`, SIGNOFF PASS with 30 checks, 21 figures) and committed
+before the release run. On commit 86dc40d, in the same checkout and build folder, `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7` found every stage built and checked the released DEFs again; `signoff run
+--release` gave SIGNOFF PASS on `bary_tile` (28 checks) and on `bary_top_timing` (31 checks, frozen, goals, record, levels, DRC and LVS among them), and `make check-all-timing` passed
+every project check, flat timing on sign-off's parasitics among them, in 102.5 minutes with 7 cores for
+each run, beside the CI run below for half an hour. `make handoff` then wrote the hand-off of both levels from the signed-off databases, the top's from M1's
+and the tile's models from sign-off's parasitics, in the same checkout and build folder (36 minutes),
+and passed every view check. The excerpts are in [runs/release_1.4.txt](runs/release_1.4.txt). A CI run of
+`.ci/run` on a fresh clone of dbcec8c with an empty home folder passed all 25 steps in 29 minutes, beside the
+release run; the commits after it change only docs.
+
+What is open in release 1.4:
+
+- The tile's models still differ from its netlist on the same parasitics: the early clock-to-output arcs are
+  5.5 ps late on average at SS (up to 6.7 ps), which is optimistic for hold at a receiving register, and the input
+  setup arcs up to 6.7 ps short, which is optimistic for setup. Release 1.3's notes put this gap down to the
+  flow's parasitics; it stayed with sign-off's, and its cause is not known. Flat timing covers the hops between
+  tiles on the netlists (worst hop +58.9 ps of hold at FF).
+- Timing at the top stays thin: +2.74 ps of hold at FF on seven `res_ready` ports that the stage could not swap
+  without breaking its setup floor, and +5.88 ps of setup at `res_ready[8]`. The stage's own timer read port setup
+  up to 4.2 ps apart from sign-off's on the same parasitics; the stage's margins cover that, but the two timers are
+  not the same.
+- On sign-off's parasitics the tiles' clock pins spread by 2.8 ps between neighbours instead of 0.5 ps (limit
+  20 ps); the spread was not traced. Flat timing still reports the port paths without judging them (func setup
+  -4.93 ps at SS on M1, as -7.04 ps on R5 with the flow's SPEF), because their budgets count from the mean clock
+  arrival at the top's own registers.
+- The ECO stages of releases 1.1 to 1.3 and the flow's final reports keep the flow's own extraction, so that their
+  DEFs rebuild as released; their records' slack figures from the flow stay on that extraction.
+- Carried from release 1.3: the first dispatch after a long core reset about 55 ns after it ends; the reset tests'
+  limits (minimum lengths, no metastability, gatesim restore on the top's chain part, no pattern check, finding
+  D4); a scan test needs both resets; the bench's runs take 52 s, over the 40 s that the sign-off command advises;
+  261 released cells on release 1.1's sizes or thresholds; findings E7 and E10; the SRAM's typical-only view and
+  empty GDS cell; sign-off's DRC on a sample of windows. Tables of the integration notes that name S12 were not
+  measured again.
+
 ## Building and testing
 
 The test command is
@@ -581,24 +624,27 @@ The test command is
 It runs the reference model's tests, the arithmetic unit tests, the benches and mutants of both levels under the
 sign-off command, release 1.1's bench on its patched RTL and release 1.3's bench with its mutants on its own, the
 whole flow of both levels with the ECOs of releases 1.1, 1.2 and 1.3 and the comparison of the rebuilt DEFs with the
-released ones, the early sign-off of each placed level, the project's floorplan, pin, reservation and scan checks
-(the scan check on the tops of releases 1.2 and 1.3 too, and its must-fail case on release 1.1's), the except list
-checks, the sign-off layout and timing checks of each routed level, the equivalence proof of each level's last
-netlist, the restore test of the tile enable register with its must-fail case, and release 1.3's reset tests at
-the top and the tile and its restore tests, each with its must-fail runs. `make signoff` rebuilds every level to
-GDS, the ECOs of releases 1.1 to 1.3 included, checks that the tile and the tops of releases 1.0 to 1.2 rebuild to
-their released DEFs, and runs the whole sign-off of the tile and of the top of release 1.3 with the project's checks
-on it, the tile's run beside the builds of the tops, with `SIGNOFF_JOBS` cores each (7 by default).
-`SIGNOFF_FLAGS` is passed to every sign-off run, such as `--release`, and `SIGNOFF_RESET_FLAGS` to the top's alone,
-such as `--record`. `make signoff-top`, `make signoff-eco` and `make signoff-scan` sign off the tops of releases
-1.0, 1.1 and 1.2 again once `make signoff` has built them. On this machine (15 cores, other runs beside it) `make ci` took 29 minutes in a CI run of
-`.ci/run` on a clean clone of fd5445e (87 minutes one step after another on 379a4de), and `make signoff` took 16 minutes to build every level
-and ECO and 94 minutes to sign off, from a clean clone with an empty build folder (release runs of release 1.3,
-section Release record). `make handoff` then writes and checks the hand-off views of both levels from the signed-off
-databases. `make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs
-outside CI, proves that the five mutants that survive the sign-off's mutant check change no output, and checks in
-every run of the top bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst),
-section Mutant survivors).
+released ones, release 1.4's timing ECO with the tile's models on sign-off's parasitics, the early sign-off of each
+placed level, the project's floorplan, pin, reservation and scan checks (the scan check on the tops of releases 1.2
+and 1.3 too, and its must-fail case on release 1.1's), the except list checks, the sign-off layout and timing checks
+of each routed level, the equivalence proof of each level's last netlist, the restore test of the tile enable
+register with its must-fail case, and release 1.3's reset tests at the top and the tile and its restore tests, each
+with its must-fail runs. `make signoff` rebuilds every level to GDS, the ECOs of releases 1.1 to 1.4 included,
+checks that the tile and the tops of releases 1.0 to 1.3 rebuild to their released DEFs, writes the tile's models
+from sign-off's parasitics, and runs the whole sign-off of the tile and of the top of release 1.4 with the
+project's checks on it, flat timing on sign-off's parasitics among them, the tile's run beside the builds of the
+tops, with `SIGNOFF_JOBS` cores each (7 by default). `SIGNOFF_FLAGS` is passed to every sign-off run, such as
+`--release`, and `SIGNOFF_TIMING_FLAGS` to the top's alone, such as `--record`. `make signoff-reset`, `make
+signoff-scan`, `make signoff-eco` and `make signoff-top` sign off the tops of releases 1.3, 1.2, 1.1 and 1.0 again
+once `make signoff` has built them. On this machine (15 cores) `make ci` took 29 minutes in a CI run of `.ci/run`
+on a clean clone of dbcec8c with an empty home folder, beside a sign-off run, against 87 minutes with its steps one
+after another on 379a4de. `make signoff` took 26 minutes to build every level and ECO and 103
+minutes to sign off, from a clean clone with an empty build folder (release runs of release 1.4, section Release
+record). `make handoff` then writes and checks the hand-off views of both levels from the signed-off databases.
+`make` alone builds both levels to GDS and the picture. `make proof-survivors`, which runs outside CI, proves that
+the five mutants that survive the sign-off's mutant check change no output, and checks in every run of the top
+bench the one assumption that such a proof rests on (see [tests/README.rst](tests/README.rst), section Mutant
+survivors).
 
 `make ci` runs its steps side by side. Each starts once the steps whose outputs it reads have passed, on cores of
 its own, and writes its log to `build/ci/logs`. A failed step fails the run, and the end of its log is printed.
