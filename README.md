@@ -589,7 +589,8 @@ each run, beside the CI run below for half an hour. `make handoff` then wrote th
 and the tile's models from sign-off's parasitics, in the same checkout and build folder (36 minutes),
 and passed every view check. The excerpts are in [runs/release_1.4.txt](runs/release_1.4.txt). A CI run of
 `.ci/run` on a fresh clone of dbcec8c with an empty home folder passed all 25 steps in 29 minutes, beside the
-release run; the commits after it change only docs.
+release run; the commits after it change only docs. Every figure in the tables of this release above was checked
+against what these runs printed.
 
 What is open in release 1.4:
 
