@@ -103,12 +103,15 @@ Clocks
      - 10 ns in ``func``, 5 ns in ``shift``
      - west edge beside ``clk``, asynchronous to ``clk``
 
-Both clocks must run during either reset. The block's registers see each clock
-later than its pin by the block's own insertion delay, and the port budgets
-below count from the mean of that arrival. Balance your clock tree so that your
-registers at the block's ports see the clock at the same time as the block's
-registers, that is earlier at the block's clock pin by the figures below. The
-timing models give each clock's insertion delay as its clock tree path.
+Function and the cycle counts of Ports and registers are specified at these
+periods only, apart from the restore sequence after a scan test, which states
+its own rule (Ports and registers, section After a scan test). Both clocks must
+run during either reset. The block's registers see each clock later than its pin
+by the block's own insertion delay, and the port budgets below count from the
+mean of that arrival. Balance your clock tree so that your registers at the
+block's ports see the clock at the same time as the block's registers, that is
+earlier at the block's clock pin by the figures below. The timing models give
+each clock's insertion delay as its clock tree path.
 
 .. list-table:: Mean clock arrival at the registers after the clock pin (sign-off of functional ECO run R5 and tile run T8)
    :header-rows: 1
@@ -219,9 +222,9 @@ In ``test_mode`` the synchronizers are bypassed, and each level's reset then
 follows its pin.
 
 Release 1.3 changes what the resets guarantee (Ports and registers, section
-Resets, What each reset guarantees). All counts below are from the reset tests on
-release 1.3's RTL and start at the first edge that samples the pin at its new
-level.
+Resets, What each reset guarantees). The counts below are those of Ports and
+registers (section Resets) and start at the first edge that samples the pin at
+its new level.
 
 * ``ring_out``: a ring reset drops every frame that is in the ring when it takes
   effect, in ring cycle 2, in the top and in all 16 tiles. ``ring_out_valid`` is
@@ -237,10 +240,11 @@ level.
   pattern left it.
 * First dispatch after a core reset: 24 to 33 ns after a reset of minimum length
   begins, as in release 1.2. After a longer core reset the node sends the
-  register twice, and the first quad is dispatched 78 to 87 ``clk`` cycles (54 to
-  60 ns) after the reset ends, where release 1.2 took about 19 cycles. Reads of
-  0x01 are busy until 5 ring cycles after the core copy loads, 11 ring cycles
-  after a core reset of 600 cycles ends.
+  register twice, and the first quad is dispatched 78 to 92 ``clk`` cycles (54 to
+  64 ns) after the reset ends, where release 1.2 took about 19 cycles. Reads of
+  0x01 are busy until 5 ring cycles after the core copy loads, and are served
+  again from ring cycle 11 or 12 after the top's core logic leaves a core reset
+  of 600 cycles.
 
 Scan chains and the shift mode
 ------------------------------

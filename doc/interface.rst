@@ -590,8 +590,11 @@ fetched value, so a read that follows it fetches afresh.
 The crossing is free when the node's ring side has no transfer open and has seen
 the core side idle. It carries one transfer at a time with a four-phase request
 and acknowledge through two-flop synchronizers, and the address, data and read
-value stay in registers that hold still while the handshake needs them. The core
-side applies a write when no quad is current in the tile, and it acknowledges a
+value stay in registers that hold still while the handshake needs them. At the
+specification's clock periods, with no quad current in the tile, a fetch that
+the node starts in ring cycle k can be read from cycle k + 4, and the crossing
+is free again from cycle k + 6 after any transfer starts. The core side
+applies a write when no quad is current in the tile, and it acknowledges a
 write only after applying it, so a fetch that follows a write returns the
 written value. A pending write holds the next quad from becoming current, so
 writes are never starved. The core side acts on a request only while it sees the
@@ -740,7 +743,7 @@ in reset. After a longer core reset the first reload's request is already high
 when the core logic leaves reset: the core side acknowledges it without a load,
 the node sends the reload again once the handshake has closed, and the first
 quad is dispatched about 6 ``ring_clk`` cycles after the reset ends (section
-Resets, table First cycles after a reset ends, gives the measured counts).
+Resets, table First cycles after a reset ends, gives the counts).
 Release 1.0 dispatched it as soon as the tiles' credits arrived, 6 to 14
 ``clk`` cycles after the reset ended.
 Quads accepted meanwhile wait in the queue. A read of 0x01 that the node answers
@@ -761,9 +764,10 @@ crossing is idle.
 
 With no tile enabled the scheduler sends nothing. Quads wait in the top's queue
 in acceptance order, none is lost or reordered, and ``quad_ready`` falls once the
-queue and its input register are full. A setup write to the slot of a waiting
-quad waits behind it (section Where requests meet), so ``coef_ready`` can fall
-too. Writing a nonzero value resumes dispatch with the oldest quad.
+top holds 4 of them. A setup write to the slot of a waiting quad waits behind it
+in the setup queue (section Where requests meet), so ``coef_ready`` falls once
+the top holds 3 of its beats. Writing a nonzero value resumes dispatch with the
+oldest quad.
 
 After a scan test
 ~~~~~~~~~~~~~~~~~
@@ -884,9 +888,13 @@ Latency and throughput
    * - frame on ``ring_in`` to ``ring_out``
      - 35 ``ring_clk`` cycles
    * - quad port
-     - one quad a cycle into the input register
+     - one quad a cycle into the input register. ``quad_ready`` is low only
+       while the top's core logic is in reset and while the top holds 4
+       accepted quads that are not yet dispatched.
    * - setup port
-     - one beat a cycle while no SRAM read holds it back
+     - one beat a cycle into the input register. ``coef_ready`` is low only
+       while the top's core logic is in reset and while the top holds 3
+       accepted setup beats that are not yet written.
    * - each result port
      - one record a cycle while ``res_ready`` is high
    * - sustained quads, 4 samples per pixel, all three requests
@@ -899,7 +907,9 @@ each other is free.
 The top launches quads in acceptance order. For the oldest quad it picks, among
 the enabled tiles (section Tile enable register) in rows whose launcher is free,
 the tile with the most credits, with ties going to the lower tile number. A quad
-waits while no such tile has a credit.
+waits while no such tile has a credit. The scheduler decides for at most one
+quad a cycle, no earlier than 2 cycles after the quad is accepted, and a row's
+launcher is free again 4 cycles after its last decision.
 
 Where requests meet
 -------------------
@@ -912,9 +922,11 @@ Where requests meet
      - outcome
    * - quad naming slot s accepted before or in the same cycle as beat 0 of a
        setup write to s
-     - The quad reads the old primitive. The write's beat 0 is not written
-       until every such quad has done its SRAM reads, and ``coef_ready`` is low
-       from the cycle after beat 0 is accepted until then.
+     - The quad reads the old primitive. The write's beat 0 waits in the
+       setup queue until every such quad has been dispatched, and each beat
+       reaches its SRAM pair after those quads have read that pair.
+       ``coef_ready`` is low while the top holds 3 accepted setup beats that
+       are not yet written.
    * - quad naming slot s accepted after beat 0 of a setup write to s (beat 0
        waiting, or beats 1 to 3 under way)
      - The quad waits until beat 3 is written and reads the new primitive.
@@ -922,7 +934,9 @@ Where requests meet
      - A quad sees the primitive whose beat 0 was accepted last in a cycle
        before the quad's.
    * - SRAM read and setup write of one pair in one cycle
-     - The read goes first, and setup waits with ``coef_ready`` low.
+     - The read goes first, and the beat waits in the setup queue.
+       ``coef_ready`` is low while the top holds 3 accepted setup beats that
+       are not yet written.
    * - slot whose write was cut by a core reset
      - The slot is invalid until all four beats of a new write to it are
        written. A quad that names it returns its header and the usual number of
@@ -966,7 +980,7 @@ Where requests meet
        credits are counted. The tile gets no new packet.
    * - tile enable register 0
      - No quad is dispatched. Quads wait in order and ``quad_ready`` falls
-       once the queue is full. A nonzero write resumes dispatch.
+       once the top holds 4 of them. A nonzero write resumes dispatch.
    * - broadcast frame (count 31) to address 0x01
      - Passed unchanged by the top's node and handled by the tiles as a table
        access, so it never reaches the tile enable register.
@@ -980,8 +994,8 @@ Where requests meet
    * - result port held not ready
      - The tile issues a point only when its result queue has room, so nothing
        is lost. It stops returning credits, the top sends quads to other tiles,
-       and ``quad_ready`` falls once all tiles are full and the top's queue has
-       filled.
+       and ``quad_ready`` falls once all tiles are full and the top holds 4
+       quads.
    * - core reset in the middle of a packet on a row bus
      - The quad is lost. All tiles enter reset in the same cycle, three cycles
        after the top, so a packet cut at the top never becomes current in a
@@ -1050,7 +1064,10 @@ reason in the plan (section Resets).
        node sends the register again as a reload, so a written value takes
        effect through that reload (release 1.3). Its reads and writes get busy
        from the time the top's node sees the core reset until the reload that
-       the core side loads has crossed.
+       the core side loads has crossed. A tile's node can miss a core reset
+       shorter than one ``ring_clk`` period. It then starts transfers as usual,
+       and the core side serves them once it leaves reset, so a write marked
+       done still takes effect.
      - A table write that its tile had not applied when the reset began may or
        may not take effect, even if its frame was marked done. Each entry then
        holds its old or its new value. A write that a read has confirmed stays.
@@ -1097,7 +1114,9 @@ longer, alone or with the other in either order, overlapping or not.
 
 The counts below start at the first rising edge at which the top's synchronizer
 samples the reset pin at its new level (edge 1). Because the pin is
-asynchronous, that edge is uncertain by one cycle. In ``test_mode`` the
+asynchronous, that edge is uncertain by one cycle. A count in one clock's cycles
+after an event in the other clock starts at that clock's first rising edge after
+the event, and that edge begins its cycle 1. In ``test_mode`` the
 synchronizers are bypassed and these counts do not apply.
 
 .. list-table:: First cycles after a reset ends
@@ -1117,15 +1136,18 @@ synchronizers are bypassed and these counts do not apply.
      - raised in cycles 5 and 6, seen at the top in cycles 6 + j and 7 + j
    * - first quad dispatched, first packet's beat 0 at a row's first tile,
        first record on a result port, after a core reset of minimum length
-       (5 ``clk`` cycles) in mid-traffic
+       (5 ``clk`` cycles) in mid-traffic, for a quad held at the quad port
+       through the reset and accepted in cycle 2
      - cycles 29 to 43, 31 to 45 and 41 to 56 after the reset ends; the first
        quad 34 to 48 cycles (24 to 33 ns) after the reset begins (release 1.3,
        reset tests). The packet follows the load of the core copy by 2 cycles.
-   * - the same after a core reset of 600 ``clk`` cycles
-     - cycles 78 to 87, 80 to 89 and 91 to 99 after the reset ends, after the
-       second reload (release 1.3, reset tests). In the bench's ``reset_core``
-       run of release 1.3 the oldest quad goes to tile 1, whose header leaves in
-       cycle 92; release 1.1 sent the first header from tile 8 in cycle 19.
+   * - the same after a core reset of 600 ``clk`` cycles, for a quad held at
+       the quad port through the reset and accepted in cycle 2, with the
+       first header at a row's first tile
+     - cycles 78 to 92, 80 to 94 and 90 to 104 after the reset ends, after the
+       second reload. That reload's handshake steps on ``ring_clk``, so these
+       counts spread over one ring period (14.4 ``clk`` cycles) with the phase
+       of the release against ``ring_clk``.
    * - top's ring node out of reset
      - ``ring_clk`` cycle 2
    * - top's ring input out of reset, first frame taken by ``ring_in``
@@ -1157,13 +1179,13 @@ synchronizers are bypassed and these counts do not apply.
        or fourth rising edge of ``clk`` after the reload's request, and not
        before the tiles' credits have arrived
    * - reads and writes of 0x01 busy after a core reset begins
-     - from the node's ring cycle 2 after the top's core logic enters reset
-       (release 1.3, reset tests)
+     - from the node's ring cycle 2 or 3 after the top's core logic enters
+       reset
    * - reads and writes of 0x01 no longer busy after a core reset
      - 5 ring cycles after the core copy loads the reload that it accepts,
        which is the second reload after a long core reset: ring cycles 7 to 8
-       after the top's core logic leaves reset for a reset of minimum length,
-       11 after one of 600 ``clk`` cycles (release 1.3, reset tests)
+       after the top's core logic leaves reset for a reset of minimum length
+       (release 1.3, reset tests), 11 or 12 after one of 600 ``clk`` cycles
 
 A reset takes effect with the same counts, edge 1 then being the first edge
 that samples the pin low. The top's logic is in reset from cycle 2 and the tiles

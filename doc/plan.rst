@@ -75,8 +75,10 @@ clock crossing.
 Top pipeline
 ------------
 
-1. Input registers take quads and setup beats. Each ready output falls while
-   the queue behind it is full, and in reset.
+1. Input registers take quads and setup beats. ``quad_ready`` is low only
+   while the top's core logic is in reset and while the top holds 4 accepted
+   quads that are not yet dispatched, and ``coef_ready`` only in reset and
+   while it holds 3 accepted setup beats that are not yet written.
 2. The scheduler picks a row and a tile for the oldest quad by the rule in Ports
    and registers (section Latency and throughput). It decides in the same cycle
    in which it reads SRAM pair 0.
@@ -84,7 +86,7 @@ Top pipeline
    launch register. Each launch reads the pairs in consecutive cycles, so the
    two rows are staggered by at least a cycle, and a row launches at most one
    packet every 4 cycles. A read and a setup write of one pair never share a
-   cycle. The read goes first, and setup waits with ``coef_ready`` low.
+   cycle. The read goes first, and the beat waits in the setup queue.
 4. Beat k enters the row's first tile one cycle after it leaves the launch
    register and moves one tile a cycle.
 5. Credits return east to west, one register per tile. The top keeps a counter
@@ -94,10 +96,10 @@ The order between quads and setup writes on one slot is set by the acceptance
 of the write's beat 0 (Ports and registers, section Where requests meet). Beat 0
 is taken into the input register before its slot is compared with the queued
 quads, because a path from ``coef_data`` to ``coef_ready`` would have
-694 - 2 × 347 = 0 ps, so ``coef_ready`` falls one cycle after a beat 0 that has
-to wait. Quads can wait for credits without bound, since a result port held not
-ready stops its tile, so the order is kept by these rules and not by a cycle
-count.
+694 - 2 × 347 = 0 ps. A beat 0 that has to wait therefore waits in the setup
+queue, and ``coef_ready`` follows only the number of beats held (item 1). Quads
+can wait for credits without bound, since a result port held not ready stops
+its tile, so the order is kept by these rules and not by a cycle count.
 
 The requirement is that beat 3 of a quad's packet reaches the last tile of its
 row within 16 cycles of acceptance, without contention, which is the end of
@@ -167,7 +169,8 @@ has 4 (1 + 1 + 4) = 24 points and 120 plane evaluations. Two lanes take 60
 cycles, so 16 tiles take one quad every 60 / 16 = 3.75 cycles against the
 target of 4. A tile therefore has 64 cycles for each such quad, and its overhead
 per quad must stay under 4 cycles. With one lane the figure is 7.5 cycles, so
-``LANES`` = 2 is the only setting that meets the target.
+``LANES`` = 2 is the only setting that meets the target. With n tiles enabled,
+the block takes one quad every 60/n cycles with two lanes and 120/n with one.
 
 The two-entry buffer keeps a tile busy. When the last evaluation of quad A
 issues, its credit reaches the top within 8 cycles from the farthest tile, and

@@ -477,8 +477,9 @@ What is open in release 1.3:
   FF fell from +2.51 to +1.49 ps at `res_ready[7]` and flat FF hold from +5.72 to +4.15 ps, both from the west
   clock trunk net that the router moved. Timing stays thin: +2.74 ps of setup at `res_ready[6]`, +1.53 ps of flat
   setup at the credit counters.
-- After a core reset that outlasts the node's first reload request, the first quad is dispatched about 55 ns after
-  the reset ends, where release 1.2 took about 19 cycles, and reads of 0x01 are busy 11 ring cycles after it.
+- After a core reset that outlasts the node's first reload request, the first quad is dispatched 54 to 64 ns after
+  the reset ends, where release 1.2 took about 19 cycles, and reads of 0x01 are served again from ring cycle 11 or
+  12 after the top's core logic leaves reset.
 - The reset tests run on the RTL, the resets at their minimum lengths but for one long core reset and one 8-cycle
   ring reset in mid-traffic. The gatesim run of the restore sequence loads the top's part of each chain only, since
   its tiles are RTL with tied scan outputs, and captures on `ring_clk` only. No test covers metastability, and no
