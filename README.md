@@ -361,7 +361,7 @@ the ECO stage (section Release 1.3 ECO of [doc/plan.rst](doc/plan.rst)), and the
 - Core copy: a new flop `fresh` lets the core side load the core copy only from a request whose synchronized level
   it has seen low since its core logic left reset. A request left open by a start state or cut by the reset is
   acknowledged without a load, and the node sends the ring copy again. After a core reset of minimum length the
-  first quad is dispatched 24 to 33 ns after the reset begins, as before; after a long one, about 55 ns after it
+  first quad is dispatched 24 to 33 ns after the reset begins, as before; after a long one, 54 to 64 ns after it
   ends instead of 19 cycles, because of the second reload.
 - The fix is an RTL patch, `eco/reset/rtl.patch`, applied after release 1.1's patch to another copy of the sources
   (`make reset-src`), with the bench's changes in `eco/reset/tb.patch`. `make reset-eco` synthesizes the patched
@@ -610,7 +610,7 @@ What is open in release 1.4:
   arrival at the top's own registers.
 - The ECO stages of releases 1.1 to 1.3 and the flow's final reports keep the flow's own extraction, so that their
   DEFs rebuild as released; their records' slack figures from the flow stay on that extraction.
-- Carried from release 1.3: the first dispatch after a long core reset about 55 ns after it ends; the reset tests'
+- Carried from release 1.3: the first dispatch after a long core reset 54 to 64 ns after it ends; the reset tests'
   limits (minimum lengths, no metastability, gatesim restore on the top's chain part, no pattern check, finding
   D4); a scan test needs both resets; the bench's runs take 52 s, over the 40 s that the sign-off command advises;
   261 released cells on release 1.1's sizes or thresholds; findings E7 and E10; the SRAM's typical-only view and
